@@ -1,0 +1,339 @@
+Interface
+=========
+
+Montgomery-SRB sums contributions of sixteen BF16 values into cells of sixteen FP32 partial sums.
+A contribution names its cell and the number of contributions that the cell expects.
+When the last one has arrived, the sum is rounded to BF16 and offered on the egress port that the contribution names.
+Everything in this document can be seen at the ports of ``srb_top`` and is what the testbench checks.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 952 ps (1.05 GHz)
+   * - ``rst_n``
+     - in
+     - core reset, active low, asserted asynchronously, released synchronously inside
+   * - ``pclk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - APB reset, active low, asserted asynchronously, released synchronously inside
+
+Both resets must stay low for at least 1 ns.
+Every register samples on the rising edge of its clock.
+
+Ingress ports
+-------------
+
+There are four ingress ports, ``ingress0_`` to ``ingress3_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``ingressN_valid``
+     - in
+     - a contribution is offered
+   * - ``ingressN_ready``
+     - out
+     - the port takes the contribution in this cycle if ``valid`` is high; driven by a register
+   * - ``ingressN_header[23:0]``
+     - in
+     - ``{reserved[2:0], egress_port[1:0], count[7:0], cell[10:0]}``
+   * - ``ingressN_data[255:0]``
+     - in
+     - sixteen BF16 values, element ``e`` in bits ``[16e+15:16e]``
+
+A contribution is taken on a rising edge at which ``valid`` and ``ready`` are both high.
+``valid`` may rise and fall freely, and ``ready`` may be low for any number of cycles.
+The reserved bits are ignored.
+``count`` is the number of contributions that the cell expects in this round, 1 to 255.
+``egress_port`` names the egress port that will carry the finished cell.
+
+Cell address map
+^^^^^^^^^^^^^^^^
+
+The block holds 2,048 cells in four partitions of two banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BANKS``
+     - partition
+     - bank
+     - row
+     - out of range
+   * - 2
+     - ``cell[1:0]``
+     - ``cell[2]``
+     - ``cell[10:3]``
+     - never
+   * - 1
+     - ``cell[1:0]``
+     - none
+     - ``cell[9:2]``
+     - ``cell[10]`` high
+
+Cell rounds
+^^^^^^^^^^^
+
+A cell is idle after reset.
+The first contribution to an idle cell starts a round, stores its own values widened to FP32 and records ``count``.
+Each later contribution of the round adds its values into the stored FP32 sums, element by element.
+The round completes with its ``count``-th contribution.
+The cell then awaits egress, and is idle again once its sum has been read out for egress.
+
+Contributions from one ingress port are summed in the order in which the port took them.
+Contributions to one cell from different ports are summed in an order that the block chooses, and the order is free.
+A contribution to a cell whose completed sum still awaits egress is held until that sum has been read out, and then starts the next round.
+Held contributions keep their order, so rounds never mix.
+A count of 1 completes the round with its first contribution.
+
+Errors
+^^^^^^
+
+A contribution in error is dropped, counted in a register, and leaves the cell as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+     - register
+   * - ``count`` is 0
+     - dropped
+     - ``ERR_COUNT_ZERO``
+   * - ``count`` differs from the count of the round in progress
+     - dropped
+     - ``ERR_MISMATCH``
+   * - cell out of range (``BANKS`` = 1 only)
+     - dropped
+     - ``ERR_RANGE``
+
+A dropped contribution is still taken at the ingress port.
+The count check is made in the order in which the cell's contributions are summed.
+
+Egress ports
+------------
+
+There are four egress ports, ``egress0_`` to ``egress3_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``egressN_request``
+     - out
+     - at least one finished cell waits in the port and no grant has claimed it; driven by a register
+   * - ``egressN_grant``
+     - in
+     - claims one waiting cell
+   * - ``egressN_valid``
+     - out
+     - a finished cell is on ``cell`` and ``data`` in this cycle
+   * - ``egressN_cell[10:0]``
+     - out
+     - the cell's address
+   * - ``egressN_data[255:0]``
+     - out
+     - sixteen BF16 values, element ``e`` in bits ``[16e+15:16e]``
+
+A grant that is high in a cycle in which ``request`` is high claims one cell.
+That cell is delivered with ``valid`` high for exactly one cycle, launched by the first rising edge after the one that samples the grant.
+The egress latency is therefore 1 cycle, and it is the same for every partition and bank.
+A grant in a cycle in which ``request`` is low claims nothing and gets no beat.
+Grants may be given in consecutive cycles, and each one that claims a cell gets its own beat.
+``cell`` and ``data`` are zero in cycles in which ``valid`` is low.
+
+Each finished cell is delivered exactly once, on the port that its contributions named.
+The order of cells on one port is free.
+A port holds up to eight finished cells.
+When its grants are held off, finished cells back up into the partitions, and contributions that would finish another cell for that port stop being taken, in the end at the ingress ports.
+Nothing is dropped.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - design value
+     - limit
+   * - ingress latency: from the edge that takes a contribution to the edge that writes the last half of its sum into the bank's SRAM, without contention
+     - 10 cycles
+     - 11 cycles, equal for every partition and bank
+   * - egress latency: from the edge that samples a claiming grant to the edge that launches ``valid``
+     - 1 cycle
+     - 8 cycles, equal for every partition and bank
+   * - sustained rate, with eight contributions per cell and one cell in flight in every bank, all grants given
+     - 8 cells in 17 cycles
+     - 8 cells in 17 cycles
+
+Number formats
+--------------
+
+A BF16 contribution widens to FP32 exactly, by appending sixteen zero bits.
+
+The bank adds in FP32 with these rules:
+
+- A subnormal input, from a contribution or from the stored sum, counts as zero of its sign.
+- The exact sum is rounded to 24 significant bits, to nearest with ties to even, as if the exponent range were unbounded.
+- A rounded magnitude below 2\ :sup:`-126` becomes zero, with the sign of the exact sum.
+- A rounded magnitude of 2\ :sup:`128` or more becomes infinity of its sign.
+- An exact sum of zero is +0, unless both inputs are -0.
+- Infinity plus a finite value is that infinity. Infinities of opposite signs give the quiet NaN ``0x7FC00000``.
+- Any NaN input gives ``0x7FC00000``.
+
+The first contribution of a round is stored as its widened values, after subnormals are flushed to zero of their sign.
+
+A finished FP32 sum is rounded to BF16, to nearest with ties to even on bit 16.
+A NaN becomes ``0x7FC0``, infinities stay infinities, and a value that rounds past the largest BF16 becomes infinity.
+
+APB registers
+-------------
+
+The APB port is APB3 on ``pclk``, with a 12-bit address and 32-bit data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``apb_paddr[11:0]``
+     - in
+     - byte address, bits [1:0] ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - APB control
+   * - ``apb_pwdata[31:0]``
+     - in
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - read data, valid when ``apb_pready`` is high; zero otherwise
+   * - ``apb_pready``
+     - out
+     - the access ends in this cycle
+   * - ``apb_pslverr``
+     - out
+     - the access ended with an error; valid when ``apb_pready`` is high
+
+The registers live in the core clock domain, so every access crosses twice and takes several ``pclk`` cycles.
+``apb_pready`` is low until the access ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x53524201
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - read
+     - see text
+     - bits [3:0] ``BANKS``, bit 8 high once every partition has cleared its count table after reset
+   * - 0x008
+     - ``SCRATCH``
+     - read, write
+     - 0
+     - free for software
+   * - 0x010
+     - ``ERR_COUNT_ZERO``
+     - read, write clears
+     - 0
+     - contributions dropped for a count of zero
+   * - 0x014
+     - ``ERR_MISMATCH``
+     - read, write clears
+     - 0
+     - contributions dropped for a count that differs from the round's
+   * - 0x018
+     - ``ERR_RANGE``
+     - read, write clears
+     - 0
+     - contributions dropped for a cell out of range
+   * - 0x020
+     - ``CELLS_DONE``
+     - read, write clears
+     - 0
+     - rounds completed
+
+The counters are 32 bits wide and saturate at 0xFFFFFFFF.
+A write to a counter sets it to the number of its events in that same cycle, so no event is lost.
+A write to ``ID`` or ``CONFIG`` changes nothing and ends with ``apb_pslverr`` high.
+A read or a write at any other address ends with ``apb_pslverr`` high and read data 0.
+Accesses are carried out one at a time, in the order in which they end.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``scan_en``
+     - in
+     - shift enable for every chain; also opens every clock gate
+   * - ``test_mode``
+     - in
+     - high in test; the resets then come straight from ``rst_n`` and ``presetn``
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+
+In functional use ``scan_en`` and ``test_mode`` are low.
+The chains exist in the netlist only, and ``scan_out`` is low in the RTL.
+
+Resets
+------
+
+Core reset alone
+^^^^^^^^^^^^^^^^
+
+From the first rising ``clk`` edge after ``rst_n`` falls, every ingress ``ready``, egress ``request`` and egress ``valid`` is low, and ``cell`` and ``data`` are zero.
+Every sum, count, held contribution and waiting cell is lost, and the registers return to their reset values.
+A grant while the core is in reset claims nothing.
+
+After ``rst_n`` rises, each partition clears its count table, and the ingress ports stay not ready until that is done, at most 200 ``clk`` cycles.
+An egress grant in the first cycle after reset claims nothing, since no cell has finished.
+
+An APB access that is waiting for the core when ``rst_n`` falls, or that starts while the core is in reset, ends with ``apb_pslverr`` high and read data 0.
+That includes an access that starts within three ``pclk`` cycles after ``rst_n`` rises.
+An access that starts ten ``pclk`` cycles or more after ``rst_n`` rises is carried out normally, and one in between may end either way.
+No command given before the reset is carried out after it.
+
+APB reset alone
+^^^^^^^^^^^^^^^
+
+While ``presetn`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low.
+The core goes on: contributions are taken, summed and delivered, and the registers keep their values.
+A register access that was in progress is dropped, with its response, and has no effect if it had not yet reached the register.
+A write that had reached the register before the reset keeps its effect.
+
+An access that starts in the first ``pclk`` cycle after ``presetn`` rises, or later, is carried out normally.
+``apb_pready`` stays low until the crossing has left reset, which takes at most twenty ``pclk`` cycles.
+No response from before the reset is ever returned.
