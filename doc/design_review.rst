@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed twice by engineers who had no part in writing it and worked only from the requirements and the plan.
+Each finding came with a concrete failing case.
+The first review gave R1 to R14 and the second review, of the revised plan, gave S1 to S3.
+The plan carries every fix listed here.
+The testbench runs are named by their ``+test`` plusarg, and the other rows name the flow or sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - After a long hold, ports 0 to 2 are released and bank 0 makes egress reads in consecutive cycles. The last two halves of cell X (port 3) are still in the write-back buffer, so its egress read returns the older sum in the SRAM.
+     - serious
+     - A cell joins its completion queue only once its last half B is in the SRAM.
+     - ``+test=queued_rounds``, egress-read burst while a last contribution is being written
+   * - R2
+     - Cell 8 has a count of 1 and its egress port is held. A completes the round and the count returns to zero. B arrives two cycles later, reads zero counts, is taken as a first contribution and overwrites A's sum.
+     - serious
+     - An awaiting-egress bit per cell, 512 flops per partition, because the count table's write port is busy 16 cycles in 17. A later round waits at the head of the bank queue while the bit is set.
+     - ``+test=queued_rounds``, second round two cycles behind the first with egress held
+   * - R3
+     - Egress port 0 is held while count-1 cells for port 0 keep completing. The 18th completion finds no queue entry and is lost.
+     - serious
+     - The issue of a last contribution waits while its port's completion queue is full, counting those in flight. A held port stops ingress in the end, as the Interface document says.
+     - ``+test=egress_backpressure``
+   * - R4
+     - Grant at the top in cycle 0, partition pin register in 1, bank read in 3 and six more stages put the egress register at cycle 9, over the limit of 8.
+     - serious
+     - The bank reads a finished cell in a slot of its own, rounds and stages it, and the spine moves staged beats into output FIFOs at the east end. The port is request and grant, answered from the FIFO head in 1 cycle.
+     - ``+test=workload``, figures ``egress_latency_cycles`` and ``latency_spread_cycles`` over every partition, bank and egress port
+   * - R5
+     - One cell waits and nothing competes. The top selects it in cycle g, but the partition's status falls only in g+3, so the top selects it again in g+1 and g+2. The cell goes out twice, or a FIFO entry counted in flight is lost.
+     - serious
+     - The top never selects a partition and port again until that partition's updated status has come back.
+     - ``+test=single_cell_egress``
+   * - R6
+     - The bank issues on even cycles and learns of an egress read two cycles ahead. A read on its own parity removes two issues, and a cell takes 18 cycles.
+     - serious
+     - The bank chooses its egress-read slot, the cycle after an issue's half B read, at a cost of one cycle.
+     - ``+test=workload``, figure ``cycles_per_eight_cells`` at most 17
+   * - R7
+     - Both banks read the count table's one read port at issue. After every egress read their issues collide, one slips, and a cell takes 18 cycles.
+     - serious
+     - Counts are read and updated as a beat enters the partition, one beat a cycle, and the first and last flags travel with the beat.
+     - ``+test=workload``, and ``+test=back_to_back`` with eight back-to-back contributions to one cell from four ports
+   * - R8
+     - After four APB accesses every pointer is 4. A 3 ns ``rst_n`` pulse resets the ``clk`` halves at once and the ``pclk`` halves only at their next edge, so the ``clk`` side sees four stale commands and carries them out again. A scan-flop synchronizer can miss the pulse and leave both FIFOs full for good.
+     - serious
+     - Reset handshake between the FIFO halves through three-stage synchronizers, reset synchronizers that assert asynchronously and are not scanned, and a least reset pulse width in the Interface document.
+     - ``+test=core_reset`` and ``+test=apb_reset``, a short pulse of each reset after four accesses with one pending, and an access just after each reset
+   * - R9
+     - With ``BANKS`` = 1 and the two-bank address map, cells 0 and 4 share row 0 and their sums mix.
+     - serious at one bank
+     - The address map follows ``BANKS`` in ``srb_pkg``. At one bank the row is ``cell[9:2]``, ``cell[10]`` must be zero, and a beat out of range is dropped and counted.
+     - the testbench built with ``BANKS`` = 1, running ``+test=error_counts`` and ``+test=random_traffic``
+   * - R10
+     - Ingress registers along a 15 um strip on the west edge. The 562 register outputs of ports 0 and 1 must pass y = 260 um within 15 um, where there are 546 M5 and M7 tracks before power.
+     - serious
+     - No west strip. Ingress pins and port registers sit in the two 35 um bands beside the keep-out (564 wires on 1,275 M4 and M6 tracks), and egress likewise at the east end of the spine.
+     - global route of the top with no overflow in the bands beside the keep-out, and the pin-side test of the floorplan check
+   * - R11
+     - The eight SRAMs and four 20 um lane channels need 213.8 um without any gaps, and the partition was 212 um wide.
+     - serious
+     - Partition 224 x 142 um from the macro row, top 460 x 394 um, partition origins on the M5 track grid.
+     - partition floorplan at 63% utilization from the floorplan script
+   * - R12
+     - At about 1.5 W/mm\ :sup:`2` with one feed point per 50 um bump, the top alone drops about 2.6% against a share of 2.0%, while the partition uses a few tenths of its 1.0%.
+     - serious
+     - Shares of 0.5% in the partition and 2.5% at the top, several feed points per bump pad, wide M9 over the SRAM rows, and a script that adds the two levels' drop.
+     - static IR check of the sign-off command at both levels, and the project's script that sums the two levels' drop
+   * - R13
+     - The partition's timing view includes the clock port's driving cell (25 ps), so the top sees hold on one-hop paths 23 ps better than flat timing does. Also, a clock trunk on the spine axis would start inside the keep-out.
+     - minor
+     - Timing views written one corner a session from an SDC without ``set_driving_cell``, 30 ps of hold margin on one-hop paths, flat timing from the first top placement, and ``clk`` entering in the band north of the keep-out.
+     - flat timing of both levels at the fast corner
+   * - R14
+     - A bank queue's clock gate is closed when a core reset arrives in mid-traffic. The queue keeps six stale entries while the top's credit counter starts again.
+     - minor
+     - Every clock gate is open while its domain's reset is asserted.
+     - ``+test=core_reset``, core reset in mid-traffic with full bank queues, then traffic
+   * - S1
+     - The awaiting-egress bit is set when the last beat enters the partition. With a count of 2 and an old sum awaiting egress, F and L of the next round queue. L sets a bit that is already set, the egress read clears it, F and L then run, and a third round's first beat is not held and overwrites the sum. From an idle cell, L can also enter while F is still queued, and F then waits for an egress that needs F itself.
+     - serious
+     - The bit is set when the last contribution issues from the bank queue.
+     - ``+test=queued_rounds``, two and three queued rounds of one cell with egress held
+   * - S2
+     - A reset asserted asynchronously in one domain drives synchronous resets in the other domain, which is still running. The bits of a pointer can reset on different edges, and an old APB write can be carried out again.
+     - serious
+     - A reset entering the other domain is synchronized on assertion as well as release. FIFO reads stop first, and the pointers are reset only after the stop has been acknowledged.
+     - ``+test=apb_reset``, ``presetn`` just before a ``clk`` edge with the command FIFO empty
+   * - S3
+     - An APB reset during an access leaves a stale response in the crossing, and every later read returns the data of the one before it.
+     - serious
+     - ``srb_regs`` discards any command in progress and its response while its FIFO halves are in reset.
+     - ``+test=apb_reset``, ``presetn`` at each core cycle of an access
