@@ -37,31 +37,31 @@ package srb_pkg;
   endfunction
 
   // ADDRESS MAP
-  // Two banks: cell[1:0] partition, cell[2] bank, cell[10:3] row.
-  // One bank: cell[1:0] partition, cell[9:2] row, cell[10] must be zero.
-  function automatic logic [1:0] cell_partition(input logic [CELL_BITS-1:0] cell);
-    return cell[1:0];
+  // Two banks: address[1:0] partition, address[2] bank, address[10:3] row.
+  // One bank: address[1:0] partition, address[9:2] row, address[10] must be zero.
+  function automatic logic [1:0] cell_partition(input logic [CELL_BITS-1:0] address);
+    return address[1:0];
   endfunction
 
-  function automatic logic cell_bank(input logic [CELL_BITS-1:0] cell);
+  function automatic logic cell_bank(input logic [CELL_BITS-1:0] address);
     if (BANKS == 2)
-      return cell[2];
+      return address[2];
     else
       return 1'b0;
   endfunction
 
-  function automatic logic [ROW_BITS-1:0] cell_row(input logic [CELL_BITS-1:0] cell);
+  function automatic logic [ROW_BITS-1:0] cell_row(input logic [CELL_BITS-1:0] address);
     if (BANKS == 2)
-      return cell[10:3];
+      return address[10:3];
     else
-      return cell[9:2];
+      return address[9:2];
   endfunction
 
-  function automatic logic cell_in_range(input logic [CELL_BITS-1:0] cell);
+  function automatic logic cell_in_range(input logic [CELL_BITS-1:0] address);
     if (BANKS == 2)
       return 1'b1;
     else
-      return ~cell[10];
+      return ~address[10];
   endfunction
 
   function automatic logic [CELL_BITS-1:0] global_cell(input logic [1:0] partition,
@@ -75,9 +75,9 @@ package srb_pkg;
   // PARTITION HEADER
   // {egress_port[1:0], count[7:0], row[7:0], bank}
   function automatic logic [PART_HEADER_BITS-1:0] partition_header(input logic [HEADER_BITS-1:0] header);
-    logic [CELL_BITS-1:0] cell;
-    cell = header_cell(header);
-    return {header_port(header), header_count(header), cell_row(cell), cell_bank(cell)};
+    logic [CELL_BITS-1:0] address;
+    address = header_cell(header);
+    return {header_port(header), header_count(header), cell_row(address), cell_bank(address)};
   endfunction
 
   // REGISTER MAP
