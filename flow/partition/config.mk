@@ -1,0 +1,49 @@
+# DESIGN
+export DESIGN_NAME = srb_partition
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# LIBRARIES
+export VT_FLAVORS = R L SL
+export MACRO_MASTERS = fakeram_256x128 fakeregfile_128x64
+export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+
+# FLOORPLAN
+export DIE_AREA = 0 0 224 142
+# The rows stop one row short of the south and north edges, so that no rail or via reaches
+# outside the abstract, and the core stays symmetric for the M6 pattern.
+export CORE_AREA = 0 0.27 224 141.73
+export PLACE_SITE = asap7sc7p5t
+export CORE_UTILIZATION = 63
+export MACRO_ROW_HALO = 2
+export SRAM_END_GAP = 2
+export SRAM_LANE_CHANNEL = 20
+export SRAM_JOINT_GAP = 2
+# y is a multiple of the M4 pitch (48 nm), so that the table's pins sit on tracks, and leaves
+# the rails above and below its halo room for their vias to M5.
+export TABLE_ORIGIN = 2 98.064
+export PIN_LAYER = M5
+export PIN_DEPTH = 0.4
+export INGRESS_SPAN = 2 104
+export MIDDLE_SPAN = 104 120
+export EGRESS_SPAN = 120 222
+export TAP_DISTANCE = 25
+
+# POWER GRID
+export M5_STRAP_PITCH = 5.4
+export M6_STRAP_PITCH = 5.4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+export PLACE_UTIL_MAX = 75
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_ADJUSTMENT = 0.25
+
+# SCAN
+export SCAN_EXCLUDE = *u_reset_sync*
+
+# SYNTHESIS
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
