@@ -1,0 +1,49 @@
+source [file dirname [info script]]/setup.tcl
+load_stage 2_floorplan
+set_dont_use $::env(TOP_DONT_USE)
+
+# FAR INGRESS STATIONS
+# Left alone, the placer keeps the ingress stations of the east pair beside the crossbar, which leaves up to
+# 270 um from station to partition pins in one cycle. Inclusive regions hold them halfway between the
+# crossbar and those pins, each in the half of the spine that faces its partition.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc hold_in_region {name box pattern} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {expr {round($value * $::dbu)}}] x1 y1 x2 y2
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach instance [$::block getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$instance getName]]]} {
+      $group addInst $instance
+      incr count
+    }
+  }
+  puts "$name: $count cells"
+}
+hold_in_region station_southeast {150 142 200 197} {g_station\[2\].u_[ic][nr]*}
+hold_in_region station_northeast {150 197 200 252} {g_station\[3\].u_[ic][nr]*}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.6
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement -spef_file $results/3_place.spef
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full -fields {fanout capacitance slew} -digits 1 \
+  > $results/3_place.paths.rpt
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
+
+save_stage 3_place
+write_verilog $results/3_place.v
