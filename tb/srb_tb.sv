@@ -1,0 +1,1426 @@
+module srb_tb;
+  import srb_tb_pkg::*;
+
+  // CLOCKS
+  realtime period_ns = 0.952;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  bit armed = 0;                                  // monitors judge outputs once reset has acted
+
+  initial begin
+    real value;
+    if ($value$plusargs("period_ns=%f", value))
+      period_ns = value;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #5.0 pclk = ~pclk;
+
+  int cycle = 0;                                  // rising clk edges so far
+  realtime edge_time = 0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    edge_time = $realtime;
+  end
+
+  // DEVICE UNDER TEST
+  logic         ingress_valid [PORTS];
+  logic         ingress_ready [PORTS];
+  logic [23:0]  ingress_header [PORTS];
+  logic [255:0] ingress_data [PORTS];
+  logic         egress_request [PORTS];
+  logic         egress_grant [PORTS];
+  logic         egress_valid [PORTS];
+  logic [10:0]  egress_cell [PORTS];
+  logic [255:0] egress_data [PORTS];
+
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  initial
+    for (int p = 0; p < PORTS; p++) begin
+      ingress_valid[p] = 1'b0;
+      ingress_header[p] = '0;
+      ingress_data[p] = '0;
+      egress_grant[p] = 1'b0;
+    end
+
+  srb_top dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .ingress0_valid    (ingress_valid[0]),
+    .ingress0_ready    (ingress_ready[0]),
+    .ingress0_header   (ingress_header[0]),
+    .ingress0_data     (ingress_data[0]),
+    .ingress1_valid    (ingress_valid[1]),
+    .ingress1_ready    (ingress_ready[1]),
+    .ingress1_header   (ingress_header[1]),
+    .ingress1_data     (ingress_data[1]),
+    .ingress2_valid    (ingress_valid[2]),
+    .ingress2_ready    (ingress_ready[2]),
+    .ingress2_header   (ingress_header[2]),
+    .ingress2_data     (ingress_data[2]),
+    .ingress3_valid    (ingress_valid[3]),
+    .ingress3_ready    (ingress_ready[3]),
+    .ingress3_header   (ingress_header[3]),
+    .ingress3_data     (ingress_data[3]),
+    .egress0_request   (egress_request[0]),
+    .egress0_grant     (egress_grant[0]),
+    .egress0_valid     (egress_valid[0]),
+    .egress0_cell      (egress_cell[0]),
+    .egress0_data      (egress_data[0]),
+    .egress1_request   (egress_request[1]),
+    .egress1_grant     (egress_grant[1]),
+    .egress1_valid     (egress_valid[1]),
+    .egress1_cell      (egress_cell[1]),
+    .egress1_data      (egress_data[1]),
+    .egress2_request   (egress_request[2]),
+    .egress2_grant     (egress_grant[2]),
+    .egress2_valid     (egress_valid[2]),
+    .egress2_cell      (egress_cell[2]),
+    .egress2_data      (egress_data[2]),
+    .egress3_request   (egress_request[3]),
+    .egress3_grant     (egress_grant[3]),
+    .egress3_valid     (egress_valid[3]),
+    .egress3_cell      (egress_cell[3]),
+    .egress3_data      (egress_data[3]),
+    .apb_paddr         (apb_paddr),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // ERRORS AND CHECK GROUPS
+  int errors = 0;
+  int group_errors = 0;
+  string group_name = "";
+  string test_name = "";
+
+  function automatic void fail(string message);
+    errors++;
+    group_errors++;
+    if (errors <= 30)
+      $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+  endfunction
+
+  function automatic void group_begin(string name);
+    group_name = name;
+    group_errors = 0;
+  endfunction
+
+  function automatic void group_end();
+    $display("CHECK %-60s %s", group_name, group_errors == 0 ? "ok" : $sformatf("FAILED (%0d)", group_errors));
+  endfunction
+
+  // TRAFFIC STATE
+  typedef struct packed {
+    logic         idle;                           // hold valid low for one cycle
+    logic [23:0]  header;
+    logic [255:0] data;
+  } offer_t;
+
+  srb_model model = new;
+  offer_t   port_queue [PORTS][$];
+  int       valid_percent = 100;
+  int       grant_percent [PORTS] = '{default: 100};
+  bit       random_traffic = 0;
+  int       offer_percent = 30;
+  int       last_take_edge [PORTS] = '{default: -1};
+  int       last_any_take = 0;
+  int       takes = 0;
+
+  int       cell_owner [CELLS];                   // -1 free, a port, or PORTS for a multi-port round
+  int       cell_rounds [CELLS];                  // rounds generated and not yet delivered
+  int       multi_pool = 32;                      // cells that most random rounds use
+
+  int       claims [PORTS][$];                    // edges of claiming grants without a beat yet
+  int       beats = 0;
+  int       beat_edges [$];
+  int       beats_on_port [PORTS];
+  int       egress_latency_min = 1000;
+  int       egress_latency_max = -1;
+
+  bit       core_in_reset = 1;
+  int       core_reset_fall_cycle = 0;
+
+  // SRAM write history, kept only while a latency is measured
+  typedef struct {
+    int edge_index;
+    int partition;
+    int bank;
+    int sram;
+    int address;
+  } write_record_t;
+
+  bit            record_writes = 0;
+  write_record_t write_history [$];
+  int            path_cache [string];
+
+  initial
+    for (int c = 0; c < CELLS; c++) begin
+      cell_owner[c] = -1;
+      cell_rounds[c] = 0;
+    end
+
+  function automatic void clear_traffic_state();
+    for (int p = 0; p < PORTS; p++) begin
+      port_queue[p].delete();
+      claims[p].delete();
+    end
+    for (int c = 0; c < CELLS; c++) begin
+      cell_owner[c] = -1;
+      cell_rounds[c] = 0;
+    end
+    model.reset();
+  endfunction
+
+  function automatic void push_offer(int port, logic [23:0] header, logic [255:0] data);
+    offer_t offer;
+    offer.idle = 1'b0;
+    offer.header = header;
+    offer.data = data;
+    port_queue[port].push_back(offer);
+  endfunction
+
+  function automatic void push_idle(int port, int cycles);
+    offer_t offer;
+    offer = '0;
+    offer.idle = 1'b1;
+    repeat (cycles) port_queue[port].push_back(offer);
+  endfunction
+
+  function automatic void push_round(int port, logic [10:0] cell_id, int count, int egress_port,
+                                     bit exact);
+    for (int k = 0; k < count; k++)
+      push_offer(port, make_header(cell_id, count, egress_port), random_data(exact));
+    cell_rounds[cell_id]++;
+  endfunction
+
+  function automatic int queued_offers();
+    int total = 0;
+    for (int p = 0; p < PORTS; p++)
+      total += port_queue[p].size();
+    return total;
+  endfunction
+
+  // RANDOM ROUNDS
+  function automatic logic [10:0] random_cell();
+    int row = random_percent(70) ? random_range(0, multi_pool / (4 * BANKS) - 1) : random_range(0, 255);
+    return make_cell(random_range(0, 3), random_range(0, BANKS - 1), row);
+  endfunction
+
+  function automatic int free_cell();
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      logic [10:0] candidate = random_cell();
+      if (cell_owner[candidate] == -1 && cell_rounds[candidate] == 0)
+        return int'(candidate);
+    end
+    return -1;
+  endfunction
+
+  function automatic int random_count();
+    int pick = random_range(0, 99);
+    if (pick < 20) return 1;
+    if (pick < 60) return random_range(2, 4);
+    if (pick < 90) return random_range(5, 9);
+    return random_range(10, 30);
+  endfunction
+
+  function automatic void single_port_round(int port, int cell_index);
+    logic [10:0] cell_id = 11'(cell_index);
+    int count = random_count();
+    int egress_port = random_range(0, 3);
+    int mismatch_after = (count >= 2 && random_percent(15)) ? random_range(0, count - 2) : -1;
+    cell_owner[cell_id] = port;
+    cell_rounds[cell_id]++;
+    for (int k = 0; k < count; k++) begin
+      push_offer(port, make_header(cell_id, count, egress_port), random_data(0));
+      if (k == mismatch_after) begin
+        int other = random_range(1, 255);
+        if (other == count)
+          other = count == 255 ? 1 : count + 1;
+        push_offer(port, make_header(cell_id, other, egress_port), random_data(0));
+      end
+    end
+  endfunction
+
+  function automatic void new_random_job(int port);
+    int pick = random_range(0, 99);
+    int cell_index;
+    if (pick < 8) begin
+      push_offer(port, make_header(random_cell(), 0, random_range(0, 3)), random_data(0));
+    end else if (pick < 12 && BANKS == 1) begin
+      push_offer(port, make_header(out_of_range_cell(random_range(0, 3), random_range(0, 255)),
+                                   random_range(1, 3), random_range(0, 3)), random_data(0));
+    end else if (pick < 40) begin
+      cell_index = free_cell();
+      if (cell_index < 0)
+        return;
+      begin
+        logic [10:0] cell_id = 11'(cell_index);
+        int count = random_range(2, 10);
+        int egress_port = random_range(0, 3);
+        cell_owner[cell_id] = PORTS;
+        cell_rounds[cell_id]++;
+        for (int k = 0; k < count; k++)
+          push_offer(random_range(0, 3), make_header(cell_id, count, egress_port), random_data(1));
+      end
+    end else begin
+      // Another round on a cell this port already owns queues behind the earlier ones.
+      for (int attempt = 0; attempt < 4 && pick < 55; attempt++) begin
+        logic [10:0] candidate = random_cell();
+        if (cell_owner[candidate] == port && cell_rounds[candidate] < 3) begin
+          single_port_round(port, int'(candidate));
+          return;
+        end
+      end
+      cell_index = free_cell();
+      if (cell_index >= 0)
+        single_port_round(port, cell_index);
+    end
+  endfunction
+
+  // CYCLE PROCESS
+  // Inputs are driven and outputs sampled at the falling clk edge. A transfer seen here
+  // happens at the next rising edge, numbered cycle + 1.
+  always @(negedge clk) begin
+    drain_writes();
+    if (armed) begin
+      watch_egress();
+      watch_reset_outputs();
+    end
+    if (random_traffic && rst_n)
+      for (int p = 0; p < PORTS; p++)
+        if (port_queue[p].size() < 3 && random_percent(offer_percent))
+          new_random_job(p);
+    drive_ingress();
+    drive_egress();
+  end
+
+  function automatic void drain_writes();
+    while (sram_writes.size() > 0) begin
+      sram_write entry = sram_writes.pop_front();
+      int location;
+      write_record_t record;
+      if (!record_writes)
+        continue;
+      if (!path_cache.exists(entry.path)) begin
+        int partition = number_after(entry.path, "u_partition");
+        int bank = number_after(entry.path, "gen_bank");
+        int sram = number_after(entry.path, "u_sram");
+        if (partition < 0 || sram < 0)
+          fail($sformatf("cannot place SRAM %s", entry.path));
+        path_cache[entry.path] = (partition << 8) | ((bank < 0 ? 0 : bank) << 4) | sram;
+      end
+      location = path_cache[entry.path];
+      record.edge_index = cycle - int'((edge_time - entry.when) / period_ns + 0.5);
+      record.partition = location >> 8;
+      record.bank = (location >> 4) & 15;
+      record.sram = location & 15;
+      record.address = int'(entry.address);
+      write_history.push_back(record);
+    end
+  endfunction
+
+  function automatic void watch_egress();
+    for (int p = 0; p < PORTS; p++) begin
+      if (egress_valid[p]) begin
+        string problem;
+        int latency;
+        if (claims[p].size() == 0) begin
+          fail($sformatf("egress %0d valid for cell %0d without a claiming grant", p, egress_cell[p]));
+          continue;
+        end
+        latency = cycle - claims[p].pop_front();
+        if (latency < egress_latency_min) egress_latency_min = latency;
+        if (latency > egress_latency_max) egress_latency_max = latency;
+        if (latency != 1)
+          fail($sformatf("egress %0d beat %0d cycles after its grant, expected 1", p, latency));
+        problem = model.deliver(p, egress_cell[p], egress_data[p]);
+        if (problem != "")
+          fail(problem);
+        else begin
+          cell_rounds[egress_cell[p]]--;
+          if (cell_rounds[egress_cell[p]] <= 0) begin
+            cell_rounds[egress_cell[p]] = 0;
+            cell_owner[egress_cell[p]] = -1;
+          end
+        end
+        beats++;
+        beats_on_port[p]++;
+        beat_edges.push_back(cycle);
+      end else if (egress_cell[p] != 0 || egress_data[p] != 0) begin
+        fail($sformatf("egress %0d cell or data not zero while valid is low", p));
+      end
+      if (claims[p].size() > 0 && cycle - claims[p][0] > 1) begin
+        fail($sformatf("egress %0d claimed at edge %0d and got no beat", p, claims[p][0]));
+        void'(claims[p].pop_front());
+      end
+    end
+  endfunction
+
+  function automatic void watch_reset_outputs();
+    if (rst_n || cycle <= core_reset_fall_cycle)
+      return;
+    for (int p = 0; p < PORTS; p++)
+      if (ingress_ready[p] || egress_request[p] || egress_valid[p] || egress_cell[p] != 0 ||
+          egress_data[p] != 0)
+        fail($sformatf("port %0d outputs not idle during core reset", p));
+  endfunction
+
+  function automatic void drive_ingress();
+    for (int p = 0; p < PORTS; p++) begin
+      ingress_valid[p] = 1'b0;
+      if (!rst_n || port_queue[p].size() == 0)
+        continue;
+      if (port_queue[p][0].idle) begin
+        void'(port_queue[p].pop_front());
+        continue;
+      end
+      if (!random_percent(valid_percent))
+        continue;
+      ingress_valid[p] = 1'b1;
+      ingress_header[p] = port_queue[p][0].header;
+      ingress_data[p] = port_queue[p][0].data;
+      if (ingress_ready[p]) begin
+        offer_t offer = port_queue[p].pop_front();
+        void'(model.contribute(offer.header, offer.data));
+        last_take_edge[p] = cycle + 1;
+        last_any_take = cycle + 1;
+        takes++;
+      end
+    end
+  endfunction
+
+  function automatic void drive_egress();
+    for (int p = 0; p < PORTS; p++) begin
+      egress_grant[p] = random_percent(grant_percent[p]);
+      if (!rst_n || core_in_reset)
+        continue;
+      if (egress_request[p]) begin
+        if (model.waiting[p] - claims[p].size() <= 0)
+          fail($sformatf("egress %0d requests with no finished cell waiting", p));
+        if (egress_grant[p])
+          claims[p].push_back(cycle + 1);
+      end
+    end
+  endfunction
+
+  // APB
+  bit apb_drop = 0;                                // the master abandons its access at presetn
+
+  always @(negedge pclk)
+    if (armed) begin
+      if (!apb_pready && apb_prdata != 0)
+        fail("apb_prdata not zero while apb_pready is low");
+      if (apb_pready && !(apb_psel && apb_penable))
+        fail("apb_pready high outside an access phase");
+    end
+
+  always @(negedge clk)
+    if (armed) begin
+      if (!presetn && (apb_pready || apb_pslverr || apb_prdata != 0))
+        fail("APB outputs not low while presetn is low");
+      if (scan_out != 0)
+        fail("scan_out not low");
+    end
+
+  int apb_access_cycles = 0;                       // pclk cycles of the last access phase
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit ended);
+    int waited = 0;
+    rdata = '0;
+    slverr = 1'b0;
+    ended = 1'b0;
+    @(negedge pclk);
+    if (!presetn)
+      return;
+    apb_drop = 0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    if (!apb_drop) begin
+      apb_penable = 1'b1;
+      forever begin
+        #0.5;
+        if (apb_drop)
+          break;
+        if (apb_pready) begin
+          rdata = apb_prdata;
+          slverr = apb_pslverr;
+          ended = 1'b1;
+          apb_access_cycles = waited + 1;
+          @(negedge pclk);
+          break;
+        end
+        @(negedge pclk);
+        if (++waited > 100) begin
+          fail($sformatf("APB access to %h did not end", address));
+          break;
+        end
+      end
+    end
+    if (!apb_drop) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] wdata, bit expect_error = 0);
+    logic [31:0] rdata;
+    bit slverr, ended;
+    apb_access(1'b1, address, wdata, rdata, slverr, ended);
+    if (!ended)
+      fail($sformatf("APB write to %h did not end", address));
+    else if (slverr != expect_error)
+      fail($sformatf("APB write to %h ended with pslverr %0d, expected %0d", address, slverr,
+                     expect_error));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] rdata, input bit expect_error = 0);
+    bit slverr, ended;
+    apb_access(1'b0, address, '0, rdata, slverr, ended);
+    if (!ended)
+      fail($sformatf("APB read of %h did not end", address));
+    else if (slverr != expect_error)
+      fail($sformatf("APB read of %h ended with pslverr %0d, expected %0d", address, slverr,
+                     expect_error));
+    else if (expect_error && rdata != 0)
+      fail($sformatf("APB read of %h with error returned %h, expected 0", address, rdata));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    if (rdata !== expected)
+      fail($sformatf("%s read %h, expected %h", what, rdata, expected));
+  endtask
+
+  task automatic check_config(string when);
+    logic [31:0] rdata;
+    apb_read(ADDR_CONFIG, rdata);
+    if (rdata[3:0] != 4'(BANKS) || !rdata[8])
+      fail($sformatf("CONFIG %s read %h, expected BANKS %0d and bit 8 high", when, rdata, BANKS));
+  endtask
+
+  task automatic check_counters(string when);
+    $display("NOTE counters %s: %0d count zero, %0d mismatch, %0d range, %0d done", when,
+             model.err_count_zero, model.err_mismatch, model.err_range, model.cells_done);
+    apb_expect(ADDR_ERR_COUNT_ZERO, model.err_count_zero, {"ERR_COUNT_ZERO ", when});
+    apb_expect(ADDR_ERR_MISMATCH, model.err_mismatch, {"ERR_MISMATCH ", when});
+    apb_expect(ADDR_ERR_RANGE, model.err_range, {"ERR_RANGE ", when});
+    apb_expect(ADDR_CELLS_DONE, model.cells_done, {"CELLS_DONE ", when});
+  endtask
+
+  task automatic clear_counters();
+    apb_write(ADDR_ERR_COUNT_ZERO, 32'hFFFF_FFFF);
+    apb_write(ADDR_ERR_MISMATCH, 32'h0);
+    apb_write(ADDR_ERR_RANGE, 32'h1234_5678);
+    apb_write(ADDR_CELLS_DONE, 32'h0);
+    model.err_count_zero = 0;
+    model.err_mismatch = 0;
+    model.err_range = 0;
+    model.cells_done = 0;
+  endtask
+
+  // RESETS
+  int core_release_cycle = 0;
+
+  // Returns the given time after a rising pclk edge, which places a reset edge between
+  // pclk edges.
+  task automatic at_pclk_offset(realtime offset);
+    @(posedge pclk);
+    #(offset);
+  endtask
+
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    core_in_reset = 1;
+    core_reset_fall_cycle = cycle;
+    clear_traffic_state();
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+  endtask
+
+  // After rst_n rises every ingress port must become ready within 200 clk cycles.
+  task automatic wait_core_ready();
+    int waited = 0;
+    while (1) begin
+      @(negedge clk);
+      waited = cycle - core_release_cycle;
+      if (ingress_ready[0] && ingress_ready[1] && ingress_ready[2] && ingress_ready[3])
+        break;
+      if (waited > 200) begin
+        fail($sformatf("ingress not ready %0d cycles after rst_n rose", waited));
+        break;
+      end
+    end
+    core_in_reset = 0;
+  endtask
+
+  task automatic assert_apb_reset();
+    presetn = 1'b0;
+    apb_drop = 1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic power_on_reset();
+    #1.0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_in_reset = 1;
+    core_reset_fall_cycle = cycle;
+    repeat (4) @(negedge clk);
+    armed = 1;
+    repeat (3) @(posedge pclk);
+    #2.0;
+    presetn = 1'b1;
+    release_core_reset();
+    wait_core_ready();
+  endtask
+
+  // WAITS
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_taken(int max_cycles = 5000);
+    int start = cycle;
+    while (queued_offers() > 0) begin
+      @(negedge clk);
+      if (cycle - start > max_cycles) begin
+        fail($sformatf("%0d contributions not taken after %0d cycles", queued_offers(), max_cycles));
+        for (int p = 0; p < PORTS; p++)
+          port_queue[p].delete();
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(int max_cycles = 5000);
+    int start = cycle;
+    wait_taken(max_cycles);
+    while (model.total_waiting() > 0) begin
+      @(negedge clk);
+      if (cycle - start > max_cycles) begin
+        fail($sformatf("%0d finished cells not delivered after %0d cycles", model.total_waiting(),
+                       max_cycles));
+        break;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic drain_all(int max_cycles = 20000);
+    random_traffic = 0;
+    for (int p = 0; p < PORTS; p++)
+      grant_percent[p] = 100;
+    valid_percent = 100;
+    wait_delivered(max_cycles);
+    wait_cycles(40);
+    for (int p = 0; p < PORTS; p++)
+      if (egress_request[p])
+        fail($sformatf("egress %0d still requests after every cell was delivered", p));
+  endtask
+
+  // LATENCY MEASUREMENT
+  // The sum is written when both SRAMs of half B (1 and 3) have been written for the row.
+  function automatic int sum_written_edge(int partition, int bank, int row, int after_edge);
+    int last_half = -1;
+    for (int sram = 1; sram <= 3; sram += 2) begin
+      int found = -1;
+      foreach (write_history[i])
+        if (write_history[i].partition == partition && write_history[i].bank == bank &&
+            write_history[i].sram == sram && write_history[i].address == row &&
+            write_history[i].edge_index >= after_edge) begin
+          found = write_history[i].edge_index;
+          break;
+        end
+      if (found < 0)
+        return -1;
+      if (found > last_half)
+        last_half = found;
+    end
+    return last_half;
+  endfunction
+
+  int ingress_first_min = 1000, ingress_first_max = -1;
+  int ingress_add_min = 1000, ingress_add_max = -1;
+
+  task automatic measure_latencies();
+    group_begin("ingress and egress latency per partition, bank and egress port");
+    for (int partition = 0; partition < 4; partition++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int egress_port = 0; egress_port < PORTS; egress_port++) begin
+          int row = 250 - egress_port;
+          logic [10:0] cell_id = make_cell(partition, bank, row);
+          int port = (partition + egress_port) % PORTS;
+          cell_rounds[cell_id]++;
+          for (int k = 0; k < 2; k++) begin
+            int take, written, latency;
+            grant_percent[egress_port] = 0;
+            write_history.delete();
+            record_writes = 1;
+            push_offer(port, make_header(cell_id, 2, egress_port), random_data(0));
+            wait_taken(100);
+            take = last_take_edge[port];
+            wait_cycles(30);
+            record_writes = 0;
+            written = sum_written_edge(partition, bank, row, take);
+            latency = written - take;
+            if (written < 0)
+              fail($sformatf("no sum written for partition %0d bank %0d row %0d", partition, bank, row));
+            else if (latency > 11)
+              fail($sformatf("ingress latency %0d cycles at partition %0d bank %0d, limit 11", latency,
+                             partition, bank));
+            if (written >= 0 && k == 0) begin
+              if (latency < ingress_first_min) ingress_first_min = latency;
+              if (latency > ingress_first_max) ingress_first_max = latency;
+            end else if (written >= 0) begin
+              if (latency < ingress_add_min) ingress_add_min = latency;
+              if (latency > ingress_add_max) ingress_add_max = latency;
+            end
+          end
+          if (!egress_request[egress_port])
+            fail($sformatf("egress %0d does not request a finished cell", egress_port));
+          grant_percent[egress_port] = 100;
+          wait_delivered(100);
+        end
+    if (ingress_first_max != ingress_first_min || ingress_add_max != ingress_add_min)
+      fail($sformatf("ingress latency differs between partitions and banks: %0d..%0d first, %0d..%0d add",
+                     ingress_first_min, ingress_first_max, ingress_add_min, ingress_add_max));
+    if (egress_latency_max != egress_latency_min)
+      fail($sformatf("egress latency differs: %0d..%0d", egress_latency_min, egress_latency_max));
+    group_end();
+  endtask
+
+  // TESTS
+  task automatic test_random_traffic(int seed);
+    int phases = 16;
+    group_begin("random multi-port traffic with random grants");
+    if (seed % 2 == 0)
+      multi_pool = 16;
+    random_traffic = 1;
+    for (int phase = 0; phase < phases; phase++) begin
+      offer_percent = random_range(10, 60);
+      valid_percent = random_range(50, 100);
+      for (int p = 0; p < PORTS; p++)
+        grant_percent[p] = random_percent(20) ? 0 : random_range(10, 100);
+      wait_cycles(800);
+    end
+    drain_all();
+    group_end();
+
+    group_begin("error and completion counters after random traffic");
+    check_counters("after random traffic");
+    group_end();
+  endtask
+
+  task automatic test_back_to_back();
+    logic [15:0] pairs [$];
+    logic [63:0] chains [$];
+    logic [255:0] first, second;
+
+    group_begin("eight back-to-back contributions to one cell from one port");
+    for (int k = 0; k < 32; k++) begin
+      logic [10:0] cell_id = make_cell(k % 4, (k / 4) % BANKS, 100 + k);
+      push_round(k % 4, cell_id, 8, (k + 1) % 4, 0);
+      if (k % 4 == 3)
+        wait_delivered(300);
+    end
+    group_end();
+
+    group_begin("eight back-to-back contributions to one cell from four ports");
+    for (int k = 0; k < 8; k++) begin
+      logic [10:0] cell_id = make_cell(k % 4, (k / 4) % BANKS, 30 + k);
+      for (int c = 0; c < 2; c++)
+        for (int p = 0; p < PORTS; p++)
+          push_offer(p, make_header(cell_id, 8, k % 4), random_data(1));
+      cell_rounds[cell_id]++;
+      wait_delivered(300);
+    end
+    for (int k = 0; k < 8; k++) begin
+      logic [10:0] cell_id = make_cell(k % 4, k % BANKS, 40 + k);
+      for (int c = 0; c < 2; c++)
+        for (int p = 0; p < PORTS; p++)
+          push_offer(p, make_header(cell_id, 8, k % 4), random_data(1));
+      cell_rounds[cell_id]++;
+    end
+    wait_delivered(1000);
+    group_end();
+
+    group_begin("rounding, special values and flushing");
+    // Pairs of BF16 values summed in one element each: ties on bit 16, overflow in the
+    // sum and in the BF16 rounding, infinities, NaNs, zero signs, flushed inputs and underflow.
+    pairs = '{16'h3F80, 16'h3B80,  16'h3F81, 16'h3B80,  16'h7F80, 16'h3F80,  16'h7F80, 16'hFF80,
+              16'h7FA0, 16'h3F80,  16'h0040, 16'h0000,  16'h8000, 16'h8000,  16'h3F80, 16'hBF80,
+              16'h7F7F, 16'h7F7F,  16'h7F7F, 16'h7B00,  16'h0080, 16'h8081,  16'hBFC0, 16'h3FC0,
+              16'h8001, 16'h8000,  16'hFF81, 16'h3F80,  16'hFF80, 16'hFF7F,  16'h0000, 16'h8000,
+              16'h4B80, 16'h3F80,  16'hCB00, 16'h3F00,  16'h3380, 16'hB380,  16'h0001, 16'h3F80};
+    for (int round = 0; round * 16 < pairs.size() / 2; round++) begin
+      logic [10:0] cell_id = make_cell(round % 4, 0, 60 + round);
+      first = random_data(0);
+      second = random_data(0);
+      for (int e = 0; e < ELEMENTS; e++)
+        if ((round * 16 + e) * 2 + 1 < pairs.size()) begin
+          first[16*e +: 16] = pairs[(round * 16 + e) * 2];
+          second[16*e +: 16] = pairs[(round * 16 + e) * 2 + 1];
+        end
+      push_offer(round % 4, make_header(cell_id, 2, 0), first);
+      push_offer(round % 4, make_header(cell_id, 2, 0), second);
+      cell_rounds[cell_id]++;
+      push_offer(round % 4, make_header(make_cell(round % 4, 0, 70 + round), 1, 1), first);
+      push_offer(round % 4, make_header(make_cell(round % 4, 0, 80 + round), 1, 2), second);
+    end
+    wait_delivered(500);
+    group_end();
+
+    group_begin("FP32 rounding seen through the BF16 result");
+    // Each chain ends one FP32 unit below a BF16 tie, then adds half a unit or a little
+    // more or less, so the FP32 rounding decides the BF16 result.
+    chains = '{64'h3F81_3B80_B400_3380, 64'h3F80_3B80_B400_3380, 64'h3F81_3B80_B400_3381,
+               64'h3F81_3B80_B400_337F, 64'hBF81_BB80_3400_B380, 64'h3F81_3B80_B400_3300,
+               64'h4B00_3F00_3F80_3F00, 64'h3F83_3B80_B400_3380};
+    for (int round = 0; round < 2; round++) begin
+      logic [10:0] cell_id = make_cell(2, BANKS - 1, 64 + round);
+      logic [255:0] step [4];
+      for (int k = 0; k < 4; k++)
+        for (int e = 0; e < ELEMENTS; e++)
+          step[k][16*e +: 16] = chains[(e + round) % 8][16*(3-k) +: 16];
+      for (int k = 0; k < 4; k++)
+        push_offer(1, make_header(cell_id, 4, 2), step[k]);
+      cell_rounds[cell_id]++;
+    end
+    wait_delivered(300);
+    group_end();
+
+    group_begin("255 contributions to one cell from one port");
+    push_round(2, make_cell(1, BANKS - 1, 90), 255, 3, 0);
+    wait_delivered(3000);
+    group_end();
+
+    group_begin("counters after back-to-back traffic");
+    check_counters("after back-to-back traffic");
+    group_end();
+  endtask
+
+  task automatic test_queued_rounds();
+    group_begin("second round two cycles behind the first, egress held (R2)");
+    for (int gap = 1; gap <= 4; gap++) begin
+      logic [10:0] cell_id = make_cell(gap % 4, gap % BANKS, 8);
+      grant_percent[1] = 0;
+      push_round(0, cell_id, 1, 1, 0);
+      push_idle(0, gap - 1);
+      push_round(0, cell_id, 1, 1, 0);
+      wait_taken(200);
+      wait_cycles(100);
+      if (beats_on_port[1] != 0)
+        fail("egress 1 delivered while its grants were held");
+      grant_percent[1] = 100;
+      wait_delivered(300);
+      beats_on_port[1] = 0;
+    end
+    group_end();
+
+    group_begin("two and three queued rounds of one cell, egress held");
+    begin
+      logic [10:0] two_rounds = make_cell(1, BANKS - 1, 20);
+      logic [10:0] three_rounds = make_cell(2, 0, 21);
+      int other_beats;
+      grant_percent[2] = 0;
+      push_round(2, two_rounds, 3, 2, 0);
+      push_round(2, two_rounds, 2, 2, 0);
+      push_round(1, three_rounds, 2, 2, 0);
+      push_round(1, three_rounds, 3, 2, 0);
+      push_round(1, three_rounds, 1, 2, 0);
+      wait_cycles(100);
+      // Other banks and ports keep flowing while the held rounds wait.
+      other_beats = beats_on_port[0];
+      for (int k = 0; k < 6; k++)
+        push_round(3, make_cell(3, k % BANKS, 22 + k), 2, 0, 0);
+      wait_cycles(300);
+      if (beats_on_port[0] - other_beats != 6)
+        fail($sformatf("%0d of 6 cells for a free egress port delivered while port 2 was held",
+                       beats_on_port[0] - other_beats));
+      if (beats_on_port[2] != 0)
+        fail("egress 2 delivered while its grants were held");
+      grant_percent[2] = 100;
+      wait_delivered(500);
+      if (beats_on_port[2] != 5)
+        fail($sformatf("egress 2 delivered %0d rounds, expected 5", beats_on_port[2]));
+    end
+    group_end();
+
+    group_begin("egress-read burst while a last contribution is being written (R1)");
+    // Twelve cells per held port fill its output FIFO and staging register, so the
+    // release makes bank 0 read cells for three ports in quick succession.
+    for (int offset = -16; offset <= 8; offset++) begin
+      logic [10:0] target = make_cell(0, 0, 100 + offset + 16);
+      int last_take;
+      for (int p = 0; p < 3; p++)
+        grant_percent[p] = 0;
+      grant_percent[3] = 100;
+      for (int p = 0; p < 3; p++)
+        for (int k = 0; k < 12; k++)
+          push_round(p, make_cell(0, 0, 130 + 12 * p + k), 1, p, 0);
+      wait_taken(300);
+      wait_cycles(60);
+      for (int k = 0; k < 3; k++)
+        push_offer(3, make_header(target, 4, 3), random_data(0));
+      cell_rounds[target]++;
+      wait_taken(100);
+      wait_cycles(20);
+      if (offset < 0) begin
+        for (int p = 0; p < 3; p++)
+          grant_percent[p] = 100;
+        wait_cycles(-offset);
+        push_offer(3, make_header(target, 4, 3), random_data(0));
+      end else begin
+        push_offer(3, make_header(target, 4, 3), random_data(0));
+        wait_taken(100);
+        last_take = last_take_edge[3];
+        while (cycle + 1 < last_take + offset)
+          @(negedge clk);
+      end
+      for (int p = 0; p < 3; p++)
+        grant_percent[p] = 100;
+      wait_delivered(500);
+    end
+    group_end();
+  endtask
+
+  task automatic test_single_cell_egress();
+    group_begin("single cells with grants held high, each delivered once (R5)");
+    for (int egress_port = 0; egress_port < PORTS; egress_port++)
+      for (int partition = 0; partition < 4; partition++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          grant_percent[egress_port] = 100;
+          push_round(partition, make_cell(partition, bank, 4 + egress_port), 1, egress_port, 0);
+          wait_delivered(100);
+        end
+    group_end();
+
+    group_begin("single cells with sparse grants, each delivered once (R5)");
+    for (int k = 0; k < 48; k++) begin
+      int egress_port = k % PORTS;
+      grant_percent[egress_port] = 30;
+      push_round(k % 4, make_cell((k / 4) % 4, k % BANKS, 12 + k), 1, egress_port, 0);
+      wait_cycles(random_range(0, 12));
+    end
+    wait_delivered(1000);
+    group_end();
+
+    group_begin("more single cells than an output FIFO holds, grants held high (R5)");
+    for (int k = 0; k < 40; k++)
+      push_round(k % 4, make_cell(k % 4, (k / 4) % BANKS, 70 + k), 1, 0, 0);
+    for (int p = 0; p < PORTS; p++)
+      grant_percent[p] = 100;
+    wait_delivered(2000);
+    if (beats_on_port[0] < 40)
+      fail("cells lost on egress 0");
+    group_end();
+
+    group_begin("counters after single-cell traffic");
+    check_counters("after single cells");
+    group_end();
+  endtask
+
+  task automatic test_workload();
+    int batches = 40;
+    int first_beat, rows_base = 16;
+    real rate;
+
+    measure_latencies();
+    $display("FIGURE ingress_latency_cycles %0d", ingress_first_max > ingress_add_max ?
+             ingress_first_max : ingress_add_max);
+    $display("FIGURE egress_latency_cycles %0d", egress_latency_max);
+    $display("FIGURE latency_spread_cycles %0d",
+             max3(ingress_first_max - ingress_first_min, ingress_add_max - ingress_add_min,
+                  egress_latency_max - egress_latency_min));
+
+    group_begin("sustained rate, one cell in flight per bank, eight contributions each");
+    for (int p = 0; p < PORTS; p++)
+      grant_percent[p] = 100;
+    valid_percent = 100;
+    first_beat = beat_edges.size();
+    for (int batch = 0; batch < batches; batch++)
+      for (int k = 0; k < 8; k++)
+        for (int bank = 0; bank < BANKS; bank++)
+          for (int p = 0; p < PORTS; p++) begin
+            logic [10:0] cell_id = make_cell(p, bank, rows_base + batch);
+            push_offer(p, make_header(cell_id, 8, (2 * p + bank) % 4), random_data(0));
+            if (k == 0)
+              cell_rounds[cell_id]++;
+          end
+    wait_delivered(batches * 40);
+    if (beat_edges.size() - first_beat != batches * 4 * BANKS)
+      fail($sformatf("%0d of %0d workload cells delivered", beat_edges.size() - first_beat,
+                     batches * 4 * BANKS));
+    else begin
+      // Steady state: the middle of the run, in steps of one cell per bank.
+      int per_step = 4 * BANKS;
+      int from = first_beat + 8 * per_step - 1;
+      int to = first_beat + (batches - 8) * per_step - 1;
+      rate = real'(beat_edges[to] - beat_edges[from]) / real'(batches - 16);
+      $display("FIGURE cycles_per_eight_cells %0.2f", rate);
+      if (BANKS == 2 && rate > 17.0)
+        fail($sformatf("sustained rate %0.2f cycles per eight cells, limit 17", rate));
+    end
+    group_end();
+
+    group_begin("counters after the workload");
+    check_counters("after the workload");
+    group_end();
+  endtask
+
+  function automatic int max3(int a, int b, int c);
+    int m = a > b ? a : b;
+    return m > c ? m : c;
+  endfunction
+
+  task automatic test_egress_backpressure();
+    int total = 400;
+    group_begin("egress 0 held until ingress stops, then released (R3)");
+    grant_percent[0] = 0;
+    for (int k = 0; k < total; k++) begin
+      push_round((k / 3) % 4, make_cell(k % 4, (k / 4) % BANKS, k / (4 * BANKS)), 1, 0, 0);
+    end
+    while (cycle - last_any_take < 300)
+      @(negedge clk);
+    if (queued_offers() == 0)
+      fail($sformatf("all %0d cells for a held port were taken; ingress never stopped", total));
+    for (int p = 0; p < PORTS; p++)
+      if (port_queue[p].size() > 0 && ingress_ready[p])
+        fail($sformatf("ingress %0d still ready with a held port", p));
+    if (!egress_request[0])
+      fail("egress 0 not requesting while held with finished cells");
+    if (beats_on_port[0] != 0)
+      fail("egress 0 delivered without a grant");
+    $display("NOTE ingress stopped after %0d of %0d cells", takes, total);
+    grant_percent[0] = 100;
+    wait_delivered(5000);
+    if (beats_on_port[0] != total)
+      fail($sformatf("egress 0 delivered %0d cells, expected %0d", beats_on_port[0], total));
+    group_end();
+
+    group_begin("counters after backpressure");
+    check_counters("after backpressure");
+    group_end();
+  endtask
+
+  task automatic test_error_counts();
+    logic [10:0] cell_id;
+    group_begin("count zero is dropped and counted");
+    cell_id = make_cell(0, 0, 3);
+    push_offer(0, make_header(cell_id, 0, 0), random_data(0));
+    push_round(0, cell_id, 3, 0, 0);
+    port_queue[0].insert(2, '{idle: 1'b0, header: make_header(cell_id, 0, 0), data: random_data(0)});
+    push_offer(1, make_header(make_cell(1, BANKS - 1, 3), 0, 1), random_data(0));
+    wait_delivered(300);
+    check_counters("after count-zero contributions");
+    group_end();
+
+    group_begin("count mismatch is dropped and counted");
+    cell_id = make_cell(2, BANKS - 1, 5);
+    push_round(2, cell_id, 4, 2, 0);
+    port_queue[2].insert(1, '{idle: 1'b0, header: make_header(cell_id, 5, 2), data: random_data(0)});
+    port_queue[2].insert(3, '{idle: 1'b0, header: make_header(cell_id, 1, 2), data: random_data(0)});
+    wait_delivered(300);
+    // A new round behind a finished sum that waits for egress is no mismatch.
+    grant_percent[3] = 0;
+    cell_id = make_cell(3, 0, 6);
+    push_round(3, cell_id, 2, 3, 0);
+    push_round(3, cell_id, 5, 3, 0);
+    wait_taken(300);
+    wait_cycles(50);
+    grant_percent[3] = 100;
+    wait_delivered(300);
+    check_counters("after mismatches");
+    group_end();
+
+    group_begin("cells with cell[10] high");
+    for (int p = 0; p < PORTS; p++) begin
+      cell_id = out_of_range_cell(p, 200 + p);
+      push_offer(p, make_header(cell_id, 2, p), random_data(1));
+      push_offer(p, make_header(cell_id, 2, p), random_data(1));
+      if (BANKS == 2)
+        cell_rounds[cell_id]++;
+    end
+    wait_delivered(300);
+    check_counters(BANKS == 1 ? "after out-of-range cells" : "after high cells");
+    group_end();
+
+    group_begin("counters clear on write");
+    clear_counters();
+    check_counters("after clearing");
+    group_end();
+  endtask
+
+  task automatic test_register_access();
+    logic [31:0] rdata;
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h01C, 12'h024, 12'h028, 12'h040, 12'h100,
+                                  12'h800, 12'hFFC};
+
+    group_begin("reset values");
+    apb_expect(ADDR_ID, ID_VALUE, "ID");
+    check_config("after reset");
+    apb_expect(ADDR_SCRATCH, 32'h0, "SCRATCH");
+    check_counters("after reset");
+    group_end();
+
+    group_begin("SCRATCH read and write, address bits [1:0] ignored");
+    apb_write(ADDR_SCRATCH, 32'hFFFF_FFFF);
+    apb_expect(ADDR_SCRATCH, 32'hFFFF_FFFF, "SCRATCH");
+    apb_write(ADDR_SCRATCH | 12'h1, 32'hA5A5_5A5A);
+    apb_expect(ADDR_SCRATCH | 12'h3, 32'hA5A5_5A5A, "SCRATCH through address 0x00B");
+    apb_write(ADDR_SCRATCH | 12'h2, 32'h0123_4567);
+    apb_expect(ADDR_SCRATCH, 32'h0123_4567, "SCRATCH");
+    apb_expect(ADDR_ID | 12'h2, ID_VALUE, "ID through address 0x002");
+    group_end();
+
+    group_begin("writes to read-only registers");
+    apb_write(ADDR_ID, 32'h0, 1);
+    apb_write(ADDR_CONFIG, 32'hFFFF_FFFF, 1);
+    apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    check_config("after a write");
+    group_end();
+
+    group_begin("unmapped addresses");
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], rdata, 1);
+      apb_write(unmapped[i], 32'hDEAD_BEEF, 1);
+    end
+    apb_expect(ADDR_SCRATCH, 32'h0123_4567, "SCRATCH after unmapped writes");
+    check_counters("after unmapped writes");
+    group_end();
+
+    group_begin("counters count and clear");
+    for (int k = 0; k < 5; k++) begin
+      logic [10:0] cell_id = make_cell(k % 4, k % BANKS, 40 + k);
+      push_offer(k % 4, make_header(cell_id, 0, 0), random_data(0));
+      push_round(k % 4, cell_id, 3, k % 4, 0);
+      port_queue[k % 4].insert(port_queue[k % 4].size() - 1,
+                               '{idle: 1'b0, header: make_header(cell_id, 7, 0), data: random_data(0)});
+    end
+    if (BANKS == 1)
+      push_offer(0, make_header(out_of_range_cell(0, 9), 1, 0), random_data(0));
+    wait_delivered(500);
+    check_counters("after events");
+    clear_counters();
+    check_counters("after clearing");
+    group_end();
+
+    group_begin("counter cleared while events arrive");
+    begin
+      int before_clear, after_clear;
+      logic [31:0] counted;
+      for (int k = 0; k < 400; k++)
+        push_offer(k % 4, make_header(make_cell(k % 4, 0, 1), 0, 0), random_data(0));
+      wait_cycles(20);
+      before_clear = takes;
+      apb_write(ADDR_ERR_COUNT_ZERO, 32'h0);
+      after_clear = takes;
+      wait_taken(1000);
+      wait_cycles(50);
+      apb_read(ADDR_ERR_COUNT_ZERO, counted);
+      if (counted < takes - after_clear || counted > takes - before_clear)
+        fail($sformatf("ERR_COUNT_ZERO %0d after a clear, expected %0d to %0d", counted,
+                       takes - after_clear, takes - before_clear));
+      clear_counters();
+    end
+    group_end();
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] rdata;
+    bit slverr, ended;
+
+    group_begin("core reset in mid-traffic with full bank queues (R14)");
+    apb_write(ADDR_SCRATCH, 32'h5A5A_0001);
+    for (int p = 0; p < PORTS; p++)
+      grant_percent[p] = 0;
+    for (int k = 0; k < 120; k++)
+      push_round(k % 4, make_cell(0, 0, k), 1, k % 2, 0);
+    random_traffic = 1;
+    offer_percent = 40;
+    wait_cycles(400);
+    if (queued_offers() == 0)
+      fail("ingress never backed up before the core reset");
+    fork
+      begin
+        apb_access(1'b0, ADDR_SCRATCH, '0, rdata, slverr, ended);
+      end
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #1.3;
+        assert_core_reset();
+        random_traffic = 0;
+        for (int p = 0; p < PORTS; p++)
+          grant_percent[p] = 100;
+      end
+    join
+    if (!ended || !slverr || rdata != 0)
+      fail($sformatf("APB read pending at core reset ended %0d pslverr %0d data %h", ended, slverr, rdata));
+    wait_cycles(6);
+    at_pclk_offset(2.0);
+    release_core_reset();
+    apb_access(1'b0, ADDR_SCRATCH, '0, rdata, slverr, ended);
+    if (!ended || !slverr || rdata != 0)
+      fail($sformatf("APB read starting just after core reset ended %0d pslverr %0d data %h",
+                     ended, slverr, rdata));
+    wait_core_ready();
+    repeat (10) @(posedge pclk);
+    apb_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after core reset");
+    check_config("after core reset");
+    check_counters("after core reset");
+    for (int k = 0; k < 120; k++) begin
+      push_offer(k % 4, make_header(make_cell(0, 0, k), 2, (k + 1) % 4), random_data(1));
+      push_offer((k + 1) % 4, make_header(make_cell(0, 0, k), 2, (k + 1) % 4), random_data(1));
+      cell_rounds[make_cell(0, 0, k)]++;
+    end
+    wait_delivered(3000);
+    check_counters("after traffic following core reset");
+    group_end();
+
+    group_begin("core reset in mid-traffic with random grants");
+    random_traffic = 1;
+    for (int p = 0; p < PORTS; p++)
+      grant_percent[p] = 50;
+    wait_cycles(700);
+    #(period_ns * 0.37);
+    assert_core_reset();
+    random_traffic = 0;
+    wait_cycles(3);
+    release_core_reset();
+    wait_core_ready();
+    random_traffic = 1;
+    wait_cycles(600);
+    drain_all();
+    repeat (10) @(posedge pclk);
+    check_counters("after the second core reset");
+    group_end();
+
+    group_begin("rst_n pulse after four accesses with one pending (R8)");
+    apb_write(ADDR_SCRATCH, 32'h1111_1111);
+    apb_expect(ADDR_SCRATCH, 32'h1111_1111, "SCRATCH");
+    apb_write(ADDR_SCRATCH, 32'h2222_2222);
+    apb_expect(ADDR_SCRATCH, 32'h2222_2222, "SCRATCH");
+    fork
+      apb_access(1'b1, ADDR_SCRATCH, 32'h3333_3333, rdata, slverr, ended);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #3.0;
+        assert_core_reset();
+        #1.0;
+        release_core_reset();
+      end
+    join
+    if (!ended || !slverr)
+      fail($sformatf("APB write pending at the rst_n pulse ended %0d pslverr %0d", ended, slverr));
+    wait_core_ready();
+    repeat (10) @(posedge pclk);
+    apb_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after the rst_n pulse");
+    apb_expect(ADDR_ID, ID_VALUE, "ID after the rst_n pulse");
+    apb_write(ADDR_SCRATCH, 32'h4444_4444);
+    apb_expect(ADDR_SCRATCH, 32'h4444_4444, "SCRATCH after the rst_n pulse");
+    push_round(1, make_cell(1, 0, 7), 3, 2, 0);
+    wait_delivered(300);
+    group_end();
+  endtask
+
+  task automatic send_count_zero(int count);
+    for (int k = 0; k < count; k++)
+      push_offer(k % 4, make_header(make_cell(k % 4, 0, 9), 0, 0), random_data(0));
+    wait_taken(500);
+    wait_cycles(60);
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] rdata, previous;
+    bit slverr, ended;
+    int access_cycles, start;
+
+    group_begin("APB reset in mid-traffic");
+    apb_write(ADDR_SCRATCH, 32'hCAFE_0001);
+    access_cycles = apb_access_cycles;
+    random_traffic = 1;
+    for (int p = 0; p < PORTS; p++)
+      grant_percent[p] = 70;
+    wait_cycles(300);
+    at_pclk_offset(3.0);
+    assert_apb_reset();
+    wait_cycles(60);
+    at_pclk_offset(2.0);
+    presetn = 1'b1;
+    apb_access(1'b0, ADDR_SCRATCH, '0, rdata, slverr, ended);
+    if (!ended || slverr || rdata != 32'hCAFE_0001)
+      fail($sformatf("read in the first pclk cycle after presetn ended %0d pslverr %0d data %h",
+                     ended, slverr, rdata));
+    else if (apb_access_cycles > access_cycles + 20)
+      fail($sformatf("access after presetn took %0d pclk cycles, %0d without a reset", apb_access_cycles,
+                     access_cycles));
+    wait_cycles(300);
+    drain_all();
+    check_counters("after APB reset in mid-traffic");
+    group_end();
+
+    group_begin("presetn pulse after four accesses with one pending (R8)");
+    apb_write(ADDR_ERR_COUNT_ZERO, 32'h0);
+    model.err_count_zero = 0;
+    apb_expect(ADDR_ERR_COUNT_ZERO, 32'h0, "ERR_COUNT_ZERO");
+    apb_write(ADDR_SCRATCH, 32'h5555_5555);
+    apb_expect(ADDR_SCRATCH, 32'h5555_5555, "SCRATCH");
+    send_count_zero(5);
+    fork
+      apb_access(1'b0, ADDR_ERR_COUNT_ZERO, '0, rdata, slverr, ended);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #3.0;
+        assert_apb_reset();
+        #1.0;
+        presetn = 1'b1;
+      end
+    join
+    if (ended)
+      fail("APB access pending at the presetn pulse returned a response");
+    send_count_zero(3);
+    apb_expect(ADDR_ERR_COUNT_ZERO, 32'd8, "ERR_COUNT_ZERO after the presetn pulse");
+    apb_expect(ADDR_SCRATCH, 32'h5555_5555, "SCRATCH after the presetn pulse");
+    apb_expect(ADDR_ID, ID_VALUE, "ID after the presetn pulse");
+    group_end();
+
+    group_begin("presetn just before a clk edge, command FIFO empty");
+    for (int k = 0; k < 8; k++) begin
+      apb_write(ADDR_ERR_COUNT_ZERO, 32'h0);
+      model.err_count_zero = 0;
+      repeat (6) @(posedge pclk);
+      send_count_zero(k + 1);
+      @(posedge pclk);
+      #(1.0 + 0.7 * k);
+      @(posedge clk);
+      #(period_ns - 0.05);
+      assert_apb_reset();
+      #(1.0 + 2.0 * k);
+      presetn = 1'b1;
+      send_count_zero(2);
+      apb_expect(ADDR_ERR_COUNT_ZERO, k + 3, "ERR_COUNT_ZERO after presetn");
+    end
+    group_end();
+
+    group_begin("presetn at each core cycle of an access");
+    apb_write(ADDR_SCRATCH, 32'h0);
+    start = cycle;
+    apb_write(ADDR_SCRATCH, 32'h0);
+    access_cycles = cycle - start + 2;
+    previous = 0;
+    for (int k = 0; k <= access_cycles; k++) begin
+      logic [31:0] value = 32'h7700_0000 + k;
+      fork
+        apb_access(1'b1, ADDR_SCRATCH, value, rdata, slverr, ended);
+        begin
+          @(negedge pclk);
+          @(posedge clk);
+          repeat (k) @(posedge clk);
+          #(period_ns * 0.4);
+          assert_apb_reset();
+          #1.5;
+          presetn = 1'b1;
+        end
+      join
+      apb_expect(ADDR_ID, ID_VALUE, $sformatf("ID after presetn at core cycle %0d", k));
+      apb_read(ADDR_SCRATCH, rdata);
+      if (rdata != value && rdata != previous)
+        fail($sformatf("SCRATCH %h after presetn at core cycle %0d, expected %h or %h", rdata, k,
+                       previous, value));
+      check_config("after presetn");
+      previous = rdata;
+    end
+    group_end();
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    int seed = 1;
+    int watchdog_us = 150;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random_traffic";
+    random_seed(seed);
+    $display("TEST %s seed %0d, BANKS %0d, clk period %0.3f ns", test_name, seed, BANKS, period_ns);
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        $display("ERROR watchdog expired in %s at cycle %0d", group_name, cycle);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    power_on_reset();
+    case (test_name)
+      "random_traffic":      test_random_traffic(seed);
+      "back_to_back":        test_back_to_back();
+      "queued_rounds":       test_queued_rounds();
+      "single_cell_egress":  test_single_cell_egress();
+      "workload":            test_workload();
+      "egress_backpressure": test_egress_backpressure();
+      "error_counts":        test_error_counts();
+      "register_access":     test_register_access();
+      "core_reset":          test_core_reset();
+      "apb_reset":           test_apb_reset();
+      default:               fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    group_begin("end of run: nothing left to deliver");
+    drain_all(5000);
+    for (int c = 0; c < CELLS; c++)
+      if (model.finished[c].size() != 0)
+        fail($sformatf("cell %0d finished and never delivered", c));
+    group_end();
+
+    $display("RESULT %s: %0d contributions, %0d beats, %0d errors", test_name, takes, beats, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
