@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Usage: tools/bench.sh [--rtl DIR] [--build DIR] [--period NS] ["+test=NAME +seed=N" ...]
+# Without run entries, the runs of designs/srb_top.json are used.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+rtl_dir=$root/rtl
+build_dir=$root/build/bench
+period=0.952
+entries=()
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --rtl) rtl_dir=$(cd "$2" && pwd); shift 2 ;;
+    --build) mkdir -p "$2"; build_dir=$(cd "$2" && pwd); shift 2 ;;
+    --period) period=$2; shift 2 ;;
+    *) entries+=("$1"); shift ;;
+  esac
+done
+
+if [ ${#entries[@]} -eq 0 ]; then
+  mapfile -t entries < <(python3 -c '
+import json, sys
+for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
+    print(entry)' "$root/designs/srb_top.json")
+fi
+
+mkdir -p "$build_dir"
+
+# The standard-cell clock gate is modelled here because the kit ships it only as a
+# gate-level model with a UDP latch.
+cat > "$build_dir/icg_model.sv" <<'MODEL'
+module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic enable_latch;
+  always_latch
+    if (!CLK)
+      enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+MODEL
+
+files=("$rtl_dir/srb_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
+  [ "$(basename "$file")" = srb_pkg.sv ] || files+=("$file")
+done
+files+=("$root/tb/srb_tb_pkg.sv" "$root/tb/fakeram_256x128.sv" "$root/tb/fakeregfile_128x64.sv"
+        "$build_dir/icg_model.sv" "$root/tb/srb_tb.sv")
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module srb_tb -Mdir "$build_dir/obj" -o srb_tb "${files[@]}" > "$build_dir/build.log" 2>&1 || {
+  grep -E '%Error' "$build_dir/build.log" | head -30
+  echo "bench build failed, see $build_dir/build.log"
+  exit 1
+}
+
+status=0
+for entry in "${entries[@]}"; do
+  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  log=$build_dir/$name.log
+  start=$(date +%s.%N)
+  (cd "$root" && "$build_dir/obj/srb_tb" $entry +period_ns=$period) > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v "^- " "$log" | tail -n 1)
+  printf '%-40s %6.1f s  %s\n' "$name" "$seconds" "$last"
+  [ "$last" = "BENCH PASS" ] || status=1
+done
+exit $status
