@@ -100,6 +100,8 @@ lib = { slow = "build/srb_top/views/srb_partition_slow.lib", typical = "build/sr
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+model = ["tb/fakeregfile_128x64.sv"]
