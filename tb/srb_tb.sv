@@ -337,7 +337,7 @@ module srb_tb;
         path_cache[entry.path] = (partition << 8) | ((bank < 0 ? 0 : bank) << 4) | sram;
       end
       location = path_cache[entry.path];
-      record.edge_index = cycle - int'((edge_time - entry.when) / period_ns + 0.5);
+      record.edge_index = cycle - int'((edge_time - entry.when) / period_ns);
       record.partition = location >> 8;
       record.bank = (location >> 4) & 15;
       record.sram = location & 15;
