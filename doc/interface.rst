@@ -3,7 +3,7 @@ Interface
 
 Montgomery-SRB sums contributions of sixteen BF16 values into cells of sixteen FP32 partial sums.
 A contribution names its cell and the number of contributions that the cell expects.
-When the last one has arrived, the sum is rounded to BF16 and offered on the egress port that the contribution names.
+When the last one has arrived, the sum is rounded to BF16 and offered on the egress port that the last contribution names.
 Everything in this document can be seen at the ports of ``srb_top`` and is what the testbench checks.
 
 Clocks and resets
@@ -59,7 +59,7 @@ A contribution is taken on a rising edge at which ``valid`` and ``ready`` are bo
 ``valid`` may rise and fall freely, and ``ready`` may be low for any number of cycles.
 The reserved bits are ignored.
 ``count`` is the number of contributions that the cell expects in this round, 1 to 255.
-``egress_port`` names the egress port that will carry the finished cell.
+``egress_port`` names the egress port for the finished cell, as set out in section Cell rounds.
 
 Cell address map
 ^^^^^^^^^^^^^^^^
@@ -91,11 +91,13 @@ Cell rounds
 A cell is idle after reset.
 The first contribution to an idle cell starts a round, stores its own values widened to FP32 and records ``count``.
 Each later contribution of the round adds its values into the stored FP32 sums, element by element.
-The round completes with its ``count``-th contribution.
+The round completes with its ``count``-th contribution, and the finished cell goes to the egress port that this contribution names.
+The ``egress_port`` of the earlier contributions of the round is ignored.
 The cell then awaits egress, and is idle again once its sum has been read out for egress.
 
 Contributions from one ingress port are summed in the order in which the port took them.
 Contributions to one cell from different ports are summed in an order that the block chooses, and the order is free.
+If such contributions name different egress ports, the round's egress port therefore depends on that order.
 A contribution to a cell whose completed sum still awaits egress is held until that sum has been read out, and then starts the next round.
 Held contributions keep their order, so rounds never mix.
 A count of 1 completes the round with its first contribution.
@@ -122,6 +124,9 @@ A contribution in error is dropped, counted in a register, and leaves the cell a
      - ``ERR_RANGE``
 
 A dropped contribution is still taken at the ingress port.
+A contribution that fits more than one case is counted once.
+At ``BANKS`` = 1 a contribution to a cell out of range is counted in ``ERR_RANGE`` whatever its count, 0 included.
+A count of 0 is counted in ``ERR_COUNT_ZERO``, also while a round of the cell is in progress.
 The count check is made in the order in which the cell's contributions are summed.
 
 Egress ports
@@ -158,7 +163,7 @@ A grant in a cycle in which ``request`` is low claims nothing and gets no beat.
 Grants may be given in consecutive cycles, and each one that claims a cell gets its own beat.
 ``cell`` and ``data`` are zero in cycles in which ``valid`` is low.
 
-Each finished cell is delivered exactly once, on the port that its contributions named.
+Each finished cell is delivered exactly once, on the egress port of its round.
 The order of cells on one port is free.
 A port holds up to eight finished cells.
 When its grants are held off, finished cells back up into the partitions, and contributions that would finish another cell for that port stop being taken, in the end at the ingress ports.

@@ -112,45 +112,61 @@ A lane is a two-stage FP32 adder, with an align register followed by an add, nor
 A first contribution stores its widened operand instead of adding, so a freed cell needs no clearing.
 We keep the issue slot of a first contribution even though its lanes ignore the stored sum, so the slot pattern does not depend on the flags.
 
-The cycle table counts edges from the one that takes the contribution at the ingress port, without contention and with an empty bank queue.
+The cycle tables count edges from the one that takes the contribution at the ingress port, or samples the grant, without contention and with an empty bank queue.
+Each latency is the number of the last edge in its table.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ingress path
+     - registers loaded
    * - 0
      - ingress port register (handshake)
+     - ``head_valid``, ``head_header``, ``head_data`` in ``srb_ingress_port``
    * - 1
      - crossbar output register, credit taken
+     - ``out_valid``, ``out_header``, ``out_data`` and ``credit`` in ``srb_ingress_xbar``
    * - 2
      - station
+     - ``q`` of the stations ``u_in_valid`` and ``u_in_beat`` (``srb_station``) in ``srb_top``
    * - 3
-     - partition pin register (``in_*``)
+     - partition pin register
+     - ``input_valid``, ``input_header``, ``input_data`` in ``srb_partition``
    * - 4
      - count table read
+     - read of ``u_table`` in ``srb_count_table``, and ``beat_valid``, ``beat_header``, ``beat_data`` in ``srb_partition``
    * - 5
      - first and last flags and count update, beat written into the bank queue
+     - write of ``u_table`` (``srb_count_table``), and ``head_valid``, ``head_wait`` and the ``head_*`` fields in ``srb_bank_queue``
    * - 6
      - bank issue, half A read
+     - ``read_a`` and ``issue_*`` in ``srb_bank``, read of SRAMs 0 and 2
    * - 7
      - half A align register, half B read
+     - ``align_*`` in ``srb_fp32_lane`` (half A), ``read_b`` and ``align_valid`` in ``srb_bank``, read of SRAMs 1 and 3
    * - 8
      - half A add register, half B align register
+     - ``result`` (half A) and ``align_*`` (half B) in ``srb_fp32_lane``, ``result_valid`` in ``srb_bank``
    * - 9
      - half A written, half B add register
+     - write of SRAMs 0 and 2, ``result`` in ``srb_fp32_lane`` (half B)
    * - 10
      - half B written (sum written)
+     - write of SRAMs 1 and 3, ``completion_valid`` in ``srb_bank``
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - egress path
+     - registers loaded
    * - 0
      - grant register at the east pins
+     - ``grant_q`` in ``srb_egress_port``
    * - 1
      - egress register, from the head of the output FIFO
+     - ``egress_valid``, ``egress_cell``, ``egress_data`` in ``srb_egress_port``
 
 The count table's read data comes 218 ps after the clock, plus 10% derate, so the flags and the count update get a cycle of their own (edge 5).
 From the partition pin register to the half B write is exactly seven edges, and this must hold for both banks of every partition.
