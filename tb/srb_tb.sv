@@ -750,7 +750,7 @@ module srb_tb;
 
   task automatic test_back_to_back();
     logic [15:0] pairs [$];
-    logic [63:0] chains [$];
+    logic [79:0] chains [$];
     logic [255:0] first, second;
 
     group_begin("eight back-to-back contributions to one cell from one port");
@@ -824,6 +824,69 @@ module srb_tb;
       cell_rounds[cell_id]++;
     end
     wait_delivered(300);
+    group_end();
+
+    group_begin("alignment sticky and rounding sticky seen through the BF16 result");
+    // Each chain ends on an FP32 sum whose low half sits at or next to 0x8000, where one unit
+    // of FP32 error changes the BF16 result. The first round turns on the alignment sticky of
+    // the stored sum's lowest bit (elements 0 to 7) and on the sticky of a difference that
+    // loses one bit (elements 8 to 15). The second round has carry-out sums above a tie by
+    // their lowest bit alone, and the first chains again in the other half. Zeros pad short
+    // chains.
+    chains = '{80'h4429_B4C0_38D6_B857_4490, 80'h3916_453D_C620_0000_0000,
+               80'hBD62_33B5_3F36_BEE5_B3FE, 80'hB87E_C451_C488_0000_0000,
+               80'h3FF5_33BE_C09F_0000_0000, 80'hB8EB_C4B3_4561_0000_0000,
+               80'h4429_B4C0_38D6_B857_4490, 80'h3916_453D_C620_0000_0000,
+               80'h40EE_B5D0_C211_0000_0000, 80'hB8DD_4400_3784_442F_B493,
+               80'hC3D6_38AF_450F_0000_0000, 80'h3F7C_B4ED_C103_0000_0000,
+               80'hB478_4056_B507_C197_3115, 80'h3215_3216_4080_B48C_4003,
+               80'h3866_B64D_C1E0_4480_C3A9, 80'h3EB6_BF21_3458_4087_0000,
+               80'h34B3_4260_3888_36CE_4477, 80'h3460_41C8_3789_4368_0000,
+               80'h3413_3E48_3FFC_0000_0000, 80'h368D_40B8_426A_0000_0000,
+               80'h3044_3229_3376_3D88_3F78, 80'h3764_364E_411C_4379_4010,
+               80'h3882_389B_4370_44FB_0000, 80'h34B3_4260_3888_36CE_4477};
+    for (int e = 0; e < 8; e++)
+      chains.push_back(chains[e]);
+    for (int partition = 0; partition < 4; partition++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int round = 0; round < 2; round++) begin
+          logic [10:0] cell_id = make_cell(partition, bank, 140 + round);
+          for (int k = 0; k < 5; k++) begin
+            for (int e = 0; e < ELEMENTS; e++)
+              first[16*e +: 16] = chains[ELEMENTS * round + e][16*(4-k) +: 16];
+            push_offer(partition, make_header(cell_id, 5, bank + 2 * round), first);
+          end
+          cell_rounds[cell_id]++;
+        end
+    wait_delivered(500);
+    group_end();
+
+    group_begin("sums with one low bit beside a BF16 tie, through busy banks");
+    // Every element ends on 1.0 to 2.0 with 0x8000 plus one bit in the low half of its FP32
+    // sum, or 0x8000 alone, so a low sum bit lost or stuck on its way through the bank flips
+    // the BF16 result. Single cells for other ports go between the contributions, so that
+    // results wait in the write-back buffers behind issues and egress reads.
+    for (int round = 0; round < 32; round++)
+      for (int partition = 0; partition < 4; partition++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          logic [10:0] cell_id = make_cell(partition, bank, 150 + round % 16);
+          int port = (partition + round) % 4;
+          logic [255:0] step [3];
+          for (int e = 0; e < ELEMENTS; e++) begin
+            int position = (round + e) % 16;
+            logic sign = random_percent(50);
+            step[0][16*e +: 16] = {sign, 8'd127, 7'(random32()) & 7'h7E};
+            step[1][16*e +: 16] = {sign, 8'd119, 7'h00};
+            step[2][16*e +: 16] = position == 15 ? 16'h0000 : {sign, 8'(104 + position), 7'h00};
+          end
+          for (int k = 0; k < 3; k++) begin
+            push_offer(port, make_header(cell_id, 3, round % 4), step[k]);
+            push_round(port, make_cell(partition, bank, 170 + 3 * (round % 16) + k), 1,
+                       (round + 1) % 4, 0);
+          end
+          cell_rounds[cell_id]++;
+        end
+    wait_delivered(3000);
     group_end();
 
     group_begin("255 contributions to one cell from one port");
@@ -918,6 +981,42 @@ module srb_tb;
         grant_percent[p] = 100;
       wait_delivered(500);
     end
+    group_end();
+
+    group_begin("later round of a held cell entering at egress reads of other rows");
+    // Twelve cells in the other bank fill the FIFO and staging register of egress 1 and leave
+    // three waiting, so the held cell stays in its bank. Sixteen cells of the same bank back
+    // up behind egress 0 with the bank queue empty. Egress 0 is then released and the later round of the held
+    // cell enters the empty queue at each offset, so its lookup meets the bank's egress
+    // reads of other rows.
+    for (int partition = 0; partition < 4; partition++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int offset = 0; offset <= 15; offset++) begin
+          logic [10:0] held = make_cell(partition, bank, 10 + offset);
+          grant_percent[0] = 0;
+          grant_percent[1] = 0;
+          beats_on_port[1] = 0;
+          for (int k = 0; k < 12; k++)
+            push_round(3, make_cell(partition, BANKS - 1 - bank, 40 + k), 1, 1, 0);
+          wait_taken(200);
+          wait_cycles(40);
+          push_round(1, held, 1, 1, 0);
+          for (int k = 0; k < 16; k++)
+            push_round(0, make_cell(partition, bank, 70 + k), 1, 0, 0);
+          wait_taken(200);
+          wait_cycles(40);
+          push_idle(2, offset);
+          push_round(2, held, 1, 1, 0);
+          grant_percent[0] = 100;
+          wait_taken(100);
+          wait_cycles(30);
+          if (beats_on_port[1] != 0)
+            fail("egress 1 delivered while its grants were held");
+          grant_percent[1] = 100;
+          wait_delivered(300);
+          if (beats_on_port[1] != 14)
+            fail($sformatf("egress 1 delivered %0d cells, expected 14", beats_on_port[1]));
+        end
     group_end();
   endtask
 
@@ -1142,6 +1241,41 @@ module srb_tb;
     check_counters("after clearing");
     group_end();
 
+    group_begin("counters past one byte, each cleared alone");
+    begin
+      int events = 300;
+      logic [11:0] order [4] = '{ADDR_CELLS_DONE, ADDR_ERR_COUNT_ZERO, ADDR_ERR_RANGE, ADDR_ERR_MISMATCH};
+      for (int k = 0; k < events; k++)
+        push_offer(k % 4, make_header(make_cell(k % 4, 0, 2), 0, 0), random_data(0));
+      // Each port holds a round open and sends it counts that differ, in its own order.
+      for (int p = 0; p < PORTS; p++) begin
+        logic [10:0] cell_id = make_cell(p, BANKS - 1, 3);
+        push_offer(p, make_header(cell_id, 2, p), random_data(0));
+        for (int k = 0; k < events / PORTS; k++)
+          push_offer(p, make_header(cell_id, 3 + k % 200, p), random_data(0));
+        push_offer(p, make_header(cell_id, 2, p), random_data(0));
+        cell_rounds[cell_id]++;
+      end
+      for (int k = 0; k < events; k++)
+        push_round(k % 4, make_cell(k % 4, (k / 4) % BANKS, 160 + k / (4 * BANKS)), 1, k % 4, 0);
+      if (BANKS == 1)
+        for (int k = 0; k < events; k++)
+          push_offer(k % 4, make_header(out_of_range_cell(k % 4, k % 256), 1, 0), random_data(0));
+      wait_delivered(3000);
+      check_counters("past one byte");
+      foreach (order[i]) begin
+        apb_write(order[i], 32'h0);
+        case (order[i])
+          ADDR_ERR_COUNT_ZERO: model.err_count_zero = 0;
+          ADDR_ERR_MISMATCH:   model.err_mismatch = 0;
+          ADDR_ERR_RANGE:      model.err_range = 0;
+          default:             model.cells_done = 0;
+        endcase
+        check_counters($sformatf("after clearing %h alone", order[i]));
+      end
+    end
+    group_end();
+
     group_begin("counter cleared while events arrive");
     begin
       int before_clear, after_clear;
@@ -1259,6 +1393,29 @@ module srb_tb;
     apb_expect(ADDR_SCRATCH, 32'h4444_4444, "SCRATCH after the rst_n pulse");
     push_round(1, make_cell(1, 0, 7), 3, 2, 0);
     wait_delivered(300);
+    group_end();
+
+    group_begin("core reset with a contribution in every bank pipeline");
+    for (int delay = 1; delay <= 8; delay++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int bank = 0; bank < BANKS; bank++)
+          push_offer(p, make_header(make_cell(p, bank, 30), 2, p), random_data(0));
+      wait_taken(100);
+      wait_cycles(delay);
+      assert_core_reset();
+      wait_cycles(2);
+      release_core_reset();
+      wait_core_ready();
+      // A surviving round would drop the count-1 contribution as a mismatch.
+      for (int p = 0; p < PORTS; p++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          push_round(p, make_cell(p, bank, 30), 1, p, 0);
+          push_round((p + 1) % PORTS, make_cell(p, bank, 31), 2, (p + 2) % PORTS, 1);
+        end
+      wait_delivered(500);
+    end
+    repeat (10) @(posedge pclk);
+    check_counters("after resets with contributions in flight");
     group_end();
   endtask
 
