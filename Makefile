@@ -18,11 +18,13 @@ export RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import js
 export SYNTH_NETLIST = $(PARTITION)/1_synth.v
 export THREADS
 EARLY_OUT ?= build/signoff/srb_partition.early
+LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: all partition-synth partition-floorplan partition-scan partition-place partition-groute \
-	partition-early check-floorplan ci-flow print-early FORCE
+.PHONY: all partition-synth partition-floorplan partition-scan partition-place partition-stitch partition-cts \
+	partition-groute partition-route partition-eco partition-final check-scan partition-early check-floorplan \
+	ci-flow print-early FORCE
 
-all: partition-groute
+all: partition-final
 
 # CONTENT STAMPS
 # A stage reruns only when the content of its inputs changed: the stamp file is rewritten
@@ -59,21 +61,74 @@ $(PARTITION)/3_place.sha1: $(PARTITION)/2_2_scan.odb flow/partition/place.tcl $(
 $(PARTITION)/3_place.odb: $(PARTITION)/3_place.sha1
 	$(PNR) flow/partition/place.tcl
 
+# SCAN CHAINS
+$(PARTITION)/3_2_stitch.sha1: $(PARTITION)/3_place.odb flow/partition/stitch.tcl $(STAGE_COMMON)
+$(PARTITION)/3_2_stitch.odb: $(PARTITION)/3_2_stitch.sha1
+	$(PNR) flow/partition/stitch.tcl
+
+# CLOCK TREE
+$(PARTITION)/4_cts.sha1: $(PARTITION)/3_2_stitch.odb flow/partition/cts.tcl $(STAGE_COMMON)
+$(PARTITION)/4_cts.odb: $(PARTITION)/4_cts.sha1
+	$(PNR) flow/partition/cts.tcl
+
 # GLOBAL ROUTE
-$(PARTITION)/5_1_groute.sha1: $(PARTITION)/3_place.odb flow/partition/groute.tcl $(STAGE_COMMON)
+$(PARTITION)/5_1_groute.sha1: $(PARTITION)/4_cts.odb flow/partition/groute.tcl $(STAGE_COMMON)
 $(PARTITION)/5_1_groute.odb: $(PARTITION)/5_1_groute.sha1
 	$(PNR) flow/partition/groute.tcl
+
+# DETAILED ROUTE
+$(PARTITION)/5_2_route.sha1: $(PARTITION)/5_1_groute.odb flow/partition/route.tcl $(STAGE_COMMON)
+$(PARTITION)/5_2_route.odb: $(PARTITION)/5_2_route.sha1
+	$(PNR) flow/partition/route.tcl
+
+# ROUTED REPAIR
+$(PARTITION)/5_3_eco.sha1: $(PARTITION)/5_2_route.odb flow/partition/eco.tcl $(STAGE_COMMON)
+$(PARTITION)/5_3_eco.odb: $(PARTITION)/5_3_eco.sha1
+	$(PNR) flow/partition/eco.tcl
+
+# FILL, DEF, NETLIST AND ABSTRACT
+$(PARTITION)/6_final.sha1: $(PARTITION)/5_3_eco.odb flow/partition/final.tcl $(STAGE_COMMON)
+$(PARTITION)/6_final.odb: $(PARTITION)/6_final.sha1
+	$(PNR) flow/partition/final.tcl
+
+# GDS
+CELL_VIEWS = $(foreach flavor,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_LAYOUTS = $(foreach flavor,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+$(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb flow/partition/merge_gds.py
+	$(MEASURE) $(LAYOUT_PYTHON) flow/partition/merge_gds.py --def $(PARTITION)/6_final.def --top $(DESIGN_NAME) \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_VIEWS) $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --gds $(CELL_LAYOUTS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(PARTITION)/6_final_gds.log
+
+# TIMING VIEWS
+# One session a corner, from the SDC without its driving cells.
+VIEWS = $(foreach corner,$(VIEW_CORNERS),$(PARTITION)/views/$(DESIGN_NAME)_$(corner).lib)
+$(PARTITION)/views/$(DESIGN_NAME)_%.lib: $(PARTITION)/6_final.odb flow/partition/views.tcl
+	@mkdir -p $(@D)
+	SDC_NO_DRIVERS=1 VIEW_CORNER=$* $(PNR) flow/partition/views.tcl
+
+# CLOCK ARRIVAL AT THE PORT REGISTERS
+$(PARTITION)/6_final_clock.rpt: $(PARTITION)/6_final.odb scripts/clock_report.tcl
+	CLOCK_DB=$(PARTITION)/6_final.odb CLOCK_SPEF=$(PARTITION)/6_final.spef CLOCK_REPORT=$@ $(PNR) scripts/clock_report.tcl
 
 partition-synth: $(PARTITION)/1_synth.v
 partition-floorplan: $(PARTITION)/2_1_floorplan.odb
 partition-scan: $(PARTITION)/2_2_scan.odb
 partition-place: $(PARTITION)/3_place.odb
+partition-stitch: $(PARTITION)/3_2_stitch.odb
+partition-cts: $(PARTITION)/4_cts.odb
 partition-groute: $(PARTITION)/5_1_groute.odb
+partition-route: $(PARTITION)/5_2_route.odb
+partition-eco: $(PARTITION)/5_3_eco.odb
+partition-final: $(PARTITION)/6_final.odb $(PARTITION)/6_final.gds $(VIEWS) $(PARTITION)/6_final_clock.rpt
 
 # CHECKS
 check-floorplan: $(PARTITION)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(PARTITION)/3_place.def --config flow/partition/config.mk \
 	  --limits signoff/srb_partition.limits.toml
+
+check-scan: $(PARTITION)/6_final.odb
+	$(SCAN_SHIFT) $(PARTITION)/6_final.v $(PARTITION)/scan_chains.txt $(PARTITION)/scan_shift
 
 partition-early: $(PARTITION)/3_place.odb
 	$(SIGNOFF) signoff/srb_partition.toml --early $(PARTITION)/3_place.def --out $(EARLY_OUT)
@@ -81,10 +136,11 @@ partition-early: $(PARTITION)/3_place.odb
 # Placed databases for the early sign-off in CI, as NAME:DEF
 EARLY_DEFS += srb_partition:$(PARTITION)/3_place.def
 
-ci-flow: partition-groute
+ci-flow: partition-route
 
 print-early:
 	@echo $(EARLY_DEFS)
 
 # TOP LEVEL
 -include flow/top.mk
+include flow/checks.mk

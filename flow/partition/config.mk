@@ -31,19 +31,47 @@ export TAP_DISTANCE = 25
 # POWER GRID
 export M5_STRAP_PITCH = 5.4
 export M6_STRAP_PITCH = 5.4
+export TABLE_STRAP_PITCH = 1.08
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
 export PLACE_UTIL_MAX = 75
+
+# CLOCK TREE AND REPAIR
+export CTS_BUFFER_SIZES = 4 8 12
+export CTS_FLAVOR = L
+export CTS_MACRO_BUFFER_SIZE = 4
+export CTS_MAX_SKEW = 30
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_ADJUSTMENT = 0.25
+export DROUTE_END_ITER = 64
+export DROUTE_TIME_LIMIT = 2400
+
+# ROUTED REPAIR
+export ECO_ROUNDS = 3
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
+
+# FINISHING
+# Fillers only, because decap cells placed after routing can break spacing to the wires over
+# them. Each flavor is named, since a gap takes the implant of the cells beside it.
+export FILL_CELLS = FILLERxp5 FILLER
+# The fake macros ship no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*
+export VIEW_CORNERS = SS TT FF
 
 # SCAN
 export SCAN_EXCLUDE = *u_reset_sync*
+export SCAN_CHAINS = 8
+export SCAN_COLUMN_FLOPS = 100
+export SCAN_SYNC_FIRST_STAGE = *u_sync*.stage1*
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # SYNTHESIS
 export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*

@@ -97,11 +97,19 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M5 straps across the M4 supply stripes of every SRAM
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_MASTERS) \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeram_256x128 \
   -halo [lrepeat 4 $::env(MACRO_ROW_HALO)]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# The count table is only 8.36 um wide, so the SRAM pitch leaves two strap pairs on it and its
+# current crosses up to 3 um of a thin M4 stripe (0.66% drop at sign-off). It gets dense straps.
+define_pdn_grid -name table -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo [lrepeat 4 $::env(MACRO_ROW_HALO)]
+add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(TABLE_STRAP_PITCH) -offset 0.5
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
 
 pdngen
 

@@ -5,16 +5,27 @@ proc vt_tag {flavor} {
   return [dict get {R RVT L LVT SL SLVT} $flavor]
 }
 
-# TIMING LIBRARIES (SS)
-foreach flavor $::env(VT_FLAVORS) {
-  set vt [vt_tag $flavor]
-  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
-                 SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
-  }
+# TIMING LIBRARIES
+# A stage that sets corners before sourcing this file gets one scene per corner (SS for setup,
+# FF for hold). The SRAM views are typical only and serve every corner.
+if {![info exists corners]} {
+  set corners SS
 }
-foreach macro $::env(MACRO_MASTERS) {
-  read_liberty $platform/lib/NLDM/$macro.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavor $::env(VT_FLAVORS) {
+    set vt [vt_tag $flavor]
+    foreach group {AO_%_C_nldm_211120.lib.gz INVBUF_%_C_nldm_220122.lib.gz OA_%_C_nldm_211120.lib.gz
+                   SEQ_%_C_nldm_220123.lib SIMPLE_%_C_nldm_211120.lib.gz} {
+      read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_[string map [list % $vt _C_ _${corner}_] $group]
+    }
+  }
+  foreach macro $::env(MACRO_MASTERS) {
+    read_liberty {*}$scope $platform/lib/NLDM/$macro.lib
+  }
 }
 
 proc read_physical_libraries {} {

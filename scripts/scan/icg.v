@@ -1,0 +1,9 @@
+// Integrated clock gates of the kit, for simulation: a latch open while CLK is low.
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+  always @(CLK or ENA or SE)
+    if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
