@@ -22,7 +22,7 @@ LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: all partition-synth partition-floorplan partition-scan partition-place partition-stitch partition-cts \
 	partition-groute partition-route partition-eco partition-final check-scan partition-early check-floorplan \
-	ci-flow print-early FORCE
+	ci-flow print-early flow-gate FORCE
 
 all: partition-final
 
@@ -87,7 +87,7 @@ $(PARTITION)/5_3_eco.odb: $(PARTITION)/5_3_eco.sha1
 	$(PNR) flow/partition/eco.tcl
 
 # FILL, DEF, NETLIST AND ABSTRACT
-$(PARTITION)/6_final.sha1: $(PARTITION)/5_3_eco.odb flow/partition/final.tcl $(STAGE_COMMON)
+$(PARTITION)/6_final.sha1: $(PARTITION)/5_3_eco.odb flow/partition/final.tcl scripts/flow_gate.tcl $(STAGE_COMMON)
 $(PARTITION)/6_final.odb: $(PARTITION)/6_final.sha1
 	$(PNR) flow/partition/final.tcl
 
@@ -136,7 +136,7 @@ partition-early: $(PARTITION)/3_place.odb
 # Placed databases for the early sign-off in CI, as NAME:DEF
 EARLY_DEFS += srb_partition:$(PARTITION)/3_place.def
 
-ci-flow: partition-route
+ci-flow: partition-final
 
 print-early:
 	@echo $(EARLY_DEFS)
@@ -144,3 +144,9 @@ print-early:
 # TOP LEVEL
 -include flow/top.mk
 include flow/checks.mk
+
+# ROUTED FIGURES AGAINST THE PENDING LIST
+GATE_REPORTS = srb_partition=$(PARTITION)/6_final_gate.rpt $(TOP_GATE_REPORT)
+
+flow-gate:
+	python3 scripts/flow_gate.py --pending signoff/pending $(GATE_REPORTS)

@@ -11,3 +11,17 @@ VT_SHARE_LIMIT ?= 28
 
 vt-share:
 	python3 scripts/vt_share.py --limit $(VT_SHARE_LIMIT) $(VT_SHARE_NETLISTS)
+
+# LAYOUT PICTURE
+# The picture is committed as doc/srb_top.png; this target makes it again from the routed top.
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	build/srb_partition/srb_partition.lef
+
+doc/srb_top.png: build/srb_top/6_final.def scripts/layout_picture.tcl
+	awk '/^SPECIALNETS/{skip=1} !skip{print} /^END SPECIALNETS/{skip=0}' $< > build/srb_top/picture.def
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/srb_top/picture.def PICTURE_OUT=$@ PICTURE_RESOLUTION=0.8 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+picture: doc/srb_top.png
+.PHONY: picture

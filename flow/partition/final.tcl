@@ -44,3 +44,7 @@ report_checks -path_delay min -corner FF -to [all_outputs] -format end -group_pa
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_final_electrical.rpt
 report_design_area > $build/6_final_area.rpt
+
+# CI GATE
+source scripts/flow_gate.tcl
+write_gate_report $build/6_final_gate.rpt $build/6_final_drc.rpt
