@@ -87,6 +87,9 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   # its hold check on the first edge.
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+  # The crossing bound below would hold scan_en to one core period at the pclk flops, so those
+  # paths get the same ten core cycles.
+  set_max_delay [expr {10 * $clk_period}] -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # CLOCK CROSSINGS

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/setup.tcl
-load_stage 2_floorplan
+load_stage 2_2_scan
 set_dont_use $::env(TOP_DONT_USE)
 
 # FAR INGRESS STATIONS
@@ -26,8 +26,25 @@ proc hold_in_region {name box pattern} {
 hold_in_region station_southeast {150 142 200 197} {g_station\[2\].u_[ic][nr]*}
 hold_in_region station_northeast {150 197 200 252} {g_station\[3\].u_[ic][nr]*}
 
+# PORT BUFFERS
+# Every switching port meets a buffer before any logic.
+buffer_ports -inputs -outputs
+
+# DENSITY BESIDE THE KEEP-OUT
+# The ingress pins, port registers and crossbar crowd the bands beside the keep-out, where the
+# router could not close, while the middle of the spine stays empty. A density cap there spreads
+# them east over wires that the buses need anyway. The caps go again after global placement,
+# because the taps under them would fail the placement check.
+set caps {}
+foreach region $::env(TOP_CROWDED_REGIONS) {
+  lappend caps [create_blockage -region [split $region ,] -max_density $::env(TOP_CROWDED_DENSITY)]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.6
+foreach cap $caps {
+  odb::dbBlockage_destroy $cap
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

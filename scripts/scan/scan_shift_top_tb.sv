@@ -119,6 +119,15 @@ module scan_shift_top_tb;
         history[c].push_back(scan_in[c]);
       end
     end
+    // MISSION MODE
+    // With scan_en low every scan_out must be low, as in the RTL.
+    @(negedge clk);
+    scan_en = 1'b0;
+    repeat (2) @(negedge clk);
+    if (scan_out !== '0) begin
+      $display("scan_out %b with scan_en low, expected all low", scan_out);
+      errors++;
+    end
     for (int c = 0; c < CHAINS; c++) begin
       $display("chain %0d: %0d flops, %0d bits checked", c, length[c], checked[c]);
       if (checked[c] < length[c]) begin
