@@ -143,6 +143,7 @@ print-early:
 
 # TOP LEVEL
 -include flow/top.mk
+include flow/eq.mk
 include flow/checks.mk
 
 # ROUTED FIGURES AGAINST THE PENDING LIST
