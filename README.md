@@ -1,0 +1,74 @@
+# Montgomery-SRB
+
+Montgomery-SRB is a reduce-at-enqueue shared buffer for one four-port group of an accelerator scale-up switch.
+Four ingress ports deliver contributions of sixteen BF16 values, each naming one of 2,048 cells and the number of contributions that the cell expects.
+The block sums them in FP32 in four hardened partitions of two banks each (36 SRAMs in all), rounds each finished cell to BF16 and offers it on one of four egress ports.
+APB registers on their own clock count errors and completed cells.
+It is built in ASAP7 at 1.05 GHz as two levels, `srb_partition` (placed four times) and `srb_top`.
+
+![Routed top: four partitions around the spine, PLL keep-out on the west edge](doc/srb_top.png)
+
+**Status: not signed off.** Both levels are routed to GDS with no router violation and positive flow and flat timing, but neither level has a whole `signoff` run that ends in SIGNOFF PASS. The open items are listed in `signoff/pending` and below.
+
+## Targets and results
+
+Figures come from commit `6be3161` (layout and flat timing), the workload run of the testbench, and the sign-off runs recorded under `runs/`.
+Slack is in ps.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | partition +29.7, top +105.6, flat across both levels +29.7 | flow final stage; `make top-flat-timing` |
+| hold at SS and FF | slack >= 0 | partition +12.6, top +10.2, flat +10.4 at FF | flow final stage; flat timing |
+| one-hop hold between levels | 30 ps margin | 34.1 at FF, 85.7 at SS | flat timing (`runs/srb_top_route.rst`) |
+| ingress latency, equal in every partition and bank | <= 11 cycles | 10, spread 0 | bench `+test=workload` |
+| egress latency, equal in every partition and bank | <= 8 cycles | 1, spread 0 | bench `+test=workload` |
+| sustained rate | 8 cells in 17 cycles | 17.00 cycles per eight cells | bench `+test=workload` |
+| partition starting utilization | 63% | 63.7% at floorplan, 69% routed | `make check-floorplan`, final area report |
+| channel between partitions | <= 12 um | 11.968 um (M5 grid) | top floorplan |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 supply | as specified | flow settings; partition sign-off `routing` passed |
+| SLVT cells | <= 28% | partition 6.0%, top 2.3%, all 5.3% | `make vt-share` on the routed netlists |
+| static IR drop, partition share | <= 0.5% | VDD 0.43%, VSS 0.68% (open) | `signoff --only ir` (`runs/srb_partition_signoff.rst`) |
+| static IR drop, top share | <= 2.5% | not yet run | |
+| cells | about 290,000 | 366,877 routed (partition 72,973 x 4, top 74,985), 296,000 synthesized | routed and synthesized netlists |
+
+## What is closed and what is open
+
+Closed:
+- RTL of every unit, the reference model and a self-checking testbench of eleven runs; `signoff --only lock,design,bench,coverage` passes at both levels.
+- Mutants at the top: 28 of 30 over all modules and 17 of 20 in control logic.
+- Partition: placed, clock tree, routed, ECO, GDS, abstract and timing views at SS, TT and FF. Its first whole sign-off passed slack, electrical, equivalence, RTL match, structure, crossings, LVS, DRC, routing, grid, power and gate-level simulation.
+- Top: scan, clock tree balanced to the partitions within 6 ps, routed with no router violation, GDS with the four partitions, bus plan with extracted delays (`doc/bus_plan.rst`), flat timing across both levels.
+
+Open (each row is in `signoff/pending` with its figure):
+- Partition: the VSS drop beside the count table (0.68%), the mutant score with the partition's own draw (23 of 30), and the record row of a whole run.
+- Top: a whole sign-off run on the final build (the first one read a layout that was rebuilt under it), the reset crossing of `presetn` into the APB handshake, and the top's share of the IR drop with the summed two-level drop.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, `srb_pkg.sv` first |
+| `tb/` | reference model, testbench, memory models, four-state reset check |
+| `tests/` | unit test of the FP32 lane, the one-bank build of the bench |
+| `constraints/` | SDC of each level, modes `func` and `shift` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and final stages of each level, and their make fragments |
+| `scripts/` | the project's own checks (floorplan, routed-figure gate, SLVT share, clock and bus reports, flat timing, summed IR drop, scan shift) |
+| `signoff/` | sign-off configuration of each level, the specification's limits, the pending list |
+| `doc/` | plan, interface specification, design review, bus plan, integration notes |
+| `runs/` | run table and records |
+| `tools/` | everything that names the implementation tools: command lines, synthesis script, run scripts, versions (`tools/README.rst`) |
+
+## Building
+
+The build needs the ASAP7 platform of the installed flow scripts (`$FLOW_HOME`, default `/opt/orfs/flow`), the synthesis, place-and-route, simulation and equivalence tools listed in `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS merge, and the `signoff` command, which judges the result.
+Outputs go to `build/`.
+
+| command | what it does |
+|---|---|
+| `make ci-flow` | both levels from synthesis to the routed database, with flat timing and the scan shift tests |
+| `make flow-gate` | routed figures of each level held against `signoff/pending` |
+| `make eq` | the last netlist of each level proved equal to the RTL |
+| `make partition-final top-final` | also the GDS, abstract and timing views |
+| `make xcheck vt-share check-floorplan` | the project's own checks |
+| `bash .ci/run` | what CI runs |
+| `signoff run signoff/srb_partition.toml`, then `signoff/srb_top.toml` | sign-off, partition first |
