@@ -228,6 +228,9 @@ SCAN_SHIFT_TOP = tools/scan_shift_top.sh
 top-early: $(TOP)/3_place.odb
 	$(SIGNOFF) signoff/srb_top.toml --early $(TOP)/3_place.def --out $(TOP_EARLY_OUT)
 
+# Placed database for the early sign-off in CI
+EARLY_DEFS += srb_top:$(TOP)/3_place.def
+
 top-check-scan: $(TOP)/6_final.odb $(TOP_PARTITION)/scan_chains.txt
 	$(SCAN_SHIFT_TOP) $(TOP)/6_final.v $(TOP)/scan_chains.txt $(TOP_PARTITION)/scan_chains.txt $(TOP)/scan_shift
 

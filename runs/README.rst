@@ -1,58 +1,111 @@
 Runs
 ====
 
-Each decisive run of a level's layout flow has a short record in this folder.
-The table gives the figures at the stage that the run was about.
-Slack is in ps, setup at SS and hold at FF, with extracted parasitics after detailed route.
+Each run that decided something has a short record in this folder.
+Slack is in ps, setup at SS and hold at FF, with extracted parasitics from detailed route on and estimated ones before.
+Area is the cell and macro area of the level (the top's includes its four partitions), with the utilization where the record gives it.
+A blank field was not measured in that run.
 
 .. list-table::
    :header-rows: 1
 
    * - record
-     - stage
-     - setup WNS
-     - hold WNS
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
      - router DRC
-     - result
+     - area um2
+     - commit
+   * - ``trial_placement.rst``
+     - srb_partition
+     - global route
+     - -26.8
+     - -104
+     - +61 (placed)
+     - 0
+     -
+     - 21,451 (68%)
+     - 875fc75
+   * - ``trial_placement.rst``
+     - srb_top
+     - global route
+     - +29.7
+     - 0
+     -
+     - 0
+     -
+     -
+     - 39f01d0
    * - ``srb_partition_scan.rst``
+     - srb_partition
      - scan stitch and shift test
      -
      -
      -
-     - 8 chains of 1,512 or 1,513 flops shift correctly, a broken link fails
+     -
+     -
+     -
+     - 7eca787
    * - ``srb_partition_route.rst``
-     - clock tree to final database
+     - srb_partition
+     - final database
      - +29.7
+     - 0
      - +12.6
      - 0
-     - routed, filled, GDS, LEF and three timing views written
+     - 0
+     - 21,954 (69%)
+     - 7eca787
    * - ``srb_partition_signoff.rst``
+     - srb_partition
      - whole sign-off
      - +40.6
+     - 0
      - +12.2
+     -
      - 0
-     - clock slew and table drop fixed, VSS drop beside the table, mutants and record open
+     - 21,954 (69.5%)
+     - 7eca787
    * - ``srb_top_scan.rst``
-     - top scan swap, stitch and shift test
+     - srb_top
+     - scan stitch and shift test
      -
      -
      -
-     - 16,171 flops swapped, 9 chains (8,038 to 8,043 and 249 flops) shift correctly, a wrong length fails
+     -
+     -
+     -
+     - 6be3161
    * - ``srb_top_clock.rst``
-     - top clock tree and balance
+     - srb_top
+     - clock tree
      - +2.7
+     - 0
      - +10.2
      -
-     - gated trees balanced to the partitions within 6 ps at SS, hold cells allowed, TNS 0, area 137,938 um\ :sup:`2`
+     -
+     - 137,938
+     - 6be3161
    * - ``srb_top_route.rst``
-     - top from placement to GDS and flat timing
-     - +105.6
-     - +10.2
+     - srb_top
+     - final database, flat timing
+     - +105.6 (flat +29.7)
      - 0
-     - TNS 0, no global route overflow, area 138,899 um\ :sup:`2` with the partitions, flat +29.7 setup and +10.4 hold
+     - +10.2 (flat +10.4)
+     - 0
+     - 0
+     - 138,899
+     - 6be3161
    * - ``srb_top_signoff.rst``
-     - top sign-off, first runs
+     - srb_top
+     - sign-off, slack and a stopped whole run
      - +97.2
+     - 0
      - -16.4
      -
-     - failed on hold, port buffers, crossings, gate-level runs and LVS, all mended in the flow or pending
+     -
+     -
+     - 6be3161
