@@ -42,7 +42,21 @@ VDD now passes at 0.43%, but VSS still fails at 0.68% one row east of the table:
 
 The rails there start at the table's halo, and the core M5 straps inside the halo are left out, so the row is fed from the first strap 4 um further east.
 The table's two new clock buffers were legalized onto that spot, next to its clock pins.
-A core strap pair just outside the halo, or the buffers placed beside their leaf buffer instead of at the pins, should cure it, and neither was tried.
+We added one core M5 strap pair just east of the halo, in the power grid of the floorplan script.
+The pair is 0.3 um clear of the halo, because pdngen drops a strap that comes within spacing of a halo, and at 0.1 um it lost the VSS strap over the table's whole height.
+It runs the full core height, and the M6 pattern is unchanged, so the mirrored copies still meet the same top straps.
+The drop at the table's clock buffers fell from 4.78 mV to 1.03 mV on VSS, and the worst point of both nets is now a clock buffer at (187.6, 7.6), well inside the limit.
+Sign-off on the rebuilt layout (``--only ir,slack``) reads:
+
+::
+
+  PASS  slack        36 of 36 items passed
+  pass drop/VDD: 0.27143 % (at most 0.5), 1.9 mV at clkbuf_3_2__f_clk (187.596, 7.56)
+  pass drop/VSS: 0.253 % (at most 0.5), 1.77 mV at clkbuf_3_2__f_clk (187.596, 7.83)
+  figures: period_ns=0.952 setup_slack_ns=0.028222 hold_slack_ns=0.012219
+
+The flow's router check found no violation.
+The new strap blocks six M5 tracks at the north edge, so 252 ingress pins (``in_data``, ``in_header``, ``credit_return``) moved by up to 0.96 um, and the top must be rebuilt on the new abstract.
 
 .. list-table::
    :header-rows: 1
@@ -50,27 +64,32 @@ A core strap pair just outside the halo, or the buffers placed beside their leaf
    * - figure
      - first run
      - after the fixes
+     - with the strap pair
    * - clock slew at TT (ps)
      - 68.0
      - 43 (flow timer, see below)
+     - 43.0 (flow timer)
    * - drop VDD / VSS (%)
      - 0.66 / 0.67
      - 0.43 / 0.68
+     - 0.27 / 0.25
    * - register skew at SS (ps, flow's clock report)
      - 29.2
      - 16.7
+     - not measured
    * - setup / hold slack (ps)
      - +40.6 / +12.2
      - +36.2 / +12.1
+     - +28.2 / +12.2
 
 The clock slew after the fix was read with the flow's own timer at TT on the extracted layout; the sign-off's clocks check on the rebuilt layout had not finished when this record was written, so the clock rows are not in ``signoff/pending``.
+With the strap pair the clock slew was read the same way, and the clocks, electrical and routing checks were not rerun.
 
 Other figures of the first run: cell area 10,360 um2 (utilization 69.5% with macros), 73,233 placed cells, 485,805 um of signal wire, 749,418 vias, no router violation, 58.3 mW in total, clock latency 249 ps and port skew 20 ps.
 
 Open
 ----
 
-The VSS drop next to the table is open.
 The mutants check is the testbench's: 23 of 30 mutants were caught, against 85%.
 The record check needs a whole run with ``--record``, which was not made.
-All three are in ``signoff/pending``.
+Both are in ``signoff/pending``.

@@ -82,6 +82,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 0.3
 
+# The core straps inside the count table's halo are dropped, which left the rows east of it fed
+# from a strap 4 um away, under the table's clock buffers. One more pair stands just outside the halo,
+# 0.3 um clear of it, because pdngen cuts a strap that comes within spacing of a halo (at 0.1 um the
+# VSS strap was lost beside the table).
+set table_box [[lindex $tables 0] getBBox]
+set table_strap [expr {0.048 * ceil(([$table_box xMax] / double($dbu) + $::env(MACRO_ROW_HALO) + 0.3) / 0.048)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset $table_strap \
+  -number_of_straps 1
+
 # The M6 straps of each net are placed symmetric about the horizontal center line, so that
 # the mirrored (MX) copies meet the same M7 straps at the top. VSS sits half a pitch from VDD.
 set m6_width 0.288
