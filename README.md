@@ -12,24 +12,24 @@ It is built in ASAP7 at 1.05 GHz as two levels, `srb_partition` (placed four tim
 
 ## Targets and results
 
-Figures come from commit `6be3161` (layout and flat timing), the workload run of the testbench, and the sign-off runs recorded under `runs/`.
+Layout, flat-timing, equivalence and SLVT figures come from a clean run of `.ci/run` on commit `2506918`; latency and rate from the testbench's workload run; drop from the sign-off runs recorded under `runs/`.
 Slack is in ps.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | partition +29.7, top +105.6, flat across both levels +29.7 | flow final stage; `make top-flat-timing` |
-| hold at SS and FF | slack >= 0 | partition +12.6, top +10.2, flat +10.4 at FF | flow final stage; flat timing |
-| one-hop hold between levels | 30 ps margin | 34.1 at FF, 85.7 at SS | flat timing (`runs/srb_top_route.rst`) |
+| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | partition +21.6, top +98.3, flat across both levels +21.6 | flow final stage; `make top-flat-timing` |
+| hold at SS and FF | slack >= 0 | partition +12.6, top +10.3, flat +11.6 at FF | flow final stage; flat timing |
+| one-hop hold between levels | 30 ps margin | 31.7 at FF, 88.9 at SS | flat timing |
 | ingress latency, equal in every partition and bank | <= 11 cycles | 10, spread 0 | bench `+test=workload` |
 | egress latency, equal in every partition and bank | <= 8 cycles | 1, spread 0 | bench `+test=workload` |
 | sustained rate | 8 cells in 17 cycles | 17.00 cycles per eight cells | bench `+test=workload` |
-| partition starting utilization | 63% | 63.7% at floorplan, 69% routed | `make check-floorplan`, final area report |
+| partition starting utilization | 63% | 63.7% at floorplan, 69% routed (21,974 um2 with the SRAMs) | `make check-floorplan`, final area report |
 | channel between partitions | <= 12 um | 11.968 um (M5 grid) | top floorplan |
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 supply | as specified | flow settings; partition sign-off `routing` passed |
-| SLVT cells | <= 28% | partition 6.0%, top 2.3%, all 5.3% | `make vt-share` on the routed netlists |
-| static IR drop, partition share | <= 0.5% | VDD 0.43%, VSS 0.68% (open) | `signoff --only ir` (`runs/srb_partition_signoff.rst`) |
+| SLVT cells | <= 28% | partition 4.6%, top 1.8%, all 4.0% | `make vt-share` on the routed netlists |
+| static IR drop, partition share | <= 0.5% | VDD 0.27%, VSS 0.25% | `signoff --only ir,slack` (`runs/srb_partition_signoff.rst`) |
 | static IR drop, top share | <= 2.5% | not yet run | |
-| cells | about 290,000 | 366,877 routed (partition 72,973 x 4, top 74,985), 296,000 synthesized | routed and synthesized netlists |
+| cells | about 290,000 | 367,503 routed (partition 73,286 x 4, top 74,359, hold and port buffers included), 299,700 synthesized | routed and synthesized netlists |
 
 ## What is closed and what is open
 
@@ -40,7 +40,7 @@ Closed:
 - Top: scan, clock tree balanced to the partitions within 6 ps, routed with no router violation, GDS with the four partitions, bus plan with extracted delays (`doc/bus_plan.rst`), flat timing across both levels.
 
 Open (each row is in `signoff/pending` with its figure):
-- Partition: the VSS drop beside the count table (0.68%), the mutant score with the partition's own draw (23 of 30), and the record row of a whole run.
+- Partition: the mutant score with the partition's own draw (23 of 30 before the last bench additions), the record row of a whole run, and a whole sign-off run on the final layout (the first one was made before the clock-pin and drop fixes, which were checked alone).
 - Top: a whole sign-off run on the final build (the first one read a layout that was rebuilt under it), the reset crossing of `presetn` into the APB handshake, and the top's share of the IR drop with the summed two-level drop.
 
 ## Layout of the repository
