@@ -60,7 +60,7 @@ The testbench runs are named by their ``+test`` plusarg, and the other rows name
      - With ``BANKS`` = 1 and the two-bank address map, cells 0 and 4 share row 0 and their sums mix.
      - serious at one bank
      - The address map follows ``BANKS`` in ``srb_pkg``. At one bank the row is ``cell[9:2]``, ``cell[10]`` must be zero, and a beat out of range is dropped and counted.
-     - the testbench built with ``BANKS`` = 1, running ``+test=error_counts`` and ``+test=random_traffic``
+     - ``tests/one_bank.sh``: the testbench built with ``BANKS`` = 1, every run but the workload, ``+test=error_counts`` checking ``ERR_RANGE``
    * - R10
      - Ingress registers along a 15 um strip on the west edge. The 562 register outputs of ports 0 and 1 must pass y = 260 um within 15 um, where there are 546 M5 and M7 tracks before power.
      - serious
