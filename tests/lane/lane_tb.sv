@@ -197,7 +197,7 @@ module lane_tb;
     end
   endtask
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   function automatic logic [31:0] random_word();
     return $urandom();
   endfunction
