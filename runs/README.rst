@@ -109,3 +109,13 @@ A blank field was not measured in that run.
      -
      -
      - 6be3161
+   * - ``signoff_final_layouts.rst``
+     - both
+     - sign-off on the CI build of ``2506918``
+     - partition pass, top pass
+     -
+     - partition pass, top pass
+     -
+     - partition pass, top not run
+     -
+     - 2506918

@@ -28,7 +28,7 @@ Slack is in ps.
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 supply | as specified | flow settings; partition sign-off `routing` passed |
 | SLVT cells | <= 28% | partition 4.6%, top 1.8%, all 4.0% | `make vt-share` on the routed netlists |
 | static IR drop, partition share | <= 0.5% | VDD 0.27%, VSS 0.25% | `signoff --only ir,slack` (`runs/srb_partition_signoff.rst`) |
-| static IR drop, top share | <= 2.5% | not yet run | |
+| static IR drop, top share, and the sum of both levels | <= 2.5%, <= 3% | not established: the top's run read 1.36% without the partitions' power | `runs/signoff_final_layouts.rst` |
 | cells | about 290,000 | 367,503 routed (partition 73,286 x 4, top 74,359, hold and port buffers included), 299,700 synthesized | routed and synthesized netlists |
 
 ## What is closed and what is open
@@ -36,12 +36,12 @@ Slack is in ps.
 Closed:
 - RTL of every unit, the reference model and a self-checking testbench of eleven runs; `signoff --only lock,design,bench,coverage` passes at both levels.
 - Mutants at the top: 28 of 30 over all modules and 17 of 20 in control logic.
-- Partition: placed, clock tree, routed, ECO, GDS, abstract and timing views at SS, TT and FF. Its first whole sign-off passed slack, electrical, equivalence, RTL match, structure, crossings, LVS, DRC, routing, grid, power and gate-level simulation.
-- Top: scan, clock tree balanced to the partitions within 6 ps, routed with no router violation, GDS with the four partitions, bus plan with extracted delays (`doc/bus_plan.rst`), flat timing across both levels.
+- Partition: placed, clock tree, routed, ECO, GDS, abstract and timing views at SS, TT and FF. Its first whole sign-off passed slack, electrical, equivalence, RTL match, structure, crossings, LVS, DRC, routing, grid, power and gate-level simulation, and the run on the final layout also passed clocks and IR drop.
+- Top: scan, clock tree balanced to the partitions within 6 ps, routed with no router violation, GDS with the four partitions, bus plan with extracted delays (`doc/bus_plan.rst`), flat timing across both levels. Sign-off on the final layout passed slack, electrical, gate-level simulation, equivalence, RTL match, structure, placement and power.
 
 Open (each row is in `signoff/pending` with its figure):
-- Partition: the mutant score with the partition's own draw (23 of 30 before the last bench additions), the record row of a whole run, and a whole sign-off run on the final layout (the first one was made before the clock-pin and drop fixes, which were checked alone).
-- Top: a whole sign-off run on the final build (the first one read a layout that was rebuilt under it), the reset crossing of `presetn` into the APB handshake, and the top's share of the IR drop with the summed two-level drop.
+- Partition: the mutant score with the partition's own draw (25 of 30, against 26), and the record row of a whole run.
+- Top: the reset crossing of `presetn` into the APB handshake flops, LVS and DRC on the final layout, and the top's IR drop with the partitions' power and the summed two-level drop.
 
 ## Layout of the repository
 
