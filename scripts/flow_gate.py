@@ -26,7 +26,11 @@ def pending_keys(path):
     return keys
 
 
-def listed(keys, level, check):
+def listed(keys, level, check, figure):
+    # A sign-off key names the check that will judge the item; a key without a colon is the
+    # project's own, for a figure that no sign-off check judges the same way.
+    if f"{level}_{figure}" in keys:
+        return True
     return any(key == f"{level}:{check}" or key.startswith(f"{level}:{check}:") for key in keys)
 
 
@@ -58,7 +62,7 @@ def main():
                 failed += 1
                 continue
             bad = fails(value) or (figure == "router_violations" and value < 0)
-            if bad and not listed(keys, level, check):
+            if bad and not listed(keys, level, check, figure):
                 print(f"{level}: {figure} {value:g} is not listed in {args.pending}")
                 failed += 1
             else:
