@@ -7,14 +7,22 @@ The top's GDS was written with ``make top-gds`` before its run reached LVS, afte
 Partition
 ---------
 
-Every check that had finished when this record was written passed, among them the two that failed on the first layout::
+The whole run took 53 minutes. Twenty-six checks passed, among them the two that failed on the first layout, and DRC, LVS and gate-level simulation on this layout::
 
   PASS  clocks       10 of 10 items passed
   PASS  ir           2 of 2 items passed
   PASS  slack        36 of 36 items passed
   PASS  lvs          7 of 7 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+  FAIL  record       0 of 1 items passed
+        fail pending/run: nothing fails under the pending row srb_partition:record:run: remove the row
+  SIGNOFF FAIL srb_partition (not signed off): 26 passed; failed: record; open: mutants
 
-The drop is 0.27% on VDD and 0.25% on VSS against the partition's 0.5%.
+The drop is 0.27% on VDD and 0.25% on VSS against the partition's 0.5%, setup slack +28.2 ps, and the workload's power 58.1 mW.
+The run wrote the partition's figures to ``runs/signoff.csv``, so the record row is removed from the pending list.
+The mutant score is the one open item of the partition.
 
 Top
 ---

@@ -1,0 +1,17 @@
+name,figure,value
+srb_partition,bench_cycles_per_eight_cells,17
+srb_partition,bench_egress_latency_cycles,1
+srb_partition,bench_ingress_latency_cycles,10
+srb_partition,bench_latency_spread_cycles,0
+srb_partition,cell_area_um2,10346.5
+srb_partition,core_area_um2,31629.9
+srb_partition,die_area_um2,31808
+srb_partition,excepted_endpoints,0
+srb_partition,exceptions,4
+srb_partition,hold_slack_ns,0.012219
+srb_partition,period_ns,0.952
+srb_partition,power_mw,58.0929
+srb_partition,setup_slack_ns,0.028222
+srb_partition,synth_cells,63346
+srb_partition,timed_endpoints,50954
+srb_partition,wire_length_um,483334

@@ -36,11 +36,11 @@ Slack is in ps.
 Closed:
 - RTL of every unit, the reference model and a self-checking testbench of eleven runs; `signoff --only lock,design,bench,coverage` passes at both levels.
 - Mutants at the top: 28 of 30 over all modules and 17 of 20 in control logic.
-- Partition: placed, clock tree, routed, ECO, GDS, abstract and timing views at SS, TT and FF. Its first whole sign-off passed slack, electrical, equivalence, RTL match, structure, crossings, LVS, DRC, routing, grid, power and gate-level simulation, and the run on the final layout also passed clocks and IR drop.
+- Partition: placed, clock tree, routed, ECO, GDS, abstract and timing views at SS, TT and FF. A whole sign-off run on the final layout passed every check but the mutant score (26 checks, among them slack, clocks, IR drop, DRC, LVS, equivalence and gate-level simulation), and wrote the partition's row of `runs/signoff.csv`.
 - Top: scan, clock tree balanced to the partitions within 6 ps, routed with no router violation, GDS with the four partitions, bus plan with extracted delays (`doc/bus_plan.rst`), flat timing across both levels. Sign-off on the final layout passed slack, electrical, gate-level simulation, equivalence, RTL match, structure, placement and power.
 
 Open (each row is in `signoff/pending` with its figure):
-- Partition: the mutant score with the partition's own draw (25 of 30, against 26), and the record row of a whole run.
+- Partition: the mutant score with the partition's own draw (25 of 30, against 26). It is the partition's only open item.
 - Top: the reset crossing of `presetn` into the APB handshake flops, LVS and DRC on the final layout, and the top's IR drop with the partitions' power and the summed two-level drop.
 
 ## Layout of the repository
