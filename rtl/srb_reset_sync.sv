@@ -7,6 +7,7 @@ module srb_reset_sync (
 );
 
   logic [2:0] stages;
+  logic       bypass_n;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n)
@@ -15,6 +16,14 @@ module srb_reset_sync (
       stages <= {stages[1:0], 1'b1};
   end
 
-  assign synced_n = test_mode ? reset_n : stages[2];
+  // The pin enters the output only through this cell, which is held low outside test mode. A plain
+  // mux lets synthesis add a consensus term that carries the raw pin into every register's reset.
+  AND2x2_ASAP7_75t_R u_bypass (
+    .A (reset_n),
+    .B (test_mode),
+    .Y (bypass_n)
+  );
+
+  assign synced_n = bypass_n || (stages[2] && !test_mode);
 
 endmodule
