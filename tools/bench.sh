@@ -28,7 +28,7 @@ fi
 mkdir -p "$build_dir"
 
 # The standard-cell clock gate is modelled here because the kit ships it only as a
-# gate-level model with a UDP latch.
+# gate-level model with a UDP latch. The reset bypass gate comes along with it.
 cat > "$build_dir/icg_model.sv" <<'MODEL'
 module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic enable_latch;
@@ -36,6 +36,10 @@ module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, in
     if (!CLK)
       enable_latch = ENA | SE;
   assign GCLK = CLK & enable_latch;
+endmodule
+
+module AND2x2_ASAP7_75t_R (output logic Y, input logic A, input logic B);
+  assign Y = A & B;
 endmodule
 MODEL
 

@@ -49,6 +49,11 @@ else
   cell_options=(-v "$kit_cells" -nospecify)
 fi
 
+# The reset synchronizers' bypass gate is a kit cell too.
+simple_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+[ -f "$simple_cells" ] || { echo "xcheck: no model of AND2x2_ASAP7_75t_R in $simple_cells" >&2; exit 2; }
+cell_options+=(-v "$simple_cells" -nospecify)
+
 # SIMULATION
 # Four-state from the start: no register initialization option is given.
 log=$(mktemp)
