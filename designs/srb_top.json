@@ -70,6 +70,7 @@
       "+test=single_cell_egress",
       "+test=workload",
       "+test=egress_backpressure",
+      "+test=egress_capacity",
       "+test=error_counts",
       "+test=register_access",
       "+test=core_reset",

@@ -168,6 +168,7 @@ The order of cells on one port is free.
 A port holds up to eight finished cells.
 When its grants are held off, finished cells back up into the partitions, and contributions that would finish another cell for that port stop being taken, in the end at the ingress ports.
 Nothing is dropped.
+Starting from an idle block with one egress port's grants held off, an ingress port that offers distinct cells with a count of 1, all for that egress port and one bank of one partition, has exactly 27 of them taken before its ``ready`` stays low.
 
 Latency and throughput
 ----------------------

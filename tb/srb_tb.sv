@@ -1139,6 +1139,62 @@ module srb_tb;
     group_end();
   endtask
 
+  task automatic test_egress_capacity();
+    // Output FIFO 8, staging register 1, completion queue 8, bank queue 8, ingress port 2.
+    int capacity = 27;
+    int extra = 5;
+    int targets [4][2] = '{'{0, 0}, '{0, 1}, '{3, 0}, '{3, 1}};
+
+    group_begin("cells one ingress port can send toward a held egress port");
+    foreach (targets[i]) begin
+      int partition = targets[i][0];
+      int bank = targets[i][1];
+      int port = i % PORTS;
+      int egress_port = (i + 2) % PORTS;
+      int taken_before = takes;
+      int delivered_before = beats_on_port[egress_port];
+      int start = cycle;
+      int quiet = 0;
+      int accepted;
+      if (bank >= BANKS)
+        continue;
+
+      grant_percent[egress_port] = 0;
+      for (int k = 0; k < capacity + extra; k++)
+        push_round(port, make_cell(partition, bank, 10 + k), 1, egress_port, 0);
+      while (quiet < 200) begin
+        @(negedge clk);
+        quiet = ingress_ready[port] ? 0 : quiet + 1;
+        if (cycle - start > 2000) begin
+          fail($sformatf("ingress %0d still ready %0d cycles after egress %0d was held", port,
+                         cycle - start, egress_port));
+          break;
+        end
+      end
+      accepted = takes - taken_before;
+      $display("NOTE partition %0d bank %0d: ingress %0d took %0d cells for held egress %0d", partition,
+               bank, port, accepted, egress_port);
+      if (accepted != capacity)
+        fail($sformatf("partition %0d bank %0d: ingress %0d took %0d cells for held egress %0d, expected %0d",
+                       partition, bank, port, accepted, egress_port, capacity));
+      if (!egress_request[egress_port])
+        fail($sformatf("egress %0d not requesting while held with finished cells", egress_port));
+      if (beats_on_port[egress_port] != delivered_before)
+        fail($sformatf("egress %0d delivered without a grant", egress_port));
+
+      grant_percent[egress_port] = 100;
+      wait_delivered(1000);
+      if (beats_on_port[egress_port] - delivered_before != capacity + extra)
+        fail($sformatf("egress %0d delivered %0d cells, expected %0d", egress_port,
+                       beats_on_port[egress_port] - delivered_before, capacity + extra));
+    end
+    group_end();
+
+    group_begin("counters after the capacity runs");
+    check_counters("after the capacity runs");
+    group_end();
+  endtask
+
   task automatic test_error_counts();
     logic [10:0] cell_id;
     group_begin("count zero is dropped and counted");
@@ -1558,6 +1614,7 @@ module srb_tb;
       "single_cell_egress":  test_single_cell_egress();
       "workload":            test_workload();
       "egress_backpressure": test_egress_backpressure();
+      "egress_capacity":     test_egress_capacity();
       "error_counts":        test_error_counts();
       "register_access":     test_register_access();
       "core_reset":          test_core_reset();
