@@ -57,7 +57,9 @@ TOP_CTS_BUFFER_SIZES = 4 8 12
 TOP_CTS_MAX_SKEW = 30
 TOP_SETUP_MARGIN = 10
 TOP_HOLD_MARGIN = 10
-TOP_ONE_HOP_HOLD_MARGIN = 30
+# Paths of one hop between the levels need 30 ps of hold in flat timing, which reads them up to
+# 6 ps worse than the partition's view does, so the view is held to 36.
+TOP_ONE_HOP_HOLD_MARGIN = 36
 # Every ingress input needs hold buffers against the derated clock latency, and so does every scan
 # link between leaf clusters, which passes the tool's default cap of a fifth of the cells.
 TOP_HOLD_BUFFER_PERCENT = 40

@@ -49,12 +49,21 @@ if {[llength $nets]} {
 
 # ROUTED REPAIR
 # Each round repairs on extracted wires, reroutes the touched nets and is taken back if it made
-# timing or the route worse.
+# timing or the route worse. The one-hop paths keep the clock stage's larger hold margin here too,
+# carried as clock uncertainty on their capture pins.
+set extra [expr {$::env(TOP_ONE_HOP_HOLD_MARGIN) - $::env(TOP_ECO_HOLD_MARGIN)}]
+set outputs [get_pins -filter "direction == output" u_partition*/*]
+set endpoints [get_fanout -from $outputs -endpoints_only]
+set capture [concat [get_pins u_partition*/clk] \
+  [get_pins -of_objects [get_cells -of_objects $endpoints] -filter "name == CLK"]]
+set_clock_uncertainty -hold [expr {8 + $extra}] $capture
 repair_routed_timing -rounds $::env(TOP_ECO_ROUNDS) \
   -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -hold_args [list -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)] \
   -route_args [list -droute_time_limit $::env(TOP_DROUTE_TIME_LIMIT)]
+
+set_clock_uncertainty -hold 8 $capture
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
