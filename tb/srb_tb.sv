@@ -1143,51 +1143,48 @@ module srb_tb;
     // Output FIFO 8, staging register 1, completion queue 8, bank queue 8, ingress port 2.
     int capacity = 27;
     int extra = 5;
-    int targets [4][2] = '{'{0, 0}, '{0, 1}, '{3, 0}, '{3, 1}};
+    int run = 0;
 
     group_begin("cells one ingress port can send toward a held egress port");
-    foreach (targets[i]) begin
-      int partition = targets[i][0];
-      int bank = targets[i][1];
-      int port = i % PORTS;
-      int egress_port = (i + 2) % PORTS;
-      int taken_before = takes;
-      int delivered_before = beats_on_port[egress_port];
-      int start = cycle;
-      int quiet = 0;
-      int accepted;
-      if (bank >= BANKS)
-        continue;
+    for (int partition = 0; partition < 4; partition++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int egress_port = 0; egress_port < PORTS; egress_port++) begin
+          int port = run % PORTS;
+          int taken_before = takes;
+          int delivered_before = beats_on_port[egress_port];
+          int start = cycle;
+          int quiet = 0;
+          int accepted;
+          run++;
 
-      grant_percent[egress_port] = 0;
-      for (int k = 0; k < capacity + extra; k++)
-        push_round(port, make_cell(partition, bank, 10 + k), 1, egress_port, 0);
-      while (quiet < 200) begin
-        @(negedge clk);
-        quiet = ingress_ready[port] ? 0 : quiet + 1;
-        if (cycle - start > 2000) begin
-          fail($sformatf("ingress %0d still ready %0d cycles after egress %0d was held", port,
-                         cycle - start, egress_port));
-          break;
+          grant_percent[egress_port] = 0;
+          for (int k = 0; k < capacity + extra; k++)
+            push_round(port, make_cell(partition, bank, 10 + k), 1, egress_port, 0);
+          while (quiet < 200) begin
+            @(negedge clk);
+            quiet = ingress_ready[port] ? 0 : quiet + 1;
+            if (cycle - start > 2000) begin
+              fail($sformatf("ingress %0d still ready %0d cycles after egress %0d was held", port,
+                             cycle - start, egress_port));
+              break;
+            end
+          end
+          accepted = takes - taken_before;
+          if (accepted != capacity)
+            fail($sformatf("partition %0d bank %0d: ingress %0d took %0d cells for held egress %0d, expected %0d",
+                           partition, bank, port, accepted, egress_port, capacity));
+          if (!egress_request[egress_port])
+            fail($sformatf("egress %0d not requesting while held with finished cells", egress_port));
+          if (beats_on_port[egress_port] != delivered_before)
+            fail($sformatf("egress %0d delivered without a grant", egress_port));
+
+          grant_percent[egress_port] = 100;
+          wait_delivered(1000);
+          if (beats_on_port[egress_port] - delivered_before != capacity + extra)
+            fail($sformatf("egress %0d delivered %0d cells, expected %0d", egress_port,
+                           beats_on_port[egress_port] - delivered_before, capacity + extra));
         end
-      end
-      accepted = takes - taken_before;
-      $display("NOTE partition %0d bank %0d: ingress %0d took %0d cells for held egress %0d", partition,
-               bank, port, accepted, egress_port);
-      if (accepted != capacity)
-        fail($sformatf("partition %0d bank %0d: ingress %0d took %0d cells for held egress %0d, expected %0d",
-                       partition, bank, port, accepted, egress_port, capacity));
-      if (!egress_request[egress_port])
-        fail($sformatf("egress %0d not requesting while held with finished cells", egress_port));
-      if (beats_on_port[egress_port] != delivered_before)
-        fail($sformatf("egress %0d delivered without a grant", egress_port));
-
-      grant_percent[egress_port] = 100;
-      wait_delivered(1000);
-      if (beats_on_port[egress_port] - delivered_before != capacity + extra)
-        fail($sformatf("egress %0d delivered %0d cells, expected %0d", egress_port,
-                       beats_on_port[egress_port] - delivered_before, capacity + extra));
-    end
+    $display("NOTE %0d capacity runs, every bank of every partition toward every egress port", run);
     group_end();
 
     group_begin("counters after the capacity runs");

@@ -17,5 +17,5 @@ fi
 # The workload run is left out because its rate and bank figures assume two banks.
 "$root/tools/bench.sh" --rtl "$build/rtl" --build "$build" \
   "+test=random_traffic +seed=3" "+test=back_to_back" "+test=queued_rounds" \
-  "+test=single_cell_egress" "+test=egress_backpressure" "+test=error_counts" \
+  "+test=single_cell_egress" "+test=egress_backpressure" "+test=egress_capacity" "+test=error_counts" \
   "+test=register_access" "+test=core_reset" "+test=apb_reset"
