@@ -146,8 +146,9 @@ Hold on the one-hop paths
 -------------------------
 
 Paths of one hop between the levels keep 30 ps of hold margin.
-The top's clock stage repairs them with the capture pins' hold uncertainty raised by 20 ps over the 10 ps margin of every other path.
-Flat timing confirms the margin with both levels' routed netlists and extracted parasitics.
+The top's clock stage and its routed repair both raise the capture pins' hold uncertainty so that these paths keep 36 ps in the partition's view, against 10 ps for every other path.
+Flat timing reads them up to 6 ps worse than the view, and confirms the 30 ps with both levels' routed netlists and extracted parasitics.
+The table gives the flat figures of the build of commit ``7535fce``.
 
 .. list-table::
    :header-rows: 1
@@ -156,11 +157,11 @@ Flat timing confirms the margin with both levels' routed netlists and extracted 
      - worst one-hop hold into a partition (ps)
      - worst one-hop hold out of a partition (ps)
    * - SS
-     - 95.1
-     - 85.7
+     - 104.8
+     - 86.8
    * - FF
-     - 34.1
-     - 44.3
+     - 36.5
+     - 42.1
 
 Scan
 ----

@@ -299,6 +299,8 @@ Resets
 Every register except those of the reset synchronizers uses a synchronous reset, because the kit's scan flops have no asynchronous reset.
 ``rst_n`` and ``presetn`` are asserted asynchronously into ``srb_reset_sync``, which asserts its output at once and releases it after three edges of its clock.
 In ``test_mode`` the synchronizer passes the pin's reset straight through.
+The bypass is a kit AND gate of the pin and ``test_mode``, instantiated in the RTL, so that case analysis holds it low in functional mode and the pin reaches only the synchronizer's own flops.
+A plain multiplexer let synthesis add a consensus term of the pin and the last stage, which carried the raw pin into every register's reset.
 The top synchronizes ``rst_n`` for the partitions, and each partition registers it again at its pin before fan-out.
 The least reset pulse width is given in the Interface document, section Clocks and resets, and what each reset does at the ports in section Resets.
 
