@@ -66,7 +66,7 @@ Because the top's registers are balanced to the partitions' registers (see the i
 Delays
 ------
 
-The delays below are measured on the routed top with extracted parasitics at SS, 5% derates included, by ``scripts/bus_delays.tcl`` (``make top-bus-delays``).
+The delays below are measured on the routed top of commit ``7535fce`` with extracted parasitics at SS, 5% derates included, by ``scripts/bus_delays.tcl`` (``make top-bus-delays``).
 Each delay is the longest among the segment's 64 worst paths, from the launch clock at a register (or the data at a pin) to the data at the capture pin, so clock to output, logic, repeaters and wires, and each slack the least among them.
 Repeaters are the buffers and inverters, hold buffers included, on the wires that lead straight from the segment's starts to its ends, counted in the routed netlist.
 The script fails when a segment passes its budget or its slack is negative.
@@ -81,102 +81,102 @@ The script fails when a segment passes its budget or its slack is negative.
      - repeaters
    * - ingress pins to port registers
      - 592
-     - 345.6
-     - 174.9
+     - 332.4
+     - 183.2
      - 0
    * - port registers to crossbar
      - 922
-     - 714.8
-     - 156.4
-     - 8
+     - 751.7
+     - 133.0
+     - 31
    * - crossbar to stations 0, 1 (SW, NW)
      - 922
-     - 219.2, 193.7
-     - 645.9, 672.2
-     - 325, 314
+     - 188.8, 233.7
+     - 675.4, 641.4
+     - 296, 324
    * - stations 0, 1 to partition pins
      - 520
-     - 239.9, 225.1
-     - 460.1, 440.9
-     - 433, 425
+     - 224.6, 225.1
+     - 485.0, 484.9
+     - 461, 469
    * - crossbar to stations 2, 3 (SE, NE)
      - 922
-     - 339.6, 323.4
-     - 493.4, 508.5
-     - 518, 473
+     - 352.4, 350.5
+     - 510.5, 503.3
+     - 517, 541
    * - stations 2, 3 to partition pins
      - 520
-     - 426.6, 440.8
-     - 318.8, 281.9
-     - 1,104, 1,111
+     - 432.5, 458.2
+     - 292.2, 272.8
+     - 1,128, 1,154
    * - partitions 0, 1 to stations
      - 500
-     - 304.4, 387.7
-     - 310.4, 309.1
-     - 826, 841
+     - 378.9, 370.0
+     - 225.2, 292.3
+     - 837, 869
    * - partitions 2, 3 to stations
      - 500
-     - 181.1, 181.4
-     - 541.8, 524.4
-     - 510, 491
+     - 185.8, 182.3
+     - 527.0, 506.2
+     - 514, 498
    * - stations 0 to 3 to egress FIFOs
      - 922
-     - 718.3, 714.2, 710.3, 696.1
-     - 138.9, 143.2, 147.1, 161.2
-     - 36, 32, 101, 128
+     - 710.3, 715.6, 713.2, 711.7
+     - 160.7, 160.0, 160.3, 157.9
+     - 35, 44, 186, 187
    * - select, egress crossbar to stations 0 to 3
      - 922
-     - 131.9, 147.7, 140.0, 125.3
-     - 745.9, 718.2, 731.6, 763.2
-     - 2, 3, 2, 2
+     - 124.3, 141.5, 156.7, 160.3
+     - 765.2, 735.6, 717.0, 714.3
+     - 2, 2, 2, 2
    * - select, stations 0 to 3 to partition pins
      - 520
-     - 418.2, 411.9, 189.2, 188.1
-     - 326.2, 336.9, 548.6, 560.0
-     - 15, 16, 4, 5
+     - 463.4, 445.4, 190.7, 177.4
+     - 299.0, 319.9, 574.2, 603.9
+     - 15, 16, 4, 4
    * - credit, partitions 0 to 3 to stations
      - 500
-     - 167.9, 187.9, 158.2, 122.3
-     - 545.7, 523.8, 544.5, 569.8
+     - 180.6, 142.6, 127.1, 133.3
+     - 532.1, 563.9, 564.4, 555.0
      - 0
    * - credit, stations 0 to 3 to crossbar counters
      - 922
-     - 334.9, 365.6, 446.4, 408.1
-     - 560.6, 514.8, 437.9, 476.3
-     - 0, 0, 1, 0
+     - 356.8, 389.4, 437.4, 537.7
+     - 539.5, 491.3, 455.2, 351.3
+     - 0, 0, 1, 2
    * - done, partitions 0 to 3 to stations
      - 500
-     - 309.3, 291.6, 103.2, 54.4
-     - 377.5, 393.5, 596.3, 635.0
+     - 326.3, 309.3, 51.4, 62.3
+     - 351.3, 359.4, 613.4, 598.5
      - 0
    * - done, stations 0 to 3 to egress crossbar
      - 922
-     - 752.4, 750.5, 782.8, 742.4
-     - 129.4, 132.7, 108.8, 141.6
-     - 0, 0, 0, 1
+     - 739.7, 754.5, 750.4, 760.2
+     - 146.4, 132.8, 135.6, 127.0
+     - 0
    * - egress registers to pins
      - 492
-     - 337.2
-     - 131.7
-     - 2,862
+     - 326.1
+     - 146.9
+     - 2,801
    * - APB pins to bridge
      - 5,970
-     - 405.7
-     - 5,514.1
+     - 550.8
+     - 5364.1
      - 0
    * - core reset to partitions
      - 922
-     - 367.7
-     - 442.8
+     - 510.2
+     - 277.4
      - 0
    * - scan hops between partitions
      - 922
-     - 344.8
-     - 181.2
-     - 58
+     - 338.4
+     - 239.6
+     - 57
 
 Every segment is within its budget.
-The tightest are the egress FIFO writes and the ``done_valid`` return, at 109 to 161 ps of slack, where the delay is mostly the FIFO's write selection and the egress crossbar's arbitration, not wire.
+The tightest are the ``done_valid`` return (127 to 146 ps of slack), the port registers into the crossbar (133 ps) and the egress FIFO writes (158 to 161 ps), where the delay is mostly arbitration, the FIFO's write selection and the crossbar's multiplexers, not wire.
 The station paths into the east partitions carry the most repeaters, because their wires run the length of the partition column and their hold buffers sit on the same wires.
 
 The scan hops are timed here at the core period, as the implementation runs leave ``scan_en`` free.

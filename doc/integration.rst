@@ -131,16 +131,17 @@ The top's clock stage reads those tables at the slew of its own taps, adds them 
      - partition registers (ps)
      - top registers, mean (ps)
    * - SS
-     - 219.7 to 220.7
-     - 470
-     - 464.8
+     - 223.7 to 223.9
+     - 474
+     - 458.4
    * - FF
-     - 130.9 to 131.9
-     - 274
-     - 270.4
+     - 133.2 to 133.4
+     - 276
+     - 265.7
 
 The partition registers' time is the routed arrival at its pins plus its mean insertion.
-The balance is struck at SS with estimated wires, where both sides came out about 70 ps later than routed, and it holds within 6 ps after routing at both corners.
+The balance is struck at SS with estimated wires, where both sides came out about 70 ps later than routed.
+On the routed top of commit ``7535fce`` the top's registers come 16 ps (SS) and 10 ps (FF) ahead of the partitions' registers, which the one-hop hold figures below already include.
 
 Hold on the one-hop paths
 -------------------------
