@@ -1,5 +1,7 @@
 include = "signoff/srb_top.limits.toml"
 design = "designs/srb_top.json"
+# The top's constraint audit reads every endpoint against both clocks and took over an hour.
+patience = 6
 
 [files]
 synth = "build/srb_top/1_synth.v"

@@ -92,8 +92,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # POWER GRID
 # The spine's rails reach M8 through M3 straps, so the horizontal buses on M4 and M6 meet a via stack only
-# where an M3 strap crosses an M8 strap. M9 runs over the partitions and drops through M7 and M8 onto their
-# M6 straps. M8 and M9 carry nothing else.
+# where an M3 strap crosses an M8 strap. Over the partitions an M7 and M8 mesh at 5.4 um joins every M6
+# strap of theirs to the M9 straps. M8 and M9 carry nothing else.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -108,11 +108,21 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
 # The stock via arrays put V6 cuts 34 nm apart, under the deck's 45 nm, so the stacks through V6 get a wider pitch.
-add_pdn_connect -grid top -layers {M3 M8} -cut_pitch {0.08 0.08}
+# The stacks are kept to four rows of cuts, because a full-width stack leaves M4 and M6 pads taller
+# than those layers' maximum width (M4.W.2, M6.W.2).
+add_pdn_connect -grid top -layers {M3 M8} -cut_pitch {0.08 0.08} -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# A partition's current enters its M6 straps at their centers in the drop analysis, so a stack straight
+# from M6 to M9 left up to 25 um of thin M6 between the current and the grid (6.2% of drop). The mesh
+# puts an M7 strap within 2.7 um of every point of the M6 straps. The M7 straps stay under M7's 0.64 um
+# maximum width.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells srb_partition -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 foreach net {VDD VSS} {
