@@ -66,7 +66,7 @@ Because the top's registers are balanced to the partitions' registers (see the i
 Delays
 ------
 
-The delays below are measured on the routed top of commit ``7535fce`` with extracted parasitics at SS, 5% derates included, by ``scripts/bus_delays.tcl`` (``make top-bus-delays``).
+The delays below are measured on the routed top of commit ``8d7f9fd`` with extracted parasitics at SS, 5% derates included, by ``scripts/bus_delays.tcl`` (``make top-bus-delays``).
 Each delay is the longest among the segment's 64 worst paths, from the launch clock at a register (or the data at a pin) to the data at the capture pin, so clock to output, logic, repeaters and wires, and each slack the least among them.
 Repeaters are the buffers and inverters, hold buffers included, on the wires that lead straight from the segment's starts to its ends, counted in the routed netlist.
 The script fails when a segment passes its budget or its slack is negative.
@@ -81,102 +81,103 @@ The script fails when a segment passes its budget or its slack is negative.
      - repeaters
    * - ingress pins to port registers
      - 592
-     - 332.4
-     - 183.2
+     - 367.1
+     - 154.7
      - 0
    * - port registers to crossbar
      - 922
-     - 751.7
-     - 133.0
-     - 31
+     - 766.7
+     - 116.1
+     - 30
    * - crossbar to stations 0, 1 (SW, NW)
      - 922
-     - 188.8, 233.7
-     - 675.4, 641.4
+     - 194.2, 228.2
+     - 675.5, 647.1
      - 296, 324
    * - stations 0, 1 to partition pins
      - 520
-     - 224.6, 225.1
-     - 485.0, 484.9
-     - 461, 469
+     - 217.3, 224.1
+     - 479.5, 500.0
+     - 462, 469
    * - crossbar to stations 2, 3 (SE, NE)
      - 922
-     - 352.4, 350.5
-     - 510.5, 503.3
-     - 517, 541
+     - 322.3, 336.9
+     - 540.8, 518.8
+     - 514, 527
    * - stations 2, 3 to partition pins
      - 520
-     - 432.5, 458.2
-     - 292.2, 272.8
-     - 1,128, 1,154
+     - 450.7, 440.3
+     - 245.0, 286.8
+     - 1,094, 1,079
    * - partitions 0, 1 to stations
      - 500
-     - 378.9, 370.0
-     - 225.2, 292.3
-     - 837, 869
+     - 379.5, 352.5
+     - 230.0, 293.1
+     - 783, 807
    * - partitions 2, 3 to stations
      - 500
-     - 185.8, 182.3
-     - 527.0, 506.2
-     - 514, 498
+     - 153.9, 176.5
+     - 524.8, 500.6
+     - 413, 346
    * - stations 0 to 3 to egress FIFOs
      - 922
-     - 710.3, 715.6, 713.2, 711.7
-     - 160.7, 160.0, 160.3, 157.9
-     - 35, 44, 186, 187
+     - 752.6, 757.2, 744.0, 746.2
+     - 122.6, 117.5, 103.5, 104.8
+     - 29, 31, 173, 155
    * - select, egress crossbar to stations 0 to 3
      - 922
-     - 124.3, 141.5, 156.7, 160.3
-     - 765.2, 735.6, 717.0, 714.3
+     - 124.7, 140.7, 155.3, 150.4
+     - 764.8, 736.5, 716.0, 723.0
      - 2, 2, 2, 2
    * - select, stations 0 to 3 to partition pins
      - 520
-     - 463.4, 445.4, 190.7, 177.4
-     - 299.0, 319.9, 574.2, 603.9
-     - 15, 16, 4, 4
+     - 465.8, 463.3, 196.0, 172.9
+     - 301.1, 314.3, 569.3, 607.7
+     - 15, 15, 4, 4
    * - credit, partitions 0 to 3 to stations
      - 500
-     - 180.6, 142.6, 127.1, 133.3
-     - 532.1, 563.9, 564.4, 555.0
+     - 176.6, 150.5, 135.5, 137.6
+     - 536.8, 554.8, 553.2, 549.1
      - 0
    * - credit, stations 0 to 3 to crossbar counters
      - 922
-     - 356.8, 389.4, 437.4, 537.7
-     - 539.5, 491.3, 455.2, 351.3
+     - 359.2, 387.9, 436.3, 590.2
+     - 536.5, 494.4, 456.1, 300.2
      - 0, 0, 1, 2
    * - done, partitions 0 to 3 to stations
      - 500
-     - 326.3, 309.3, 51.4, 62.3
-     - 351.3, 359.4, 613.4, 598.5
+     - 284.5, 286.8, 49.3, 63.7
+     - 388.7, 397.8, 620.1, 597.5
      - 0
    * - done, stations 0 to 3 to egress crossbar
      - 922
-     - 739.7, 754.5, 750.4, 760.2
-     - 146.4, 132.8, 135.6, 127.0
+     - 819.3, 818.2, 822.9, 823.5
+     - 72.4, 74.6, 68.3, 67.2
      - 0
    * - egress registers to pins
      - 492
-     - 326.1
-     - 146.9
-     - 2,801
+     - 349.6
+     - 124.2
+     - 2,798
    * - APB pins to bridge
      - 5,970
-     - 550.8
-     - 5364.1
+     - 584.3
+     - 5330.5
      - 0
    * - core reset to partitions
      - 922
-     - 510.2
-     - 277.4
+     - 523.5
+     - 266.2
      - 0
    * - scan hops between partitions
      - 922
-     - 338.4
-     - 239.6
-     - 57
+     - 351.2
+     - 189.9
+     - 54
 
 Every segment is within its budget.
-The tightest are the ``done_valid`` return (127 to 146 ps of slack), the port registers into the crossbar (133 ps) and the egress FIFO writes (158 to 161 ps), where the delay is mostly arbitration, the FIFO's write selection and the crossbar's multiplexers, not wire.
+The tightest are the ``done_valid`` return (67 to 75 ps of slack), the egress FIFO writes (104 to 123 ps) and the port registers into the crossbar (116 ps), where the delay is mostly arbitration, the FIFO's write selection and the crossbar's multiplexers, not wire.
+The M7 and M8 supply mesh over the partitions took about 50 ps from these paths against the build before it, because the wires over the partitions lost a fifth of M7.
 The station paths into the east partitions carry the most repeaters, because their wires run the length of the partition column and their hold buffers sit on the same wires.
 
 The scan hops are timed here at the core period, as the implementation runs leave ``scan_en`` free.
