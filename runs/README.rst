@@ -119,3 +119,13 @@ A blank field was not measured in that run.
      - partition pass, top not run
      -
      - 2506918
+   * - ``second_pass.rst``
+     - both
+     - partition whole sign-off; top rebuilt, whole sign-off but the constraint audit
+     - partition pass, top +66.7 (flat +21.6)
+     - 0
+     - top +10.7 (flat +10.7, one-hop 36.2)
+     - 0
+     - partition pass, top 1 marker
+     - 138,731
+     - 8d7f9fd

@@ -8,40 +8,48 @@ It is built in ASAP7 at 1.05 GHz as two levels, `srb_partition` (placed four tim
 
 ![Routed top: four partitions around the spine, PLL keep-out on the west edge](doc/srb_top.png)
 
-**Status: not signed off.** Both levels are routed to GDS with no router violation and positive flow and flat timing, but neither level has a whole `signoff` run that ends in SIGNOFF PASS. The open items are listed in `signoff/pending` and below.
+**Status.** `srb_partition` is signed off: its whole `signoff` run ends in SIGNOFF PASS (27 checks). `srb_top` is not signed off yet; the state of its whole run and its open items are below and in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit `cb40cce`. Its last change replaced the test bypass of the reset synchronizer by a kit gate, because the crossings check found the raw reset pins reaching every register through a term that synthesis had added (`runs/second_pass.rst`). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Layout, flat-timing, equivalence and SLVT figures come from a clean run of `.ci/run` on commit `2506918`; latency and rate from the testbench's workload run; drop from the sign-off runs recorded under `runs/`.
+Partition figures come from its layout built from commit `2506918`, which no later commit changes, and its whole sign-off run; top and flat figures from the build of commit `8d7f9fd` (`runs/second_pass.rst`); latency and rate from the testbench's workload run.
 Slack is in ps.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | partition +21.6, top +98.3, flat across both levels +21.6 | flow final stage; `make top-flat-timing` |
-| hold at SS and FF | slack >= 0 | partition +12.6, top +10.3, flat +11.6 at FF | flow final stage; flat timing |
-| one-hop hold between levels | 30 ps margin | 31.7 at FF, 88.9 at SS | flat timing |
+| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | partition +28.2 (sign-off), top +66.7, flat across both levels +21.6 | partition sign-off `slack`; top flow final stage; `make top-flat-timing` |
+| hold at SS and FF | slack >= 0 | partition +12.2 (sign-off), top +10.7, flat +10.7 at FF | as above |
+| one-hop hold between levels | 30 ps margin | 36.2 at FF, 85.9 at SS | flat timing |
 | ingress latency, equal in every partition and bank | <= 11 cycles | 10, spread 0 | bench `+test=workload` |
 | egress latency, equal in every partition and bank | <= 8 cycles | 1, spread 0 | bench `+test=workload` |
 | sustained rate | 8 cells in 17 cycles | 17.00 cycles per eight cells | bench `+test=workload` |
+| buffering toward a held egress port | 27 cells | 27 for every bank toward every port | bench `+test=egress_capacity` |
 | partition starting utilization | 63% | 63.7% at floorplan, 69% routed (21,974 um2 with the SRAMs) | `make check-floorplan`, final area report |
 | channel between partitions | <= 12 um | 11.968 um (M5 grid) | top floorplan |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 supply | as specified | flow settings; partition sign-off `routing` passed |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 supply | as specified | flow settings; sign-off `routing` passed at both levels |
 | SLVT cells | <= 28% | partition 4.6%, top 1.8%, all 4.0% | `make vt-share` on the routed netlists |
-| static IR drop, partition share | <= 0.5% | VDD 0.27%, VSS 0.25% | `signoff --only ir,slack` (`runs/srb_partition_signoff.rst`) |
-| static IR drop, top share, and the sum of both levels | <= 2.5%, <= 3% | not established: the top's run read 1.36% without the partitions' power | `runs/signoff_final_layouts.rst` |
-| cells | about 290,000 | 367,503 routed (partition 73,286 x 4, top 74,359, hold and port buffers included), 299,700 synthesized | routed and synthesized netlists |
+| static IR drop, partition share | <= 0.5% | 0.27% | partition sign-off `ir` |
+| static IR drop, top share, and the sum of both levels | <= 2.5%, <= 3% | top VDD 1.70% (11.9 mV); VSS and the sum not established | top sign-off `ir`; `scripts/ir_sum.py` |
+| mutants caught | >= 85% | partition 26 of 30 (86.7%), top 28 of 30 | sign-off `mutants` |
+| cells | about 290,000 | 298,392 synthesized (partition 63,346 x 4, top 45,008) | synthesized netlists |
 
 ## What is closed and what is open
 
 Closed:
-- RTL of every unit, the reference model and a self-checking testbench of eleven runs; `signoff --only lock,design,bench,coverage` passes at both levels.
-- Mutants at the top: 28 of 30 over all modules and 17 of 20 in control logic.
-- Partition: placed, clock tree, routed, ECO, GDS, abstract and timing views at SS, TT and FF. A whole sign-off run on the final layout passed every check but the mutant score (26 checks, among them slack, clocks, IR drop, DRC, LVS, equivalence and gate-level simulation), and wrote the partition's row of `runs/signoff.csv`.
-- Top: scan, clock tree balanced to the partitions within 6 ps, routed with no router violation, GDS with the four partitions, bus plan with extracted delays (`doc/bus_plan.rst`), flat timing across both levels. Sign-off on the final layout passed slack, electrical, gate-level simulation, equivalence, RTL match, structure, placement and power.
-
+- RTL of every unit, the reference model and a self-checking testbench of twelve runs; bench, coverage and mutants pass at both levels.
+- Partition: placed, clock tree, routed, ECO, GDS, abstract and timing views at SS, TT and FF, and SIGNOFF PASS on its whole run, with DRC, LVS, IR drop, clocks, slack and gate-level simulation among the 27 checks.
+- Top: scan, clock tree balanced to the partitions, routed with no router violation, GDS with the four partitions, bus plan with extracted delays (`doc/bus_plan.rst`), flat timing across both levels, and an M7 and M8 supply mesh over the partitions.
+- Top sign-off on the build of commit `8d7f9fd`: lock, size, design, structure, bench, coverage, crossings, equivalence, RTL match, gate-level simulation, mutants, placement, grid, LVS, macros, electrical, parasitics, slack, corners and power pass (`runs/second_pass.rst`).
 Open (each row is in `signoff/pending` with its figure):
-- Partition: the mutant score with the partition's own draw (25 of 30, against 26). It is the partition's only open item.
-- Top: the reset crossing of `presetn` into the APB handshake flops, LVS and DRC on the final layout, and the top's IR drop with the partitions' power and the summed two-level drop.
+- Top DRC: one `V0.M1.AUX.3` marker in the sampled windows, on an M1 route in the spine; the top is to be routed from M2 as the partition is.
+- Top constraint audit (`sdc`, `clocks`, `constrained`, `exceptions`): it did not end within the session, so these checks are not judged, and the top has no whole-run verdict yet.
+- Top drop: `--only ir` on the build of commit `8d7f9fd` read 1.70% on VDD with the partitions' power; the VSS solve and the summed two-level drop (`scripts/ir_sum.py`) had not finished when the session's runs were stopped.
+- 14 unread top inputs (the header's reserved bits and `apb_paddr[1:0]`) are counted as unconstrained endpoints by the flow's own timing check; sign-off's `constrained` check does not count them.
+- The locked cell limits are twice the specification's estimates; both levels meet either.
+
+Weaknesses that stand: four partition mutants survive (two lost resets that the partition reset flushes, a redundant clock-gate enable term, a bank-queue row bit that is recomputed), and the reset release time is not in the specification.
 
 ## Layout of the repository
 
