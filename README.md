@@ -31,7 +31,7 @@ Slack is in ps.
 | routing layers | partition M1 to M6, top M1 to M7, M8 and M9 supply | as specified | flow settings; sign-off `routing` passed at both levels |
 | SLVT cells | <= 28% | partition 4.6%, top 1.8%, all 4.0% | `make vt-share` on the routed netlists |
 | static IR drop, partition share | <= 0.5% | 0.27% | partition sign-off `ir` |
-| static IR drop, top share, and the sum of both levels | <= 2.5%, <= 3% | top VDD 1.70% (11.9 mV); VSS and the sum not established | top sign-off `ir`; `scripts/ir_sum.py` |
+| static IR drop, top share, and the sum of both levels | <= 2.5%, <= 3% | top 1.70% VDD, 1.67% VSS; summed over the SRAM rows 1.81% on each | top sign-off `ir`; `scripts/ir_sum.py` |
 | mutants caught | >= 85% | partition 26 of 30 (86.7%), top 28 of 30 | sign-off `mutants` |
 | cells | about 290,000 | 298,392 synthesized (partition 63,346 x 4, top 45,008) | synthesized netlists |
 
@@ -41,11 +41,10 @@ Closed:
 - RTL of every unit, the reference model and a self-checking testbench of twelve runs; bench, coverage and mutants pass at both levels.
 - Partition: placed, clock tree, routed, ECO, GDS, abstract and timing views at SS, TT and FF, and SIGNOFF PASS on its whole run, with DRC, LVS, IR drop, clocks, slack and gate-level simulation among the 27 checks.
 - Top: scan, clock tree balanced to the partitions, routed with no router violation, GDS with the four partitions, bus plan with extracted delays (`doc/bus_plan.rst`), flat timing across both levels, and an M7 and M8 supply mesh over the partitions.
-- Top sign-off on the build of commit `8d7f9fd`: lock, size, design, structure, bench, coverage, crossings, equivalence, RTL match, gate-level simulation, mutants, placement, grid, LVS, macros, electrical, parasitics, slack, corners and power pass (`runs/second_pass.rst`).
+- Top sign-off on the build of commit `8d7f9fd`: lock, size, design, structure, bench, coverage, crossings, equivalence, RTL match, gate-level simulation, mutants, placement, grid, LVS, macros, electrical, parasitics, slack, corners and power pass, and the drop check run alone passes with the partitions' power (`runs/second_pass.rst`).
 Open (each row is in `signoff/pending` with its figure):
 - Top DRC: one `V0.M1.AUX.3` marker in the sampled windows, on an M1 route in the spine; the top is to be routed from M2 as the partition is.
 - Top constraint audit (`sdc`, `clocks`, `constrained`, `exceptions`): it did not end within the session, so these checks are not judged, and the top has no whole-run verdict yet.
-- Top drop: `--only ir` on the build of commit `8d7f9fd` read 1.70% on VDD with the partitions' power; the VSS solve and the summed two-level drop (`scripts/ir_sum.py`) had not finished when the session's runs were stopped.
 - 14 unread top inputs (the header's reserved bits and `apb_paddr[1:0]`) are counted as unconstrained endpoints by the flow's own timing check; sign-off's `constrained` check does not count them.
 - The locked cell limits are twice the specification's estimates; both levels meet either.
 
