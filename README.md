@@ -42,6 +42,7 @@ Closed:
 - Partition: placed, clock tree, routed, ECO, GDS, abstract and timing views at SS, TT and FF, and SIGNOFF PASS on its whole run, with DRC, LVS, IR drop, clocks, slack and gate-level simulation among the 27 checks.
 - Top: scan, clock tree balanced to the partitions, routed with no router violation, GDS with the four partitions, bus plan with extracted delays (`doc/bus_plan.rst`), flat timing across both levels, and an M7 and M8 supply mesh over the partitions.
 - Top sign-off on the build of commit `8d7f9fd`: lock, size, design, structure, bench, coverage, crossings, equivalence, RTL match, gate-level simulation, mutants, placement, grid, LVS, macros, electrical, parasitics, slack, corners and power pass, and the drop check run alone passes with the partitions' power (`runs/second_pass.rst`).
+
 Open (each row is in `signoff/pending` with its figure):
 - Top DRC: one `V0.M1.AUX.3` marker in the sampled windows, on an M1 route in the spine; the top is to be routed from M2 as the partition is.
 - Top constraint audit (`sdc`, `clocks`, `constrained`, `exceptions`): it did not end within the session, so these checks are not judged, and the top has no whole-run verdict yet.
