@@ -43,7 +43,7 @@ if {[llength $nets]} {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_end_iter $::env(TOP_DROUTE_END_ITER) -droute_time_limit $::env(TOP_DROUTE_TIME_LIMIT)
 }
 
@@ -61,7 +61,7 @@ repair_routed_timing -rounds $::env(TOP_ECO_ROUNDS) \
   -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -hold_args [list -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)] \
-  -route_args [list -droute_time_limit $::env(TOP_DROUTE_TIME_LIMIT)]
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit $::env(TOP_DROUTE_TIME_LIMIT)]
 
 set_clock_uncertainty -hold 8 $capture
 

@@ -8,9 +8,10 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
-# Signals stay on M1 to M7. A route that has not closed within the time limit stops with its
+# Signals stay on M2 to M7, as in the partition: the followpin rails keep M1, and a signal there broke the
+# kit's V0 and M1 rules at sign-off. A route that has not closed within the time limit stops with its
 # violations, so that a stuck run shows in the report.
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter $::env(TOP_DROUTE_END_ITER) -droute_time_limit $::env(TOP_DROUTE_TIME_LIMIT) \
   -output_drc $results/5_2_route_drc.rpt -verbose 1
 
