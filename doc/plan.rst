@@ -4,7 +4,7 @@ Plan
 Montgomery-SRB is a reduce-at-enqueue shared buffer for one four-port group of the scale-up switch.
 Contributions of sixteen BF16 values arrive on four ingress ports and are summed in FP32 into one of 2,048 cells.
 When a cell has all the contributions it expects, its sum is rounded to BF16 and offered on one of four egress ports.
-We build it in ASAP7 at 1.05 GHz (952 ps) as two levels.
+It is built in ASAP7 at 1.05 GHz (952 ps) as two levels.
 The partition ``srb_partition`` is hardened once and placed four times, and the top ``srb_top`` holds the spine between the partitions.
 
 What the ports and registers show is specified in the Interface document, and this plan does not repeat it.
@@ -110,7 +110,7 @@ A bank issues one contribution every two cycles at most.
 It reads half A at the issue edge and half B at the next, so the eight lanes carry half a cell per cycle.
 A lane is a two-stage FP32 adder, with an align register followed by an add, normalize and round register whose output drives the SRAM write data.
 A first contribution stores its widened operand instead of adding, so a freed cell needs no clearing.
-We keep the issue slot of a first contribution even though its lanes ignore the stored sum, so the slot pattern does not depend on the flags.
+The issue slot of a first contribution is kept even though its lanes ignore the stored sum, so the slot pattern does not depend on the flags.
 
 The cycle tables count edges from the one that takes the contribution at the ingress port, or samples the grant, without contention and with an empty bank queue.
 Each latency is the number of the last edge in its table.
@@ -240,7 +240,7 @@ Latency and throughput
 Every partition gets one station on every path (ingress, credit, ``done_valid``, select and egress data), so the latencies do not depend on the placement.
 The ingress margin is one cycle, and a second station on any path would use it up.
 
-For throughput we count the cycles of one SRAM pair per cell.
+Throughput counts the cycles of one SRAM pair per cell.
 A cell of eight contributions takes eight reads and eight writes on each pair, plus one egress read that uses both pairs, 17 cycles in all.
 Every cycle of both pairs is then busy, and one cell per bank leaves every 17 cycles.
 Eight banks give 8 cells in 17 cycles.
@@ -270,7 +270,7 @@ The bank queue is sized by the credit loop.
 A credit freed at an issue edge ``i`` leaves the partition as a pulse, passes the station and reaches the counter at ``i+2``.
 The crossbar can then grant at ``i+3``, and that beat reaches the queue at ``i+7`` and can issue at ``i+8``.
 At one issue every two cycles, four entries keep a bank busy.
-We use eight, so that a bank stays busy while its partition's one crossbar output serves the other bank for a few cycles.
+The plan uses eight, so that a bank stays busy while its partition's one crossbar output serves the other bank for a few cycles.
 The top's counters (4 bits) hold up to 15.
 
 Clocks
@@ -338,7 +338,7 @@ Floorplan
 Partition
 ^^^^^^^^^
 
-We draw the partition with its spine edge north.
+The partition is drawn with its spine edge north.
 The eight bank SRAMs stand in one row along the south edge, never rotated.
 The macro has its pins on its west edge, so in each facing pair the west SRAM is mirrored (MY) and the east one stays in R0, and the pins of both face the 20 um lane channel between them.
 Bank 0 is the west half of the row.
@@ -405,7 +405,7 @@ A channel of exactly 12 um would put them at 236 um, which is not on the grid, a
 The top's cells (32,000 at about 0.13 um\ :sup:`2`, an estimate) need about 6,600 um\ :sup:`2` at 63%, against 49,000 um\ :sup:`2` in the spine outside the keep-out.
 The spine's height is therefore set by its wires and not by its cells.
 The keep-out is 40 um, centered on the spine axis, and leaves a band of 35 um above and below it.
-Each band carries two ingress ports, 564 wires, and their port registers, and we hold a bus to at most 45% of the horizontal tracks so that the rest serves power, the clock and local wiring.
+Each band carries two ingress ports, 564 wires, and their port registers, and a bus is held to at most 45% of the horizontal tracks so that the rest serves power, the clock and local wiring.
 M4 (48 nm pitch) and M6 (64 nm) give 36.5 tracks per um, so 564 wires need 564 / 0.45 / 36.5 = 34.4 um, and the band is 35 um (1,275 tracks, 44% used).
 The spine is 40 + 2 x 35 = 110 um.
 
@@ -448,7 +448,7 @@ That is 2,224 wires between the spine and the partitions, of which 2,048 are dat
 The worst cross-section is at mid-spine, between the columns.
 It carries the ingress buses of the east pair (2 x 278) and the egress buses of the west pair (2 x 278), 1,112 wires, plus the scan hop from NW to SE and the resets, about 1,130 in all.
 The spine has 2,291 M4 and 1,718 M6 tracks (4,009), so that section uses 28% of them.
-We use no feedthroughs and keep them as the fallback if the top's global route overflows.
+The plan uses no feedthroughs and keeps them as the fallback if the top's global route overflows.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +507,7 @@ The SRAMs get M5 straps across their M4 supply stripes.
 
 The top has M8 and M9 straps, with stacked vias through M7 down to the partitions' M6 straps and to the top's own rows.
 For the analysis, each rail is fed from M9 bumps at a 50 um pitch, with several feed points across each bump pad.
-This is our assumption until the switch fixes the bump map.
+This is the plan's assumption until the switch fixes the bump map.
 
 The specification's 3% static drop is shared between the levels, because a cell's drop is the top's drop at that place plus the partition's own:
 
@@ -521,7 +521,7 @@ The specification's 3% static drop is shared between the levels, because a cell'
    * - top
      - 2.5%
 
-The partition's grid is short and dense, and its current enters through vias at every strap crossing, so we expect it to need only a few tenths of a percent.
+The partition's grid is short and dense, and its current enters through vias at every strap crossing, so it is expected to need only a few tenths of a percent.
 The top carries the whole block's current sideways from feed points 50 um apart and takes the larger share.
 A script of the project adds the two over the SRAM rows, where the current is densest, and checks the sum against 3%.
 Macro power is 4 mW per ``fakeram_256x128`` and 2 mW per ``fakeregfile_128x64`` (the specification's estimates), 34 mW per partition and 136 mW for the block.

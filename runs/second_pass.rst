@@ -48,7 +48,7 @@ The first whole run of the top with the partitions' power (58.1 mW each, from th
 The drop analysis draws a block's current at the center of each of its pin shapes, which for the partition's M6 straps is x = 112 um inside the block.
 The M9 straps, and the M6-to-M9 stacks under them, stood up to 25 um from that point, with M6 at 1.3 ohm per um of strap.
 The worst partitions were those with four straps of the net over them rather than five.
-We rebuilt the top's floorplan with several meshes and solved the drop of the partitions' current alone on each, with the same layer and via resistances:
+The top's floorplan was rebuilt with several meshes, and the drop of the partitions' current alone was solved on each, with the same layer and via resistances:
 
 .. list-table::
    :header-rows: 1

@@ -42,7 +42,7 @@ VDD now passes at 0.43%, but VSS still fails at 0.68% one row east of the table:
 
 The rails there start at the table's halo, and the core M5 straps inside the halo are left out, so the row is fed from the first strap 4 um further east.
 The table's two new clock buffers were legalized onto that spot, next to its clock pins.
-We added one core M5 strap pair just east of the halo, in the power grid of the floorplan script.
+One core M5 strap pair was added just east of the halo, in the power grid of the floorplan script.
 The pair is 0.3 um clear of the halo, because pdngen drops a strap that comes within spacing of a halo, and at 0.1 um it lost the VSS strap over the table's whole height.
 It runs the full core height, and the M6 pattern is unchanged, so the mirrored copies still meet the same top straps.
 The drop at the table's clock buffers fell from 4.78 mV to 1.03 mV on VSS, and the worst point of both nets is now a clock buffer at (187.6, 7.6), well inside the limit.
