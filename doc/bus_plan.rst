@@ -52,7 +52,7 @@ Signals use M1 to M7 and the power grid alone uses M8 and M9.
 The PLL keep-out (x = 0 to 40 um, y = 177 to 217 um) is blocked on M1 to M7.
 
 The bands beside the keep-out first failed detailed routing, with 33,000 violations after the first pass, because placement had packed the ingress ports, the crossbar and their hold buffers into the 60 um next to the west edge while the middle of the spine stayed empty.
-During global placement we cap the cell density there at 35% (x = 0 to 70 um in both bands, and x = 40 to 70 um beside the keep-out).
+During global placement the cell density there is capped at 35% (x = 0 to 70 um in both bands, and x = 40 to 70 um beside the keep-out).
 The cells then spread east along the wires that the buses need anyway, global routing ends without overflow, and the router closes with no violation.
 
 Budgets
@@ -66,7 +66,7 @@ Because the top's registers are balanced to the partitions' registers (see the i
 Delays
 ------
 
-The delays below are measured on the routed top of commit ``8d7f9fd`` with extracted parasitics at SS, 5% derates included, by ``scripts/bus_delays.tcl`` (``make top-bus-delays``).
+The delays below are measured on the routed top of commit ``cb781e1`` with extracted parasitics at SS, 5% derates included, by ``scripts/bus_delays.tcl`` (``make top-bus-delays``).
 Each delay is the longest among the segment's 64 worst paths, from the launch clock at a register (or the data at a pin) to the data at the capture pin, so clock to output, logic, repeaters and wires, and each slack the least among them.
 Repeaters are the buffers and inverters, hold buffers included, on the wires that lead straight from the segment's starts to its ends, counted in the routed netlist.
 The script fails when a segment passes its budget or its slack is negative.
@@ -81,102 +81,102 @@ The script fails when a segment passes its budget or its slack is negative.
      - repeaters
    * - ingress pins to port registers
      - 592
-     - 367.1
-     - 154.7
+     - 368.9
+     - 149.6
      - 0
    * - port registers to crossbar
      - 922
-     - 766.7
-     - 116.1
-     - 30
+     - 762.5
+     - 100.8
+     - 33
    * - crossbar to stations 0, 1 (SW, NW)
      - 922
-     - 194.2, 228.2
-     - 675.5, 647.1
+     - 193.3, 236.2
+     - 671.7, 637.3
      - 296, 324
    * - stations 0, 1 to partition pins
      - 520
-     - 217.3, 224.1
-     - 479.5, 500.0
-     - 462, 469
+     - 229.5, 228.8
+     - 475.6, 490.8
+     - 583, 584
    * - crossbar to stations 2, 3 (SE, NE)
      - 922
-     - 322.3, 336.9
-     - 540.8, 518.8
+     - 328.7, 349.1
+     - 530.4, 506.1
      - 514, 527
    * - stations 2, 3 to partition pins
      - 520
-     - 450.7, 440.3
-     - 245.0, 286.8
+     - 430.1, 434.1
+     - 241.9, 293.7
      - 1,094, 1,079
    * - partitions 0, 1 to stations
      - 500
-     - 379.5, 352.5
-     - 230.0, 293.1
+     - 372.4, 363.2
+     - 238.7, 299.7
      - 783, 807
    * - partitions 2, 3 to stations
      - 500
-     - 153.9, 176.5
-     - 524.8, 500.6
-     - 413, 346
+     - 153.7, 177.1
+     - 520.4, 500.3
+     - 546, 520
    * - stations 0 to 3 to egress FIFOs
      - 922
-     - 752.6, 757.2, 744.0, 746.2
-     - 122.6, 117.5, 103.5, 104.8
-     - 29, 31, 173, 155
+     - 750.5, 756.5, 744.5, 744.6
+     - 128.6, 122.0, 106.8, 108.5
+     - 35, 42, 207, 201
    * - select, egress crossbar to stations 0 to 3
      - 922
-     - 124.7, 140.7, 155.3, 150.4
-     - 764.8, 736.5, 716.0, 723.0
+     - 124.2, 140.9, 150.2, 149.2
+     - 765.8, 736.2, 720.9, 724.4
      - 2, 2, 2, 2
    * - select, stations 0 to 3 to partition pins
      - 520
-     - 465.8, 463.3, 196.0, 172.9
-     - 301.1, 314.3, 569.3, 607.7
-     - 15, 15, 4, 4
+     - 499.0, 445.6, 193.8, 175.3
+     - 267.0, 331.6, 575.9, 589.7
+     - 15, 15, 4, 5
    * - credit, partitions 0 to 3 to stations
      - 500
-     - 176.6, 150.5, 135.5, 137.6
-     - 536.8, 554.8, 553.2, 549.1
+     - 174.1, 154.9, 127.4, 143.5
+     - 539.4, 552.0, 567.3, 545.7
      - 0
    * - credit, stations 0 to 3 to crossbar counters
      - 922
-     - 359.2, 387.9, 436.3, 590.2
-     - 536.5, 494.4, 456.1, 300.2
+     - 356.9, 393.6, 431.2, 593.6
+     - 538.9, 487.3, 460.4, 294.8
      - 0, 0, 1, 2
    * - done, partitions 0 to 3 to stations
      - 500
-     - 284.5, 286.8, 49.3, 63.7
-     - 388.7, 397.8, 620.1, 597.5
+     - 319.2, 315.9, 49.1, 57.3
+     - 354.0, 369.5, 618.5, 611.3
      - 0
    * - done, stations 0 to 3 to egress crossbar
      - 922
-     - 819.3, 818.2, 822.9, 823.5
-     - 72.4, 74.6, 68.3, 67.2
+     - 818.7, 816.2, 821.6, 820.9
+     - 73.0, 76.0, 69.7, 70.4
      - 0
    * - egress registers to pins
      - 492
-     - 349.6
-     - 124.2
+     - 342.2
+     - 132.1
      - 2,798
    * - APB pins to bridge
      - 5,970
-     - 584.3
-     - 5330.5
+     - 597.8
+     - 5316.0
      - 0
    * - core reset to partitions
      - 922
-     - 523.5
-     - 266.2
+     - 526.5
+     - 261.2
      - 0
    * - scan hops between partitions
      - 922
-     - 351.2
+     - 357.4
      - 189.9
      - 54
 
 Every segment is within its budget.
-The tightest are the ``done_valid`` return (67 to 75 ps of slack), the egress FIFO writes (104 to 123 ps) and the port registers into the crossbar (116 ps), where the delay is mostly arbitration, the FIFO's write selection and the crossbar's multiplexers, not wire.
+The tightest are the ``done_valid`` return (70 to 76 ps of slack), the port registers into the crossbar (101 ps) and the egress FIFO writes (107 to 129 ps), where the delay is mostly arbitration, the FIFO's write selection and the crossbar's multiplexers, not wire.
 The M7 and M8 supply mesh over the partitions took about 50 ps from these paths against the build before it, because the wires over the partitions lost a fifth of M7.
 The station paths into the east partitions carry the most repeaters, because their wires run the length of the partition column and their hold buffers sit on the same wires.
 

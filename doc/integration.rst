@@ -131,17 +131,17 @@ The top's clock stage reads those tables at the slew of its own taps, adds them 
      - partition registers (ps)
      - top registers, mean (ps)
    * - SS
-     - 217.4 to 218.2
-     - 468
-     - 450.3
+     - 214.5 to 215.0
+     - 465
+     - 450.5
    * - FF
-     - 130.0 to 130.7
-     - 273
-     - 261.4
+     - 129.0 to 129.5
+     - 272
+     - 262.2
 
 The partition registers' time is the routed arrival at its pins plus its mean insertion.
 The balance is struck at SS with estimated wires, where both sides came out about 70 ps later than routed.
-On the routed top of commit ``8d7f9fd`` the top's registers come 18 ps (SS) and 12 ps (FF) ahead of the partitions' registers, which the one-hop hold figures below already include.
+On the routed top of commit ``cb781e1`` the top's registers come 15 ps (SS) and 10 ps (FF) ahead of the partitions' registers, which the one-hop hold figures below already include.
 
 Hold on the one-hop paths
 -------------------------
@@ -149,7 +149,7 @@ Hold on the one-hop paths
 Paths of one hop between the levels keep 30 ps of hold margin.
 The top's clock stage and its routed repair both raise the capture pins' hold uncertainty so that these paths keep 36 ps in the partition's view, against 10 ps for every other path.
 Flat timing reads them up to 6 ps worse than the view, and confirms the 30 ps with both levels' routed netlists and extracted parasitics.
-The table gives the flat figures of the build of commit ``8d7f9fd``.
+The table gives the flat figures of the build of commit ``cb781e1`` (``make top-flat-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +158,11 @@ The table gives the flat figures of the build of commit ``8d7f9fd``.
      - worst one-hop hold into a partition (ps)
      - worst one-hop hold out of a partition (ps)
    * - SS
-     - 104.4
-     - 85.9
+     - 125.2
+     - 106.4
    * - FF
-     - 36.2
-     - 42.1
+     - 52.1
+     - 53.3
 
 Scan
 ----
