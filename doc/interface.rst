@@ -324,7 +324,8 @@ From the first rising ``clk`` edge after ``rst_n`` falls, every ingress ``ready`
 Every sum, count, held contribution and waiting cell is lost, and the registers return to their reset values.
 A grant while the core is in reset claims nothing.
 
-After ``rst_n`` rises, each partition clears its count table, and the ingress ports stay not ready until that is done, at most 200 ``clk`` cycles.
+After ``rst_n`` rises, each partition clears its count table, and the ingress ports stay not ready until that is done.
+Every ingress port is ready from the 145th rising ``clk`` edge after ``rst_n`` rises, or from the 146th where the release comes so close to an edge that the reset synchronizer takes it one edge later.
 An egress grant in the first cycle after reset claims nothing, since no cell has finished.
 
 An APB access that is waiting for the core when ``rst_n`` falls, or that starts while the core is in reset, ends with ``apb_pslverr`` high and read data 0.

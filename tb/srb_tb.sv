@@ -573,15 +573,29 @@ module srb_tb;
     core_release_cycle = cycle;
   endtask
 
-  // After rst_n rises every ingress port must become ready within 200 clk cycles.
+  // After rst_n rises, every ingress port stays not ready while the partitions clear their count
+  // tables, and is ready from the 145th rising clk edge after the release on, or from the 146th where
+  // the reset synchronizer takes the release one edge later (interface specification, Core reset
+  // alone). A port that is ready earlier, or not yet ready after that, fails the test.
+  localparam int READY_EDGES = 145;
+
   task automatic wait_core_ready();
     int waited = 0;
     while (1) begin
       @(negedge clk);
       waited = cycle - core_release_cycle;
-      if (ingress_ready[0] && ingress_ready[1] && ingress_ready[2] && ingress_ready[3])
+      if (ingress_ready[0] && ingress_ready[1] && ingress_ready[2] && ingress_ready[3]) begin
+        if (waited < READY_EDGES)
+          fail($sformatf("ingress ready %0d cycles after rst_n rose, before the %0d that the count table sweep takes",
+                         waited, READY_EDGES));
         break;
-      if (waited > 200) begin
+      end
+      if (waited < READY_EDGES && (ingress_ready[0] || ingress_ready[1] || ingress_ready[2] || ingress_ready[3])) begin
+        fail($sformatf("an ingress port ready %0d cycles after rst_n rose, before the %0d that the count table sweep takes",
+                       waited, READY_EDGES));
+        break;
+      end
+      if (waited > READY_EDGES + 1) begin
         fail($sformatf("ingress not ready %0d cycles after rst_n rose", waited));
         break;
       end
