@@ -129,3 +129,13 @@ A blank field was not measured in that run.
      - partition pass, top 1 marker
      - 138,731
      - 8d7f9fd
+   * - ``third_pass.rst``
+     - srb_top
+     - routed from M2; whole sign-off
+     - top +77.1 (sign-off), flow +69.7, flat +21.6
+     - 0
+     - top +13.4 (sign-off), flat +12.6, one-hop 52.1
+     - 0
+     - top pass
+     - 138,848
+     - cb781e1
