@@ -8,31 +8,31 @@ It is built in ASAP7 at 1.05 GHz as two levels, `srb_partition` (placed four tim
 
 ![Routed top: four partitions around the spine, PLL keep-out on the west edge](doc/srb_top.png)
 
-**Status.** `srb_partition` is signed off: its whole `signoff` run ends in SIGNOFF PASS (27 checks). `srb_top` is not signed off yet; the state of its whole run and its open items are below and in `signoff/pending`.
+**Status.** Both levels are signed off. The whole `signoff` run of `srb_partition` (its layout built from commit `2506918`) ends in SIGNOFF PASS (27 checks), and so does the whole run of `srb_top` on the build of commit `cb781e1` with the sources of commit `84d2abe` (29 checks, `runs/third_pass.rst`). Commit `b57412d` then added an exact test of the ingress ready time after reset; with it, `signoff run --only bench,coverage,mutants,gatesim` passes at both levels (`runs/third_pass.rst`).
 
 **RTL freeze.** The RTL is frozen at commit `cb40cce`. Its last change replaced the test bypass of the reset synchronizer by a kit gate, because the crossings check found the raw reset pins reaching every register through a term that synthesis had added (`runs/second_pass.rst`). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Partition figures come from its layout built from commit `2506918`, which no later commit changes, and its whole sign-off run; top and flat figures from the build of commit `8d7f9fd` (`runs/second_pass.rst`); latency and rate from the testbench's workload run.
+Partition figures come from its layout built from commit `2506918`, which no later commit changes, and its whole sign-off run; top and flat figures from the build of commit `cb781e1` and the top's whole sign-off run on it (`runs/third_pass.rst`); latency and rate from the testbench's workload run.
 Slack is in ps.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | partition +28.2 (sign-off), top +66.7, flat across both levels +21.6 | partition sign-off `slack`; top flow final stage; `make top-flat-timing` |
-| hold at SS and FF | slack >= 0 | partition +12.2 (sign-off), top +10.7, flat +10.7 at FF | as above |
-| one-hop hold between levels | 30 ps margin | 36.2 at FF, 85.9 at SS | flat timing |
+| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | partition +28.2, top +77.1 (sign-off, with the partition's view), flat across both levels +21.6 | sign-off `slack` at each level; `make top-flat-timing` |
+| hold at SS and FF | slack >= 0 | partition +12.2, top +13.4 (sign-off), flat +12.6 at FF | as above |
+| one-hop hold between levels | 30 ps margin | 52.1 at FF, 106.4 at SS | flat timing |
 | ingress latency, equal in every partition and bank | <= 11 cycles | 10, spread 0 | bench `+test=workload` |
 | egress latency, equal in every partition and bank | <= 8 cycles | 1, spread 0 | bench `+test=workload` |
 | sustained rate | 8 cells in 17 cycles | 17.00 cycles per eight cells | bench `+test=workload` |
 | buffering toward a held egress port | 27 cells | 27 for every bank toward every port | bench `+test=egress_capacity` |
 | partition starting utilization | 63% | 63.7% at floorplan, 69% routed (21,974 um2 with the SRAMs) | `make check-floorplan`, final area report |
 | channel between partitions | <= 12 um | 11.968 um (M5 grid) | top floorplan |
-| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 supply | as specified | flow settings; sign-off `routing` passed at both levels |
-| SLVT cells | <= 28% | partition 4.6%, top 1.8%, all 4.0% | `make vt-share` on the routed netlists |
+| routing layers | partition M1 to M6, top M1 to M7, M8 and M9 supply | as specified; signals are routed from M2 at both levels, cell pins are on M1 | flow settings; sign-off `routing` passed at both levels |
+| SLVT cells | <= 28% | partition 4.6%, top 1.7%, all 4.0% | `make vt-share` on the routed netlists |
 | static IR drop, partition share | <= 0.5% | 0.27% | partition sign-off `ir` |
-| static IR drop, top share, and the sum of both levels | <= 2.5%, <= 3% | top 1.70% VDD, 1.67% VSS; summed over the SRAM rows 1.81% on each | top sign-off `ir`; `scripts/ir_sum.py` |
-| mutants caught | >= 85% | partition 26 of 30 (86.7%), top 28 of 30 | sign-off `mutants` |
+| static IR drop, top share, and the sum of both levels | <= 2.5%, <= 3% | top 1.71% VDD, 1.67% VSS; summed over the SRAM rows 1.81% on each | top sign-off `ir`; `scripts/ir_sum.py` |
+| mutants caught | >= 85% | partition 26 of 30 (86.7%); top 28 of 30 (93.3%) in its whole run, 29 of 30 (96.7%) with the reset-ready test; control logic: partition 16 of 20, top 17 of 20 | sign-off `mutants` |
 | cells | about 290,000 | 298,392 synthesized (partition 63,346 x 4, top 45,008) | synthesized netlists |
 
 ## What is closed and what is open
@@ -41,15 +41,16 @@ Closed:
 - RTL of every unit, the reference model and a self-checking testbench of twelve runs; bench, coverage and mutants pass at both levels.
 - Partition: placed, clock tree, routed, ECO, GDS, abstract and timing views at SS, TT and FF, and SIGNOFF PASS on its whole run, with DRC, LVS, IR drop, clocks, slack and gate-level simulation among the 27 checks.
 - Top: scan, clock tree balanced to the partitions, routed with no router violation, GDS with the four partitions, bus plan with extracted delays (`doc/bus_plan.rst`), flat timing across both levels, and an M7 and M8 supply mesh over the partitions.
-- Top sign-off on the build of commit `8d7f9fd`: lock, size, design, structure, bench, coverage, crossings, equivalence, RTL match, gate-level simulation, mutants, placement, grid, LVS, macros, electrical, parasitics, slack, corners and power pass, and the drop check run alone passes with the partitions' power (`runs/second_pass.rst`).
+- Top: routed from M2 like the partition, and SIGNOFF PASS on its whole run (build of commit `cb781e1`), DRC, LVS, IR drop with the partitions' power, the constraint audit (`sdc`, `clocks`, `constrained`, `exceptions`) and slack in both modes among the checks (`runs/third_pass.rst`).
 
 Open (each row is in `signoff/pending` with its figure):
-- Top DRC: one `V0.M1.AUX.3` marker in the sampled windows, on an M1 route in the spine; the top is to be routed from M2 as the partition is.
-- Top constraint audit (`sdc`, `clocks`, `constrained`, `exceptions`): it did not end within the session, so these checks are not judged, and the top has no whole-run verdict yet.
 - 14 unread top inputs (the header's reserved bits and `apb_paddr[1:0]`) are counted as unconstrained endpoints by the flow's own timing check; sign-off's `constrained` check does not count them.
 - The locked cell limits are twice the specification's estimates; both levels meet either.
 
-Weaknesses that stand: four partition mutants survive (two lost resets that the partition reset flushes, a redundant clock-gate enable term, a bank-queue row bit that is recomputed), and the reset release time is not in the specification.
+Weaknesses that stand:
+- Four partition mutants survive (two lost resets that the partition reset flushes, an inverted term of a bank's activity that another term covers, a bank-queue row bit that is recomputed), and four of its control-logic mutants (clock-gate enables forced on, or off during reset).
+- One top mutant survives: the count table's write clock inverted, which the bench does not tell from the true clock (by reasoning, a write half a cycle early shows at no port in a simulation without cell delays; no test shows it). Three of the top's control-logic mutants survive: two clock-gate enables (forced on, or off during reset), and the command FIFO's full flag stuck clear, which no test can reach because the APB bridge holds at most one command in flight.
+- The bench has no test that reads clock gating: an enable forced on only costs power and shows at no port.
 
 ## Layout of the repository
 
