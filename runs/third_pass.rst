@@ -45,7 +45,7 @@ Global route already used M2 to M7, so the stages before detailed route were not
      - 0
 
 Both builds use the same SS and FF views of the partition; each of the two routes was repaired on its own extraction, which is why the one-hop figures moved.
-The bus delays (``doc/bus_plan.rst``) and the clock balance and one-hop tables (``doc/integration.rst``) now come from this build.
+The delays of the bus plan (Delays) and the tables of the integration notes (Clock latency; Hold on the one-hop paths) now come from this build.
 
 Constraint audit
 ----------------
@@ -152,5 +152,5 @@ Mutants that survive
 --------------------
 
 At the top: the count table's write clock inverted, which the bench does not tell from the true clock (by reasoning, not shown by a test: the write's address and data hold for the whole cycle and a word updated on consecutive cycles is forwarded, so a write half a cycle early shows at no port in a simulation without cell delays); two clock-gate enables, one forced on and one off during reset, which show at no port; and the command FIFO's full flag held clear, which no test can reach, because the APB bridge holds at most one command in flight and the four-word FIFO never fills.
-In the partition: the four listed in ``second_pass.rst``, and four control-logic mutants that force a bank's clock-gate enable on or drop its reset term.
+In the partition: the four listed in the run record Second pass (Capacity test and mutants), and four control-logic mutants that force a bank's clock-gate enable on or drop its reset term.
 These stand as weaknesses of the bench.
