@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 130000
+cells = 65000
 
 [[timing.clock]]
 name = "clk"
@@ -23,3 +23,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 4.0, fakeregfile_128x64 = 2.0 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 31808

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 64000
+cells = 32000
 
 [[timing.clock]]
 name = "clk"
@@ -60,3 +60,7 @@ max = 8
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 181240
