@@ -8,6 +8,7 @@ RULES = [
     ("setup_slack", lambda v: v < 0, "slack"),
     ("hold_slack", lambda v: v < 0, "slack"),
     ("unconstrained_endpoints", lambda v: v != 0, "constrained"),
+    ("unread_inputs", lambda v: False, "structure"),
     ("unrouted_nets", lambda v: v != 0, "routing"),
     ("router_violations", lambda v: v != 0, "routing"),
     ("illegal_placement", lambda v: v != 0, "placement"),

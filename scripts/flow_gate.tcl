@@ -18,14 +18,32 @@ proc write_gate_report {path drc_report} {
   puts $out "hold_slack [lindex [lindex [read_report_lines $path.hold] 0] end]"
 
   # UNCONSTRAINED ENDPOINTS
+  # An input port that drives nothing is a leaf of the timing graph, so check_setup lists it as an
+  # endpoint without a check, although no path ends there. Such ports are counted apart, because the
+  # structure check judges unread inputs against its own list.
+  set unloaded {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+      lappend unloaded [$bterm getName]
+    }
+  }
   check_setup -verbose -unconstrained_endpoints > $path.unconstrained
   set unconstrained 0
+  set unread 0
   foreach line [read_report_lines $path.unconstrained] {
-    if {[string trim $line] ne "" && ![string match "Warning:*" $line]} {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $line]} {
+      continue
+    }
+    if {$name in $unloaded} {
+      incr unread
+    } else {
       incr unconstrained
     }
   }
   puts $out "unconstrained_endpoints $unconstrained"
+  puts $out "unread_inputs $unread"
 
   # UNROUTED NETS
   set unrouted 0
