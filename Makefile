@@ -22,7 +22,7 @@ LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: all partition-synth partition-floorplan partition-scan partition-place partition-stitch partition-cts \
 	partition-groute partition-route partition-eco partition-final check-scan partition-early check-floorplan \
-	ci-flow print-early flow-gate FORCE
+	ci-flow print-early flow-gate partition-clock-report FORCE
 
 all: partition-final
 
@@ -120,7 +120,8 @@ partition-cts: $(PARTITION)/4_cts.odb
 partition-groute: $(PARTITION)/5_1_groute.odb
 partition-route: $(PARTITION)/5_2_route.odb
 partition-eco: $(PARTITION)/5_3_eco.odb
-partition-final: $(PARTITION)/6_final.odb $(PARTITION)/6_final.gds $(VIEWS) $(PARTITION)/6_final_clock.rpt
+partition-final: $(PARTITION)/6_final.odb $(PARTITION)/6_final.gds $(VIEWS)
+partition-clock-report: $(PARTITION)/6_final_clock.rpt
 
 # CHECKS
 check-floorplan: $(PARTITION)/3_place.odb

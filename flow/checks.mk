@@ -25,3 +25,13 @@ doc/srb_top.png: build/srb_top/6_final.def scripts/layout_picture.tcl
 
 picture: doc/srb_top.png
 .PHONY: picture
+
+# IR DROP OVER BOTH LEVELS
+# Reads both levels' sign-off drop results, so it runs after the top's whole sign-off.
+IR_SUM_REPORT ?= build/signoff/ir_sum.rpt
+
+ir-sum:
+	python3 scripts/ir_sum.py --top-ir build/signoff/srb_top/ir --partition-ir build/signoff/srb_partition/ir \
+	  --partition-def $(PARTITION)/6_final.def --report $(IR_SUM_REPORT)
+
+.PHONY: ir-sum

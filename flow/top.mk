@@ -213,11 +213,13 @@ top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-gds: $(TOP)/6_final.gds
 
 # FLAT TIMING
-# Both levels' routed netlists with extracted parasitics, one corner a session.
+# Both levels' routed netlists with extracted parasitics, one corner a session. Paths of one hop
+# between the levels must keep this hold margin (ps).
+TOP_FLAT_ONE_HOP_HOLD = 30
 TOP_FLAT_INPUTS = $(TOP)/6_final.odb $(TOP_PARTITION_NETLIST) $(TOP_PARTITION_SPEF) scripts/flat_timing.tcl $(TOP_SDC)
 $(TOP)/flat/%/summary.rpt: $(TOP_FLAT_INPUTS)
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(ASAP7) FLAT_CORNER=$* FLAT_OUT=$(@D) TOP_SDC=$(TOP_SDC) \
+	PLATFORM_DIR=$(ASAP7) FLAT_CORNER=$* FLAT_OUT=$(@D) TOP_SDC=$(TOP_SDC) FLAT_ONE_HOP_HOLD=$(TOP_FLAT_ONE_HOP_HOLD) \
 	TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.spef \
 	PARTITION_NETLIST=$(TOP_PARTITION_NETLIST) PARTITION_SPEF=$(TOP_PARTITION_SPEF) \
 	$(PNR) scripts/flat_timing.tcl

@@ -55,9 +55,19 @@ set groups [dict create \
   all [dict values $register_clocks]]
 
 # ARRIVALS BY CORNER
+# Port registers must lie within 5% of the period, or 30 ps, of the mean arrival at all registers,
+# as the port budgets count from that mean. CLOCK_WINDOW_PS narrows it for a stricter look.
+set period [get_property [lindex [all_clocks] 0] period]
+set limit [expr {max(0.05 * $period, 30.0)}]
+if {[info exists ::env(CLOCK_WINDOW_PS)]} {
+  set limit [expr {min($limit, $::env(CLOCK_WINDOW_PS))}]
+}
+set failures 0
 set report [open $::env(CLOCK_REPORT) w]
-puts $report [format "%-8s %-8s %7s %9s %9s %9s %9s" group corner pins min_ps mean_ps max_ps skew_ps]
+puts $report [format "%-8s %-8s %7s %9s %9s %9s %9s %9s %9s" group corner pins min_ps mean_ps max_ps skew_ps \
+  worst_ps limit_ps]
 foreach corner [lmap scene [sta::scenes] {$scene name}] {
+  set means {}
   dict for {group pins} $groups {
     set arrivals {}
     foreach pin $pins {
@@ -69,9 +79,22 @@ foreach corner [lmap scene [sta::scenes] {$scene name}] {
     }
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    puts $report [format "%-8s %-8s %7d %9.1f %9.1f %9.1f %9.1f" $group $corner [llength $arrivals] \
-      $low $mean $high [expr {$high - $low}]]
+    dict set means $group [list $low $high [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [llength $arrivals]]
+  }
+  set center [lindex [dict get $means all] 2]
+  dict for {group figures} $means {
+    lassign $figures low high mean count
+    set worst [expr {max($high - $center, $center - $low)}]
+    set shown [expr {$group eq "all" ? "-" : [format %.1f $worst]}]
+    puts $report [format "%-8s %-8s %7d %9.1f %9.1f %9.1f %9.1f %9s %9.1f" $group $corner $count \
+      $low $mean $high [expr {$high - $low}] $shown $limit]
+    if {$group ne "all" && $worst > $limit} {
+      incr failures
+    }
   }
 }
 close $report
+if {$failures > 0} {
+  error "$failures port register groups lie outside their window, see $::env(CLOCK_REPORT)"
+}

@@ -59,6 +59,7 @@ report_checks -path_delay min -group_path_count 10 -format full_clock -digits 1 
 # ONE-HOP PATHS
 # Into each copy from the top's stations, and out of it into them.
 set summary_file [open $summary a]
+set failures {}
 foreach instance $partitions {
   set inputs [get_pins -filter "direction == input" $instance/*]
   set outputs [get_pins -filter "direction == output" $instance/*]
@@ -71,6 +72,9 @@ foreach instance $partitions {
       set slack [get_property [lindex [find_timing_paths -path_delay $check -through $pins] 0] slack]
       puts $summary_file [format "%s %s %s %s slack %.1f" $instance $kind $corner \
         [dict get {max setup min hold} $check] $slack]
+      if {$check eq "min" && $slack < $::env(FLAT_ONE_HOP_HOLD)} {
+        lappend failures "$instance $kind hold $slack under $::env(FLAT_ONE_HOP_HOLD)"
+      }
     }
   }
 }
@@ -87,3 +91,15 @@ foreach report [glob $out/*.rpt] {
     error "[file tail $report] holds no path"
   }
 }
+
+# VERDICT
+foreach check {max min} {
+  set slack [get_property [lindex [find_timing_paths -path_delay $check] 0] slack]
+  if {$slack < 0} {
+    lappend failures "worst [dict get {max setup min hold} $check] slack $slack"
+  }
+}
+if {[llength $failures]} {
+  error "flat timing at $corner: [join $failures {, }]"
+}
+puts "flat timing at $corner: slack met, one-hop hold at least $::env(FLAT_ONE_HOP_HOLD) ps"
