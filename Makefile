@@ -22,7 +22,7 @@ LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: all partition-synth partition-floorplan partition-scan partition-place partition-stitch partition-cts \
 	partition-groute partition-route partition-eco partition-final check-scan partition-early check-floorplan \
-	ci-flow print-early flow-gate partition-clock-report FORCE
+	ci-flow print-early flow-gate partition-clock-report signoff FORCE
 
 all: partition-final
 
@@ -152,3 +152,9 @@ GATE_REPORTS = srb_partition=$(PARTITION)/6_final_gate.rpt $(TOP_GATE_REPORT)
 
 flow-gate:
 	python3 scripts/flow_gate.py --pending signoff/pending $(GATE_REPORTS)
+
+# SIGN-OFF
+# Every level from an empty build folder to GDS and views, both levels' whole sign-off runs, and the
+# project's own checks, with one summary in build/make_signoff/summary.txt.
+signoff:
+	scripts/make_signoff.sh

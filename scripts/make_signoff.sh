@@ -1,0 +1,126 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# SETTINGS
+threads=${THREADS:-4}
+partition_jobs=${SIGNOFF_PARTITION_JOBS:-10}
+top_jobs=${SIGNOFF_TOP_JOBS:-14}
+signoff_args=${SIGNOFF_ARGS:-}
+out=build/make_signoff
+summary=$out/summary.txt
+
+# EMPTY BUILD FOLDER
+# Every level is rebuilt from nothing, so a build folder left from earlier work is refused unless
+# SIGNOFF_CLEAN=1 empties it. A link to a folder elsewhere is kept and emptied.
+mkdir -p build
+if [ -n "$(ls -A build)" ]; then
+  if [ "${SIGNOFF_CLEAN:-0}" != 1 ]; then
+    echo "make signoff: build/ is not empty; empty it, or run with SIGNOFF_CLEAN=1"
+    exit 2
+  fi
+  find -L build -mindepth 1 -maxdepth 1 -exec rm -rf {} +
+fi
+mkdir -p "$out"
+
+commit=$(git rev-parse HEAD 2>/dev/null || echo unknown)
+changes=$(git status --porcelain 2>/dev/null | grep -v '^?? build$' | wc -l)
+started=$(date +%s)
+{
+  echo "make signoff on commit $commit ($changes uncommitted changes), started $(date -u '+%Y-%m-%d %H:%M UTC')"
+  echo "threads $threads, partition sign-off -j $partition_jobs, top sign-off -j $top_jobs, arguments '$signoff_args'"
+} > "$out/header.txt"
+
+# PARTS
+# Each part leaves its log in build/make_signoff and one line in the results file. A sign-off part
+# passes only on SIGNOFF PASS; OPEN and PARTIAL are misses.
+results=$out/results.txt
+: > "$results"
+
+part() {
+  local name=$1
+  shift
+  local log=$out/$name.log
+  local begin=$(date +%s)
+  "$@" > "$log" 2>&1
+  local status=$?
+  local verdict=FAIL
+  if [ $status -eq 0 ]; then
+    verdict=PASS
+  fi
+  local last=$(grep -v '^\s*$' "$log" | tail -n 1 | cut -c1-160)
+  printf '%-20s %-5s %6d s  %s\n' "$name" "$verdict" $(( $(date +%s) - begin )) "$last" >> "$results"
+  return $status
+}
+
+skipped() {
+  printf '%-20s %-5s %6d s  %s\n' "$1" FAIL 0 "not run: $2" >> "$results"
+}
+
+# PARTITION TO GDS AND VIEWS
+if part build-partition make partition-final THREADS="$threads"; then
+
+  # PARTITION SIGN-OFF, BESIDE THE TOP'S FLOW
+  mkdir -p build/signoff
+  ( part signoff-partition bash -c "set -o pipefail; signoff run -j $partition_jobs signoff/srb_partition.toml \
+      --out build/signoff/srb_partition $signoff_args | tee build/signoff/srb_partition.log | tail -n 200 && \
+      tail -n 1 build/signoff/srb_partition.log | grep -qx 'SIGNOFF PASS'" ) &
+  partition_signoff=$!
+
+  part partition-clocks make partition-clock-report THREADS="$threads"
+  part partition-scan make check-scan THREADS="$threads"
+
+  # TOP TO GDS, VIEWS AND PROJECT CHECKS
+  if part build-top make top-final THREADS="$threads"; then
+    part handoff make handoff THREADS="$threads"
+    part floorplan make check-floorplan
+    part top-scan make top-check-scan THREADS="$threads"
+    part flat-timing make top-flat-timing THREADS="$threads"
+    part top-clocks make top-clock-report THREADS="$threads"
+    part bus-delays make top-bus-delays THREADS="$threads"
+    part vt-share make vt-share VT_SHARE_NETLISTS="build/srb_partition/6_final.v build/srb_top/6_final.v"
+    top_built=1
+  else
+    for name in handoff floorplan top-scan flat-timing top-clocks bus-delays vt-share; do
+      skipped "$name" "the top did not build"
+    done
+    top_built=0
+  fi
+  part xcheck make xcheck THREADS="$threads"
+
+  # TOP SIGN-OFF, AFTER THE PARTITION'S
+  wait "$partition_signoff"
+  partition_passed=$?
+  if [ "$top_built" = 1 ] && [ $partition_passed -eq 0 ]; then
+    part signoff-top bash -c "set -o pipefail; signoff run -j $top_jobs signoff/srb_top.toml \
+        --out build/signoff/srb_top $signoff_args | tee build/signoff/srb_top.log | tail -n 200 && \
+        tail -n 1 build/signoff/srb_top.log | grep -qx 'SIGNOFF PASS'"
+    part ir-sum make ir-sum
+  else
+    skipped signoff-top "the top did not build, or the partition's sign-off did not pass"
+    skipped ir-sum "no top sign-off"
+  fi
+else
+  for name in signoff-partition partition-clocks partition-scan build-top handoff floorplan top-scan \
+      flat-timing top-clocks bus-delays vt-share xcheck signoff-top ir-sum; do
+    skipped "$name" "the partition did not build"
+  done
+fi
+
+# SUMMARY
+failed=$(grep -c ' FAIL ' "$results")
+total=$(wc -l < "$results")
+{
+  cat "$out/header.txt"
+  echo
+  cat "$results"
+  echo
+  echo "make signoff: $((total - failed)) of $total parts passed in $(( ($(date +%s) - started) / 60 )) minutes"
+  if [ "$failed" -eq 0 ]; then
+    echo "MAKE SIGNOFF PASS"
+  else
+    echo "MAKE SIGNOFF FAIL"
+  fi
+} > "$summary"
+cat "$summary"
+[ "$failed" -eq 0 ]
