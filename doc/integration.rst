@@ -1,12 +1,527 @@
 Integration
 ===========
 
-The top ``srb_top`` places four copies of the hardened partition ``srb_partition`` around its spine.
-This note gives what the top takes from the partition, the budgets that every copy is built to, and the clock latency that the top's tree is balanced against.
-Figures come from the routed partition and the routed top unless marked as estimates.
+``srb_top`` is the reduce-at-enqueue shared buffer of one four-port group of the switch, and the switch places sixteen copies of it.
+Each copy is a hard block of 460 x 394 um in ASAP7 on a core clock ``clk`` of 952 ps and an APB clock ``pclk`` of 10 ns.
+It holds four copies of the hardened partition ``srb_partition`` around a spine of 110 um (y = 142 to 252 um), which carries the ingress ports, both crossbars, the egress ports and the APB registers.
+What the ports do is specified in the Interface document, and this note gives what the switch needs to place, clock, reset, feed and test the block.
 
-Placements
-----------
+Builds
+------
+
+Every figure below names the build that made it.
+A figure that the final sign-off run will change stands in the one table of its topic, with the build in a column of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layout built from
+     - sign-off run
+     - verdict
+   * - ``srb_partition``
+     - commit ``2506918``
+     - whole run on that layout
+     - SIGNOFF PASS, 27 checks
+   * - ``srb_top``
+     - commit ``cb781e1``, with the partition of ``2506918``
+     - whole run on that build, sources of commit ``84d2abe``
+     - SIGNOFF PASS, 29 checks
+
+Sign-off of the top reads the partitions through their timing views, and flat timing of both levels' routed netlists (``make top-flat-timing``) checks the paths between them.
+The run record Third pass, section Whole runs of the top, gives the top's run in full.
+
+Hand-off
+--------
+
+The hand-off is built by ``make handoff`` under ``build/handoff/LEVEL/``, for LEVEL ``srb_partition`` and ``srb_top``, and is not committed.
+The file names below are those that ``make handoff`` is to write.
+The switch needs the ``srb_top`` set, and the ``srb_partition`` set holds the same kinds of file for flat analysis across both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file under ``build/handoff/srb_top/``
+     - contents
+   * - ``srb_top.gds``
+     - layout, merged with the partitions' layout under their four placements
+   * - ``srb_top.lef``
+     - abstract, 460 x 394 um, signal pins by side and layer as in Pins, ``VDD`` and ``VSS`` pins on the M8 and M9 straps, obstructions over every layer that the block uses
+   * - ``srb_top_SS.lib``, ``srb_top_TT.lib``, ``srb_top_FF.lib``
+     - timing views, one corner a session, from the constraints without their driving cells
+   * - ``srb_top.v``
+     - final netlist without physical-only cells (taps and fillers), for timing and simulation
+   * - ``srb_top.phys.v``
+     - final netlist with every cell, for layout comparison
+   * - ``srb_top_SS.spef``, ``srb_top_TT.spef``, ``srb_top_FF.spef``
+     - parasitics of each extraction corner that sign-off reads
+   * - ``srb_top_func.sdc``, ``srb_top_shift.sdc``
+     - constraints of each mode, with the budgets' clock references resolved, so that each reads in a plain OpenSTA session
+   * - ``srb_top.odb``, ``srb_top.def``
+     - routed database and DEF
+
+The ``srb_partition`` set has the same entries under ``build/handoff/srb_partition/`` with the partition's name, and its abstract is the one that the top is built on (section The partition inside the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hand-off built from
+   * - ``srb_partition``
+     - routed database of the layout of commit ``2506918``
+   * - ``srb_top``
+     - routed database of the build of commit ``cb781e1``
+
+The timing views are written one corner a session, because with several corners loaded every view takes the slow corner's clock-to-output.
+They are written without the driving cells of the constraints, because a driving cell on a clock port would be counted into every arc of the model.
+The kit has no layout for either SRAM (``fakeram_256x128``, ``fakeregfile_128x64``), so the GDS holds them as empty cells and the layout is compared to their LEF pins only.
+
+Pins
+----
+
+The DEF of the build of commit ``cb781e1`` holds 2,313 signal pins and ``VDD`` and ``VSS``.
+Spans are along the edge, from the die's south-west corner, and give the centers of the first and last pin of each group.
+Within a side, the pins of different ports are interleaved, and the abstract gives each pin's place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - side
+     - layers
+     - span (um)
+   * - ``clk``
+     - 1
+     - west
+     - M4
+     - y = 223.068
+   * - ``rst_n``
+     - 1
+     - west
+     - M4
+     - y = 246.396
+   * - ``ingress0_*``
+     - 282
+     - west
+     - M4 (162), M6 (120)
+     - y = 219.900 to 251.916
+   * - ``ingress1_*``
+     - 282
+     - west
+     - M4 (167), M6 (115)
+     - y = 217.104 to 251.820
+   * - ``ingress2_*``
+     - 282
+     - west
+     - M4 (159), M6 (123)
+     - y = 142.160 to 176.912
+   * - ``ingress3_*``
+     - 282
+     - west
+     - M4 (162), M6 (120)
+     - y = 142.092 to 174.780
+   * - ``egress0_*``
+     - 270
+     - east
+     - M4 (164), M6 (106)
+     - y = 153.900 to 244.956
+   * - ``egress1_*``
+     - 270
+     - east
+     - M4 (164), M6 (106)
+     - y = 145.680 to 240.492
+   * - ``egress2_*``
+     - 270
+     - east
+     - M4 (170), M6 (100)
+     - y = 146.700 to 248.848
+   * - ``egress3_*``
+     - 270
+     - east
+     - M4 (164), M6 (106)
+     - y = 159.056 to 234.588
+   * - ``pclk``
+     - 1
+     - north
+     - M7
+     - x = 225.872
+   * - ``presetn``
+     - 1
+     - north
+     - M5
+     - x = 224.556
+   * - ``apb_*``
+     - 81
+     - north
+     - M5 (45), M7 (36)
+     - x = 224.016 to 235.920
+   * - ``scan_*``, ``test_mode``
+     - 20
+     - north
+     - M5 (11), M7 (9)
+     - x = 224.592 to 235.020
+
+The west pins lie in the two bands beside the keep-out (y = 142 to 177 and 217 to 252 um), the east pins within the spine (y = 142 to 252 um), and the north pins over the channel between the north partitions (x = 224 to 235.968 um).
+The south edge has no pins.
+
+PLL keep-out
+^^^^^^^^^^^^
+
+The block leaves x = 0 to 40 um, y = 177 to 217 um on its west edge free for the switch's PLL.
+The area has a hard placement blockage, no rows (so no rails), and routing blockages on M1 to M7, and the DEF holds no wire of the block there on M1 to M7.
+Only the supply straps on M8 and M9 cross it: the M8 straps of the spine, 1.6 um wide at 10.8 um for each net, and the M9 straps of ``VSS`` at x = 12.5 um and of ``VDD`` at x = 37.5 um.
+The PLL must therefore keep to M7 and below inside the keep-out.
+
+Clocks at the pins
+------------------
+
+The switch's tree delivers ``clk`` and ``pclk`` to the pins of every copy.
+Every copy is the same layout, so equal arrival at the sixteen ``clk`` pins gives equal arrival at their registers, and the table gives what each copy adds from its pin to its registers.
+The port budgets count from the mean arrival at the top's own registers (next section), so that mean is the time that the switch's registers on these ports must be balanced to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - pin to the top's registers, min, mean, max (ps)
+     - pin to the top's registers, mean (ps), sign-off
+     - port registers' skew about the mean (ps), report and sign-off
+     - build
+   * - ``clk``
+     - SS
+     - 434.7, 450.5, 469.7
+     - 462.0
+     - 10.5 inputs, 13.4 outputs, 11.0
+     - ``cb781e1``
+   * - ``clk``
+     - TT
+     - not measured
+     - 339.5
+     - not measured, 7.6
+     - ``cb781e1``
+   * - ``clk``
+     - FF
+     - 250.0, 262.2, 276.0
+     - 270.1
+     - 7.4 inputs, 7.4 outputs, 6.2
+     - ``cb781e1``
+   * - ``pclk``
+     - SS
+     - 133.7, 136.0, 137.2
+     - 139.6
+     - 2.3, 1.9
+     - ``cb781e1``
+   * - ``pclk``
+     - TT
+     - not measured
+     - 103.2
+     - not measured, 1.1
+     - ``cb781e1``
+   * - ``pclk``
+     - FF
+     - 75.7, 76.7, 77.9
+     - 84.0
+     - 1.2, 1.1
+     - ``cb781e1``
+
+The third column and the report's skew come from the top's clock report (``make top-clock-report``), which reads the routed database with the flow's parasitics at SS and FF only, so it has no TT figures.
+The other figures come from sign-off's clocks check, which times the layout on its own and reads 4 to 12 ps later than the report.
+The partitions' registers lie within the range of the top's (section Clock latency), so the third column also bounds every ``clk`` register of the block.
+Sign-off's skew figure for the whole tree is 30.3 ps, and its worst clock slew is 27.9 ps at TT (limit 60 ps).
+The skew window at the port registers is 47.6 ps for ``clk`` (5% of the period) and 500 ps for ``pclk``.
+
+As the partition's views do, the top's timing views carry this insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on ``clk`` and ``pclk``, so the switch's clock tree can balance the copies against them directly.
+
+Port budgets
+------------
+
+Every ingress and egress port is registered at the pins, so the switch sees one register at each of them.
+Each budget is the external delay that the top was built and signed off with, counted from the mean clock arrival at the top's registers in every corner (``at_mean_arrival`` in the top's constraints, which takes the register nearest that mean as the reference).
+The partitions are macros at the top and are left out of that mean.
+Both clocks have 30 ps of setup and 8 ps of hold uncertainty, with derates of 0.95 early and 1.05 late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external max, min (ps)
+     - left inside the top (ps)
+     - worst delay inside at SS (ps)
+     - slack at SS (ps)
+     - build
+   * - ``ingressN_valid``, ``ingressN_header``, ``ingressN_data``
+     - ``clk``
+     - 330, 0
+     - 592
+     - 368.9
+     - 149.6
+     - ``cb781e1``
+   * - ``ingressN_ready``
+     - ``clk``
+     - 330, 0
+     - 592
+     -
+     - 164.1 or more
+     - ``cb781e1``
+   * - ``egressN_grant``
+     - ``clk``
+     - 430, 0
+     - 492
+     -
+     -
+     - ``cb781e1``
+   * - ``egressN_request``, ``egressN_valid``, ``egressN_cell``, ``egressN_data``
+     - ``clk``
+     - 430, 0
+     - 492
+     - 342.2
+     - 132.1 (bus plan), 164.1 (sign-off)
+     - ``cb781e1``
+   * - ``apb_*``
+     - ``pclk``
+     - 4,000, 0
+     - 5,970
+     - 597.8
+     - 5,316.0
+     - ``cb781e1``
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (0 to 7), ``pclk`` (8)
+     - 30% of the period, 0
+     -
+     -
+     -
+     -
+
+An input budget of 330 ps means that the switch's launch, its wires and its buffers must deliver ingress data to the pin within 330 ps of the top's mean clock arrival, and an output budget of 430 ps that the switch's wires and its capture setup take at most 430 ps from the pin.
+A minimum of 0 ps means that an input holds its value until the top's mean clock arrival, and that an output changes no earlier than that (the worst output does so 58.8 ps later, at FF).
+Sign-off's worst output setup slack over all outputs, 164.1 ps at SS, bounds ``ingressN_ready`` and the egress outputs, and its setup slack over every path (+77.1 ps at SS) covers the grant.
+The other delays and slacks come from the Bus plan document, section Delays.
+Shift mode keeps the functional budgets and runs both clocks at 10 ns.
+
+``rst_n`` and ``presetn`` have no clock and no budget.
+From either pin through its synchronizer's clear to every register's reset, the paths are held to one core period (952 ps), and ``presetn`` to the APB outputs to one APB period.
+Sign-off's recovery slack from ``rst_n`` to the synchronizer's last stage is 416 ps at SS on the build of ``cb781e1``.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a three-stage synchronizer on their own clock.
+Each must stay low for at least 1 ns (Interface document, section Clocks and resets).
+In functional use ``scan_en`` and ``test_mode`` are tied low, and ``test_mode`` high instead passes both pins straight to the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - while it is low
+     - after it rises
+   * - ``rst_n`` alone
+     - From the first rising ``clk`` edge, every ingress ``ready``, egress ``request`` and ``valid`` is low and ``cell`` and ``data`` are zero. Sums, counts, held contributions and waiting cells are lost, and the registers return to their reset values. An APB access that was waiting for the core, or that starts during the reset, ends with ``apb_pslverr`` high.
+     - Each partition clears its count table, and the ingress ports become ready at a fixed edge (table below). ``CONFIG`` bit 8 rises once every partition has cleared its table.
+   * - ``presetn`` alone
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low. The core goes on taking, summing and delivering cells, and the registers keep their values. An access in progress is dropped with its response.
+     - An access that starts in the first ``pclk`` cycle after the release, or later, is carried out normally, and ``apb_pready`` stays low until the crossing has left reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the release
+     - figure
+     - source
+   * - ingress ports ready after ``rst_n`` rises
+     - from the 145th rising ``clk`` edge, or from the 146th where the release comes so close to an edge that the synchronizer takes it one edge later
+     - specification, and the bench read 145 at every release of ``+test=core_reset`` (sources of commit ``b57412d``)
+   * - APB access after ``rst_n`` rises that ends with ``apb_pslverr`` high
+     - one that starts within 3 ``pclk`` cycles
+     - specification
+   * - APB access after ``rst_n`` rises that is carried out normally
+     - one that starts 10 ``pclk`` cycles or more later
+     - specification
+   * - ``apb_pready`` low after ``presetn`` rises
+     - at most 20 ``pclk`` cycles
+     - specification
+
+With one switch reset on all sixteen copies, each copy may become ready on either of the two edges, so the switch must take a contribution only on ``ready`` and never count cycles across copies.
+The full rules are in the Interface document, section Resets.
+
+Power
+-----
+
+The supply is 0.7 V on ``VDD`` and ``VSS``.
+The switch feeds the block on its M9 straps, and the block's own grid carries the current down to its cells and the partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - where
+     - direction
+     - width (um)
+     - pitch for each net (um)
+   * - M9
+     - whole die, ``VSS`` at x = 12.5 + 50k, ``VDD`` at x = 37.5 + 50k
+     - vertical
+     - 1.6
+     - 50
+   * - M8
+     - spine
+     - horizontal
+     - 1.6
+     - 10.8
+   * - M8
+     - over the partitions
+     - horizontal
+     - 1.6
+     - 5.4
+   * - M7
+     - over the partitions
+     - vertical
+     - 0.544
+     - 5.4
+   * - M3
+     - spine
+     - vertical
+     - 0.09
+     - 10.8
+   * - M1, M2
+     - spine rows
+     - rails
+     - 0.018
+     - row height
+
+The DEF of ``cb781e1`` also has one short M9 pair over the channel between the columns (``VDD`` at x = 228.676 um, ``VSS`` at x = 231.316 um), outside the spine.
+M8 and M9 carry nothing but the supply.
+
+The drop analysis rests on an assumed bump map until the switch fixes its own.
+Each net is fed from M9 bumps at a 50 um pitch on its own straps, with three feed points across each bump pad, 6 um apart.
+``VDD`` bumps sit at x = 37.5 + 50i and ``VSS`` bumps at x = 12.5 + 50i (i = 0 to 8), both at y = 25 + 50j (j = 0 to 7), 216 points for each net.
+A sparser bump map raises the top's drop, which is the larger share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop
+     - ``VDD``
+     - ``VSS``
+     - limit
+     - build
+   * - partition, its own grid (sign-off)
+     - 0.27% (1.90 mV)
+     - 0.25% (1.77 mV)
+     - 0.5%
+     - ``2506918``
+   * - top, with the partitions' power (sign-off)
+     - 1.71% (11.94 mV)
+     - 1.67% (11.71 mV)
+     - 2.5%
+     - ``cb781e1``
+   * - both levels summed over the SRAM rows (``make ir-sum``)
+     - 1.814%
+     - 1.813%
+     - 3%
+     - ``cb781e1`` with ``2506918``
+
+The sum adds the top's drop at each partition's supply pins to the partition's own drop at each SRAM, where the current is densest.
+Even the two worst figures added, wherever they lie, give 1.98% on ``VDD``, within 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at TT on the bench's ``+test=workload`` (3,301.5 ns)
+     - mW
+     - build
+   * - one partition (clock 2.63, registers 6.70, logic 2.89, SRAMs 45.88, estimate)
+     - 58.09
+     - ``2506918``
+   * - four partitions
+     - 232.37
+     - ``2506918``
+   * - the top's own cells (clock 4.61, registers 10.19, logic 2.28)
+     - 17.08
+     - ``cb781e1``
+   * - one copy of ``srb_top`` (estimate)
+     - 249.5
+     - ``cb781e1``
+   * - sixteen copies (estimate)
+     - 3,991
+     - ``cb781e1``
+
+The SRAMs' power comes from their models, which are typical only, so every power figure that includes them, and the drops that they feed, are estimates.
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Scan
+----
+
+The block is full scan with nine chains, and the reset synchronizers are not scanned.
+Chain ``c`` (0 to 7) enters at ``scan_in[c]``, passes partitions 0, 1, 2 and 3 in turn, then the top's own ``clk`` segment ``c``, and leaves at ``scan_out[c]``.
+The top's segment ``c`` starts at ``u_partition3/scan_out[c]``.
+Chain 8 holds every ``pclk`` register of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops in each partition
+     - flops in the top
+     - total
+     - build
+   * - 0, 1, 2, 4, 5, 6
+     - ``clk``
+     - 1,512
+     - 1,990
+     - 8,038
+     - ``cb781e1`` with ``2506918``
+   * - 3, 7
+     - ``clk``
+     - 1,513
+     - 1,991
+     - 8,043
+     - ``cb781e1`` with ``2506918``
+   * - 8
+     - ``pclk``
+     -
+     - 249
+     - 249
+     - ``cb781e1``
+
+``scan_en`` high shifts every chain and opens every clock gate.
+Each chain ends on an AND with ``scan_en`` ahead of its port buffer, so ``scan_out`` is low while ``scan_en`` is low, as in the RTL.
+In shift mode both clocks run at 10 ns, and on the build of ``cb781e1`` sign-off's worst shift-mode slack is +5.296 ns setup (SS) and +13.4 ps hold (FF).
+
+``make top-check-scan`` (``tools/scan_shift_top.sh``) simulates the top's routed netlist with both clocks at 10 ns and each partition as a shift register of its routed chain lengths.
+It shifts random bits for twice the longest chain plus 64 cycles and compares every bit that leaves a chain, inverted where the chain has an odd number of flops, and then drops ``scan_en`` and expects every ``scan_out`` low.
+The partition's own test (``make check-scan``) shifts its eight chains flop by flop in its routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift test
+     - result
+     - build
+   * - top, chains of 8,038 flops
+     - 8,112 bits checked on each, passed
+     - ``cb781e1``
+   * - top, chains of 8,043 flops (3 and 7)
+     - 8,107 bits checked on each, passed
+     - ``cb781e1``
+   * - top, chain 8 (249 flops)
+     - 15,901 bits checked, passed
+     - ``cb781e1``
+   * - partition, eight chains of 1,512 or 1,513 flops
+     - passed in the CI run that built the layout
+     - ``2506918``
+
+With chain 3 listed one flop longer than stitched, the top's test fails with 4,034 wrong bits (run record Top scan chains, section Shift test).
+
+The partition inside the top
+----------------------------
+
+The top places four copies of ``srb_partition`` and is signed off with them, so the switch does not handle the partition itself.
+This section gives what the top takes from the partition, for flat analysis across both levels.
 
 .. list-table::
    :header-rows: 1
@@ -32,23 +547,25 @@ Placements
      - 235.968, 252
      - MX
 
-All pins are on M5 on the partition's spine edge, so in every placement they face the spine.
-The east origins lie on the M5 track grid, which keeps the pins on the top's tracks in all four copies.
+All partition pins are on M5 on its spine edge, so in every placement they face the spine.
+The east origins lie on the M5 track grid (4,916 pitches of 48 nm), which keeps the pins on the top's tracks in all four copies.
 
-Views
------
+Abstract and views
+^^^^^^^^^^^^^^^^^^
 
-The partition's final stage writes every view from its routed database.
+The abstract is 224 x 142 um with 578 pins and obstructions over M1 to M6.
+Drawn with the spine edge north (R0), its 576 signal pins lie on M5 at y = 142 um: ingress and credit pins at x = 2.0 to 104.0 um, reset, test, scan and ``clk`` at x = 104.0 to 117.5 um (``clk`` at 111.804 um), and egress, select, status and event pins at x = 118.1 to 221.5 um.
+``VDD`` and ``VSS`` are pins on its M6 straps, which run the partition's width at 5.4 um for each net and which the top's M7 and M8 mesh meets.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
+     - file in the partition's build
      - used at the top for
    * - abstract
      - ``srb_partition.lef``
-     - floorplan, placement and routing (224 x 142 um, 578 pins, obstructions over every layer it uses)
+     - floorplan, placement and routing
    * - timing, slow
      - ``views/srb_partition_SS.lib``
      - synthesis, setup repair, clock balance and sign-off's slow corner
@@ -68,15 +585,11 @@ The partition's final stage writes every view from its routed database.
      - ``6_final.gds``
      - merged into the top's GDS under each of the four placements
 
-The timing views are written one corner a session, from the partition's SDC without its driving cells.
-With several corners loaded, every view takes the slow clock-to-output.
-A driving cell on the clock port would be counted into every arc of the model.
-
 Every top stage that reads a view depends on its file, so a new partition view reruns the top from synthesis.
 The top's sign-off reads the same three views and the partition's GDS.
 
-Port budgets
-------------
+Partition port budgets
+^^^^^^^^^^^^^^^^^^^^^^
 
 Every partition input is registered at its pin and every output comes from a flop.
 The partition's side of each path is then one short wire at its edge, and one set of budgets holds in all four placements.
@@ -97,28 +610,36 @@ The budgets count from the mean clock arrival at the partition's registers, as t
 
 Seen from the top, a station launches into a partition pin and must arrive between 60 and 520 ps after the partition's registers are clocked.
 A partition output must reach its station within 500 ps of that clock, less the station's setup time.
-Because the top's registers are balanced to the partition's registers, these windows apply directly to the station paths.
+The routes, stations and the delay of every segment against these budgets are in the Bus plan document, sections Routes and Delays.
 
 Clock latency
--------------
+^^^^^^^^^^^^^
 
-The partition's tree, read from its routed database with extracted parasitics:
+The partition's tree, from its clock report on the routed database with extracted parasitics, and from its sign-off:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - registers
-     - mean insertion (ps)
-     - skew (ps)
+     - insertion, min, mean, max (ps)
+     - mean (ps), sign-off
+     - build
    * - SS
      - 12,098
-     - 250.3
-     - 29.2
+     - 231.3, 242.2, 249.7
+     - 241.2
+     - ``2506918``
+   * - TT
+     - 12,098
+     - not measured
+     - 174.6
+     - ``2506918``
    * - FF
      - 12,098
-     - 142.5
-     - 18.8
+     - 131.6, 137.6, 144.7
+     - 137.7
+     - ``2506918``
 
 The views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on the ``clk`` pin.
 The top's clock stage reads those tables at the slew of its own taps, adds them to the arrival at each partition's ``clk`` pin, and delays its own register and gate trees until they meet that time.
@@ -128,28 +649,30 @@ The top's clock stage reads those tables at the slew of its own taps, adds them 
 
    * - corner
      - arrival at the partition pins (ps)
-     - partition registers (ps)
+     - partition registers, mean (ps)
      - top registers, mean (ps)
+     - build
    * - SS
      - 214.5 to 215.0
-     - 465
+     - 456.7 to 457.2
      - 450.5
+     - ``cb781e1`` with ``2506918``
    * - FF
      - 129.0 to 129.5
-     - 272
+     - 266.6 to 267.1
      - 262.2
+     - ``cb781e1`` with ``2506918``
 
 The partition registers' time is the routed arrival at its pins plus its mean insertion.
 The balance is struck at SS with estimated wires, where both sides came out about 70 ps later than routed.
-On the routed top of commit ``cb781e1`` the top's registers come 15 ps (SS) and 10 ps (FF) ahead of the partitions' registers, which the one-hop hold figures below already include.
+On the routed top the top's registers come about 7 ps (SS) and 5 ps (FF) ahead of the partitions' registers, which the one-hop hold figures below already include.
 
 Hold on the one-hop paths
--------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Paths of one hop between the levels keep 30 ps of hold margin.
 The top's clock stage and its routed repair both raise the capture pins' hold uncertainty so that these paths keep 36 ps in the partition's view, against 10 ps for every other path.
-Flat timing reads them up to 6 ps worse than the view, and confirms the 30 ps with both levels' routed netlists and extracted parasitics.
-The table gives the flat figures of the build of commit ``cb781e1`` (``make top-flat-timing``).
+Flat timing reads them up to 6 ps worse than the view, and confirms the 30 ps with both levels' routed netlists and extracted parasitics (``make top-flat-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -157,38 +680,51 @@ The table gives the flat figures of the build of commit ``cb781e1`` (``make top-
    * - corner
      - worst one-hop hold into a partition (ps)
      - worst one-hop hold out of a partition (ps)
+     - build
    * - SS
      - 125.2
      - 106.4
+     - ``cb781e1`` with ``2506918``
    * - FF
      - 52.1
      - 53.3
+     - ``cb781e1`` with ``2506918``
 
-Scan
-----
+Flat timing gives +21.6 ps of setup at SS and +12.6 ps of hold at FF over both levels, the worst paths lying inside a partition.
 
-Chain ``c`` (0 to 7) enters at ``scan_in[c]``, passes partitions 0 to 3 in turn and then the top's own ``clk`` segment, and leaves at ``scan_out[c]``.
-The top's segments start at ``u_partition3/scan_out[c]``.
-Chain 8 holds every ``pclk`` register of the top.
+Not checked
+-----------
 
 .. list-table::
    :header-rows: 1
 
-   * - chain
-     - clock
-     - partition flops
-     - top flops
-     - total
-   * - 0 to 7
-     - ``clk``
-     - 4 x 1,512 or 4 x 1,513
-     - 1,990 or 1,991
-     - 8,038 to 8,043
-   * - 8
-     - ``pclk``
-     -
-     - 249
-     - 249
+   * - item
+     - why
+   * - ``clk`` and ``pclk`` at TT over every register, and the arrival at the partition pins at TT
+     - The top's clock report runs SS and FF only. Sign-off gives the TT mean and skew at the port registers alone.
+   * - spread of parasitics between corners
+     - One set of extraction rules serves SS, TT and FF, so the three SPEF files carry the same wires (138.9 pF at the top).
+   * - crosstalk
+     - The flow's extraction holds no coupling capacitance, and no noise analysis was run.
+   * - SRAM timing, power and layout
+     - The SRAM models are typical only and the kit has no layout for them. Paths through them, their power and the drops they feed are estimates, and the layout is compared to their LEF pins only.
+   * - DRC over the whole die
+     - The deck ran on 368 of the top's 1,840 windows and 69 of the partition's 345. Markers of the rules that stock blocks also break (17 at the top, 12 in the partition) are not judged.
+   * - devices in the layout comparison
+     - ASAP7 has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted. At the top the partitions were traced to their pins only.
+   * - antenna
+     - The kit has no antenna rules.
+   * - dynamic drop and electromigration
+     - The drop analysis is static, with ideal supplies at the assumed bump points.
+   * - glitch power
+     - The activity comes from a simulation without cell delays.
+   * - scan capture, at-speed test and fault coverage
+     - Only shifting is tested, and no fault list was run.
+   * - clock crossings beyond their structure
+     - Gray coding, pulse widths and data stability across the APB crossing are left to the bench, and shift mode was not searched.
+   * - the block among its neighbours
+     - Nothing of the switch (its bump map, its wires over the block, the PLL, the placement of sixteen copies) was part of any run.
+   * - hand-off files
+     - ``make handoff`` has not yet run, so its views, SDC and abstract of ``srb_top`` have not been read back in a separate session.
 
-The top's shift test runs its routed netlist with each partition as a shift register of its routed chain lengths.
-The partition's own test covers its chains flop by flop.
+Four partition mutants and one top mutant survive the bench (run record Third pass, section Mutants that survive).
