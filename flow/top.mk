@@ -114,7 +114,8 @@ $(TOP)/%: export TOP_ECO_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
 $(TOP)/%: export TOP_FILL_CELLS := $(TOP_FILL_CELLS)
 
 .PHONY: top-synth top-floorplan top-scan top-place top-stitch top-cts top-groute top-route top-eco top-final \
-	top-gds top-early top-flat-timing top-check-scan top-bus-delays top-clock-report
+	top-gds top-early top-flat-timing top-check-scan top-bus-delays top-clock-report \
+	top-check-floorplan
 
 # A stage reruns when the content of its inputs or one of the settings above changed.
 TOP_STAMP_VARS = TOP_DONT_USE TOP_HOLD_CELLS TOP_SCAN_FLOP_MAP TOP_SCAN_EXCLUDE TOP_SCAN_SYNC_STAGES \
@@ -237,6 +238,18 @@ EARLY_DEFS += srb_top:$(TOP)/3_place.def
 
 top-check-scan: $(TOP)/6_final.odb $(TOP_PARTITION)/scan_chains.txt
 	$(SCAN_SHIFT_TOP) $(TOP)/6_final.v $(TOP)/scan_chains.txt $(TOP_PARTITION)/scan_chains.txt $(TOP)/scan_shift
+
+# FLOORPLAN CHECK
+# The routed DEF is held to the keep-out, pin bands, partition places, layers and scan chains of the
+# floorplan and the constraints. make check-floorplan runs it beside the partition's own check.
+TOP_FLOORPLAN_CHECK = python3 scripts/check_floorplan_top.py --floorplan flow/top/floorplan.tcl --settings flow/top.mk \
+	--limits signoff/srb_top.limits.toml --sdc $(TOP_SDC) --chains $(TOP)/scan_chains.txt \
+	--lef $(TOP_CELL_LEFS) $(TOP_PARTITION_LEF)
+
+top-check-floorplan: $(TOP)/6_final.odb
+	$(TOP_FLOORPLAN_CHECK) --def $(TOP)/6_final.def
+
+check-floorplan: top-check-floorplan
 
 $(TOP)/6_final_clock.rpt: $(TOP)/6_final.odb scripts/top_clock_report.tcl
 	PLATFORM_DIR=$(ASAP7) CLOCK_DB=$(TOP)/6_final.odb CLOCK_SPEF=$(TOP)/6_final.spef CLOCK_REPORT=$@ \
