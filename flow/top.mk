@@ -115,7 +115,7 @@ $(TOP)/%: export TOP_FILL_CELLS := $(TOP_FILL_CELLS)
 
 .PHONY: top-synth top-floorplan top-scan top-place top-stitch top-cts top-groute top-route top-eco top-final \
 	top-gds top-early top-flat-timing top-check-scan top-bus-delays top-clock-report \
-	top-check-floorplan
+	top-check-floorplan top-floorplan-faults
 
 # A stage reruns when the content of its inputs or one of the settings above changed.
 TOP_STAMP_VARS = TOP_DONT_USE TOP_HOLD_CELLS TOP_SCAN_FLOP_MAP TOP_SCAN_EXCLUDE TOP_SCAN_SYNC_STAGES \
@@ -250,6 +250,10 @@ top-check-floorplan: $(TOP)/6_final.odb
 	$(TOP_FLOORPLAN_CHECK) --def $(TOP)/6_final.def
 
 check-floorplan: top-check-floorplan
+
+# Bad copies of the routed DEF, each of which the check must fail.
+top-floorplan-faults: $(TOP)/6_final.odb tests/floorplan_faults.sh
+	FLOORPLAN_CHECK="$(TOP_FLOORPLAN_CHECK)" tests/floorplan_faults.sh $(TOP)/6_final.def $(TOP)/floorplan_faults
 
 $(TOP)/6_final_clock.rpt: $(TOP)/6_final.odb scripts/top_clock_report.tcl
 	PLATFORM_DIR=$(ASAP7) CLOCK_DB=$(TOP)/6_final.odb CLOCK_SPEF=$(TOP)/6_final.spef CLOCK_REPORT=$@ \
