@@ -139,3 +139,13 @@ A blank field was not measured in that run.
      - top pass
      - 138,848
      - cb781e1
+   * - ``floorplan_check.rst``
+     - srb_top
+     - floorplan check of the routed top, and six bad copies
+     -
+     -
+     -
+     -
+     -
+     -
+     - d1ef9b7
