@@ -18,10 +18,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-# The kit's hold buffers are barred with the other weak cells, but serve here.
-unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
-set_dont_use $::env(TOP_HOLD_CELLS)
+# Hold is left to the routed repair. These estimates read capture clocks 15 to 20 ps later against
+# their launch clocks than extraction does, and a hold repair here added 5,304 buffers that the
+# routed layout mostly did not need.
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $results/5_1_groute.congestion.rpt
 check_placement -verbose
