@@ -77,10 +77,19 @@ It took 3 min 34 s::
 
 A missing chain file and a DEF cut short both fail the check as unreadable (``FAIL: cannot read the inputs``).
 
+Supply pins
+-----------
+
+The first run found VDD and VSS pin shapes on M1, M2 and M7 at the die's edges, where the rails and the partitions' M7 straps end, M7 among them on the south edge.
+The block is fed from the switch's bumps on M9, so the floorplan now keeps supply pins on M8 and M9 only, and the check fails a supply pin on a signal layer.
+On the DEF of the first run it fails as it must::
+
+  FAIL: supply pins on signal layers: ['VDD on M1', 'VDD on M2', 'VDD on M7', 'VSS on M1', 'VSS on M2', 'VSS on M7']
+
+The top rebuilt with the change passes, with 62 M8 and 11 M9 pin shapes on each supply, and a seventh fault (a VDD pin shape moved from M8 to M7) joins the bad copies.
+
 Open points
 -----------
 
-- VDD and VSS have M7 pin shapes on the south edge, where the partitions' mesh straps end at y = 0.
-  The pin rule is held for signal pins only, so these are reported and not failed.
 - The check traces each chain from its head but does not follow the last flop to its ``scan_out`` gate; ``make top-check-scan`` shifts every chain end to end.
 - The moved partition stays within the channel limit (10.944 um), so only the origin and flush rules catch it.

@@ -679,6 +679,10 @@ def main():
                            for layer, box in shapes if box[1] == die_box[1]})
     notes.append(f"signal pins {len(signal_pins)}, south edge {len(south)}; supply pins with shapes on the south "
                  f"edge: {supply_south or 'none'}")
+    # The block is fed from above, so its supply pins lie on the supply layers alone.
+    supply_low = sorted({f"{name} on {layer}" for name, (shapes, special, _) in design["pins"].items() if special
+                         for layer, box in shapes if LAYER_ORDER.index(layer) <= LAYER_ORDER.index(top_layer)})
+    check(not supply_low, f"supply pins on signal layers: {supply_low}")
 
     # PARTITIONS
     partitions = {name: entry for name, entry in design["components"].items() if entry[0] == "srb_partition"}

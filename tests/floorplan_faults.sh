@@ -81,6 +81,11 @@ fault signal_wire_on_m8 "$line" 's/NEW M7 /NEW M8 /' "signal nets have wires or 
 line=$(first_line '^      NEW M3 90 \+ SHAPE STRIPE \( 1350 217066 \)')
 fault strap_in_keepout "$line" 's/( 1350 217066 )/( 1350 210000 )/' "in the keep-out: supply VSS on M3"
 
+# SUPPLY PIN BELOW M8
+start=$(first_line '^    - VDD \+ NET VDD ')
+line=$(first_line '\+ LAYER M8 ' "$start")
+fault supply_pin_on_m7 "$line" 's/LAYER M8 /LAYER M7 /' "supply pins on signal layers"
+
 if [ "$wrong" -gt 0 ]; then
   echo "floorplan_faults: $wrong wrong"
   exit 1

@@ -129,6 +129,34 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
 
+# SUPPLY PINS
+# The block is fed from the switch's bumps on M9, so only M8 and M9 carry supply pins. pdngen also
+# makes pins where the rails and the partitions' M7 straps meet the die edge, which would put supply
+# pins on the south edge and below M8 in the abstract.
+set supply_pin_layers {M8 M9}
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] in $supply_pin_layers} {
+          lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      if {[llength $kept]} {
+        set pin [odb::dbBPin_create $bterm]
+        foreach shape $kept {
+          odb::dbBox_create $pin {*}$shape
+        }
+        $pin setPlacementStatus $status
+      }
+    }
+  }
+}
+
 # PINS
 # Ingress ports 0 and 1, the clock and the core reset enter in the band north of the keep-out, ports 2 and 3
 # in the band south of it. Egress leaves on the east edge within the spine. APB and test enter over the
