@@ -344,3 +344,40 @@ A write that had reached the register before the reset keeps its effect.
 An access that starts in the first ``pclk`` cycle after ``presetn`` rises, or later, is carried out normally.
 ``apb_pready`` stays low until the crossing has left reset, which takes at most twenty ``pclk`` cycles.
 No response from before the reset is ever returned.
+
+Clock gating
+------------
+
+Each bank pipeline, each bank queue and each output FIFO runs on its own gated ``clk``, through the kit's integrated clock gate.
+There are twenty gates, and each one passes the edges of ``clk`` in every cycle in which any of its conditions holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - count
+     - open while
+   * - bank queue
+     - one per bank, 8
+     - core reset asserted, a contribution for the bank in the partition's input or count-check register, or a contribution held in the queue
+   * - bank pipeline
+     - one per bank, 8
+     - core reset asserted, a contribution at the head of the bank's queue, an egress read pending for the bank, or a read, sum, write-back or completion still in the bank's pipeline
+   * - output FIFO
+     - one per egress port, 4
+     - core reset asserted, or a finished cell entering the port's FIFO
+   * - every gate
+     - 20
+     - ``scan_en`` high
+
+A gate that opens in more cycles than these costs power and changes nothing at the ports.
+A gate that closes while its unit still holds work is a fault, and it shows at the ports as a lost, late or wrong cell.
+
+The gated registers reset synchronously like every other register, and they do so because their gates are open for the whole core reset.
+This gives the following behaviour at the ports:
+
+- Contributions in the bank queues and pipelines and finished cells in the output FIFOs and partitions at the moment ``rst_n`` falls are lost. None of them is requested or delivered after the release, also when grants are high throughout.
+- Once every ingress port is ready after the release, the block behaves exactly as after the power-on reset. The same contributions and grants, given from the same cycle relative to that point, give the same ``ready``, ``request``, ``valid``, ``cell`` and ``data`` in every cycle, whatever was in flight when ``rst_n`` fell.
+- With ``test_mode`` high, ``rst_n`` reaches the registers without the synchronizer, so a reset of the least width can span a single rising ``clk`` edge. That one edge must reset the block as fully as a longer reset, with the same outcome as above.
+
+The gates also make the gated registers start from their reset values after power-up, whatever state they come up in.
