@@ -85,7 +85,7 @@ The testbench runs are named by their ``+test`` plusarg, and the other rows name
      - A bank queue's clock gate is closed when a core reset arrives in mid-traffic. The queue keeps six stale entries while the top's credit counter starts again.
      - minor
      - Every clock gate is open while its domain's reset is asserted.
-     - ``+test=core_reset``, core reset in mid-traffic with full bank queues, then traffic
+     - ``+test=core_reset``, core reset in mid-traffic with full bank queues, then traffic, and core resets with every queue, pipeline and output FIFO busy and in test mode over a single edge, each followed by a replay compared cycle by cycle with the one after power-on
    * - S1
      - The awaiting-egress bit is set when the last beat enters the partition. With a count of 2 and an old sum awaiting egress, F and L of the next round queue. L sets a bit that is already set, the egress read clears it, F and L then run, and a third round's first beat is not held and overwrites the sum. From an idle cell, L can also enter while F is still queued, and F then waits for an egress that needs F itself.
      - serious

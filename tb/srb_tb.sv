@@ -740,6 +740,99 @@ module srb_tb;
     group_end();
   endtask
 
+  // REPLAY AFTER RESET
+  // A fixed set of rounds with fixed grants, started when every ingress port has become ready.
+  // The port trace of each replay must equal the one recorded after the power-on reset, cycle
+  // for cycle, so that state a reset left behind shows even where it leaves the sums right.
+  localparam int TRACE_CYCLES = 320;
+
+  typedef logic [4*(3 + 11 + 32)-1:0] port_sample_t;
+
+  bit           trace_on = 0;
+  int           beats_before_reset = 0;
+  port_sample_t trace [$];
+  port_sample_t reference_trace [$];
+  offer_t       replay_offers [PORTS][$];
+  logic [10:0]  replay_cells [$];
+
+  function automatic port_sample_t port_sample();
+    port_sample_t sample = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] folded = '0;
+      for (int word = 0; word < 8; word++)
+        folded ^= egress_data[p][32*word +: 32];
+      sample = {sample, ingress_ready[p], egress_request[p], egress_valid[p], egress_cell[p], folded};
+    end
+    return sample;
+  endfunction
+
+  always @(negedge clk)
+    if (trace_on)
+      trace.push_back(port_sample());
+
+  function automatic void make_replay();
+    for (int partition = 0; partition < 4; partition++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int egress_port = 0; egress_port < PORTS; egress_port++) begin
+          logic [10:0] cell_id = make_cell(partition, bank, 40 + 4 * egress_port + partition);
+          int count = 1 + (partition + bank + egress_port) % 3;
+          replay_cells.push_back(cell_id);
+          for (int k = 0; k < count; k++) begin
+            offer_t offer;
+            offer.idle = 1'b0;
+            offer.header = {3'b000, 2'(egress_port), 8'(count), cell_id};
+            offer.data = random_data(1);
+            replay_offers[(partition + egress_port + k) % PORTS].push_back(offer);
+          end
+        end
+  endfunction
+
+  // Called at a falling edge at which every ingress port has just become ready.
+  task automatic replay_and_compare(string after);
+    int first_difference = -1;
+    if (replay_cells.size() == 0)
+      make_replay();
+    @(posedge clk);
+    for (int p = 0; p < PORTS; p++) begin
+      grant_percent[p] = 100;
+      foreach (replay_offers[p][i])
+        port_queue[p].push_back(replay_offers[p][i]);
+    end
+    foreach (replay_cells[i])
+      cell_rounds[replay_cells[i]]++;
+    valid_percent = 100;
+    grant_percent[3] = 0;
+    trace.delete();
+    trace_on = 1;
+    wait_cycles(120);
+    grant_percent[3] = 100;
+    wait_cycles(TRACE_CYCLES - 120);
+    trace_on = 0;
+    if (reference_trace.size() == 0) begin
+      reference_trace = trace;
+      if (model.total_waiting() != 0 || queued_offers() != 0)
+        fail($sformatf("replay not finished within %0d cycles", TRACE_CYCLES));
+    end else begin
+      foreach (trace[i])
+        if (first_difference < 0 && (i >= reference_trace.size() || trace[i] != reference_trace[i]))
+          first_difference = i;
+      if (first_difference >= 0)
+        fail($sformatf("ports %s differ from the power-on replay from cycle %0d of %0d on", after,
+                       first_difference, TRACE_CYCLES));
+    end
+    wait_delivered(500);
+  endtask
+
+  // Grants stay high after the release, so any cell left over in an output FIFO or a
+  // partition shows as a request or a beat that no finished cell accounts for.
+  task automatic expect_nothing_left(int cycles);
+    for (int p = 0; p < PORTS; p++)
+      grant_percent[p] = 100;
+    wait_cycles(cycles);
+    if (beats != beats_before_reset)
+      fail($sformatf("%0d beats after the reset with nothing contributed", beats - beats_before_reset));
+  endtask
+
   // TESTS
   task automatic test_random_traffic(int seed);
     int phases = 16;
@@ -1368,6 +1461,10 @@ module srb_tb;
     logic [31:0] rdata;
     bit slverr, ended;
 
+    group_begin("replay after the power-on reset");
+    replay_and_compare("after the power-on reset");
+    group_end();
+
     group_begin("core reset in mid-traffic with full bank queues (R14)");
     apb_write(ADDR_SCRATCH, 32'h5A5A_0001);
     for (int p = 0; p < PORTS; p++)
@@ -1483,6 +1580,76 @@ module srb_tb;
     end
     repeat (10) @(posedge pclk);
     check_counters("after resets with contributions in flight");
+    group_end();
+
+    group_begin("core reset with every unit busy and egress held, at several points (R14)");
+    for (int point = 0; point < 6; point++) begin
+      int settle [6] = '{6, 23, 61, 140, 260, 420};
+      for (int p = 0; p < PORTS; p++)
+        grant_percent[p] = 0;
+      for (int k = 0; k < 256; k++)
+        push_round((k + point) % PORTS, make_cell(k % 4, (k / 4) % BANKS, 60 + k / 8), 1 + k % 3,
+                   (k / 8) % PORTS, 0);
+      wait_cycles(settle[point]);
+      if (point == 5) begin
+        for (int p = 0; p < PORTS; p++)
+          if (!egress_request[p])
+            fail($sformatf("egress %0d holds no cell before the reset", p));
+        if (queued_offers() == 0)
+          fail("ingress not backed up before the reset");
+      end
+      #(period_ns * (0.15 + 0.14 * point));
+      assert_core_reset();
+      beats_before_reset = beats;
+      for (int p = 0; p < PORTS; p++)
+        grant_percent[p] = 100;
+      wait_cycles(2 + point);
+      #(period_ns * 0.25);
+      release_core_reset();
+      wait_core_ready();
+      expect_nothing_left(40);
+      replay_and_compare($sformatf("after the reset at point %0d", point));
+    end
+    group_end();
+
+    group_begin("core reset of a single clk edge in test mode, during traffic");
+    test_mode = 1'b1;
+    for (int point = 0; point < 12; point++) begin
+      int waited = 0;
+      if (point % 2 == 0) begin
+        // single-contribution rounds keep every bank pipeline issuing lasts
+        for (int p = 0; p < PORTS; p++)
+          grant_percent[p] = 100;
+        for (int k = 0; k < 128; k++)
+          push_round((k + k / 8) % 4, make_cell(k % 4, (k / 4) % BANKS, 150 + k / 8), 1, (k / 2) % 4, 0);
+        wait_cycles(30 + point);
+      end else begin
+        random_traffic = 1;
+        offer_percent = 60;
+        for (int p = 0; p < PORTS; p++)
+          grant_percent[p] = 60 + 10 * p;
+        wait_cycles(90 + 23 * point);
+      end
+      // A 1 ns pulse that starts less than 0.43 ns after a falling edge holds exactly one
+      // rising edge.
+      #(period_ns * (0.05 + 0.03 * point));
+      assert_core_reset();
+      random_traffic = 0;
+      beats_before_reset = beats;
+      #1.0;
+      release_core_reset();
+      while (!(ingress_ready[0] && ingress_ready[1] && ingress_ready[2] && ingress_ready[3])) begin
+        @(negedge clk);
+        if (++waited > 300) begin
+          fail("ingress not ready 300 cycles after a test-mode reset");
+          break;
+        end
+      end
+      core_in_reset = 0;
+      expect_nothing_left(40);
+      replay_and_compare($sformatf("after the test-mode reset at point %0d", point));
+    end
+    test_mode = 1'b0;
     group_end();
   endtask
 
