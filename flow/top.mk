@@ -135,15 +135,15 @@ TOP_STAGE_COMMON = flow/top/setup.tcl $(TOP_SDC) $(TOP_PARTITION_FILES)
 # SYNTHESIS
 # The partition is a black box, timed by its slow view.
 $(TOP)/1_synth.sha1: $(TOP_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TOP_PARTITION_LIB)
-$(TOP)/1_synth.v: export DESIGN_NAME = srb_top
-$(TOP)/1_synth.v: export RTL_FILES = $(TOP_RTL_FILES)
-$(TOP)/1_synth.v: export BUILD_DIR = $(TOP)
-$(TOP)/1_synth.v: export SDC_FILE = $(TOP_SDC)
-$(TOP)/1_synth.v: export SYNTH_NETLIST = $(TOP)/1_synth.v
-$(TOP)/1_synth.v: export SYNTH_DONT_USE = $(TOP_DONT_USE)
-$(TOP)/1_synth.v: export SYNTH_BLACKBOXES = srb_partition
-$(TOP)/1_synth.v: export SYNTH_EXTRA_LIBS = $(TOP_PARTITION_LIB)
-$(TOP)/1_synth.v: export MACRO_MASTERS =
+$(TOP)/1_synth.v: private export DESIGN_NAME = srb_top
+$(TOP)/1_synth.v: private export RTL_FILES = $(TOP_RTL_FILES)
+$(TOP)/1_synth.v: private export BUILD_DIR = $(TOP)
+$(TOP)/1_synth.v: private export SDC_FILE = $(TOP_SDC)
+$(TOP)/1_synth.v: private export SYNTH_NETLIST = $(TOP)/1_synth.v
+$(TOP)/1_synth.v: private export SYNTH_DONT_USE = $(TOP_DONT_USE)
+$(TOP)/1_synth.v: private export SYNTH_BLACKBOXES = srb_partition
+$(TOP)/1_synth.v: private export SYNTH_EXTRA_LIBS = $(TOP_PARTITION_LIB)
+$(TOP)/1_synth.v: private export MACRO_MASTERS =
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha1
 	$(SYNTH) 2>&1 | tee $(TOP)/1_synth.log
 
