@@ -149,3 +149,13 @@ A blank field was not measured in that run.
      -
      -
      - d1ef9b7
+   * - ``hold_repair.rst``
+     - srb_top
+     - hold cells by class; trial without hold repair at global route, flat timing
+     - top +70.0 (flow), flat +21.6
+     - 0
+     - top +13.8 (flow), flat +12.6, one-hop 50.4
+     - 1 track
+     - 0
+     - 138,679
+     - 81dd25d
