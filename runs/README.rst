@@ -158,4 +158,4 @@ A blank field was not measured in that run.
      - 1 track
      - 0
      - 138,679
-     - 81dd25d
+     - 133f994

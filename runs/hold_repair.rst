@@ -2,7 +2,7 @@ Hold repair at the top
 ======================
 
 The routed top of commit ``cb781e1`` has 12,007 hold cells out of its 74,061 placed cells (fill and tap cells not counted).
-We broke them down by the paths they serve, named the cause of each group and tried one change to the flow.
+They are broken down below by the paths they serve, with the cause of each group and two changes to the flow.
 Every figure is at FF with extracted parasitics, from the routed database, unless the text says otherwise.
 
 Counting
@@ -115,7 +115,7 @@ Causes
 Across every class the chains insert about three times the delay that hold needed (28.4 ps against 8.7 ps a chain).
 Two things in the flow deliver it, and neither is a margin of the constraints.
 
-- **Repair on estimates.** The clock stage repairs hold on placement estimates and global route repairs it again on its own estimates, with the full margin each time. On the paths we compared, those estimates read capture clocks 15 to 20 ps later against their launch clocks than extraction does (below), so 5,304 cells went in at global route, 2,110 of them on top register paths that need 4.3 ps a chain on the routed layout. The other classes carry the same excess.
+- **Repair on estimates.** The clock stage repairs hold on placement estimates and global route repairs it again on its own estimates, with the full margin each time. On the two paths compared, those estimates read capture clocks 15 to 20 ps later against their launch clocks than extraction does (below), so 5,304 cells went in at global route, 2,110 of them on top register paths that need 4.3 ps a chain on the routed layout. The other classes carry the same excess.
 - **One-hop uncertainty on whole registers (b).** The raised hold uncertainty (``TOP_ONE_HOP_HOLD_MARGIN`` 36 against ``TOP_HOLD_MARGIN`` 10) is set on the clock pins of the partitions and of every register that captures a partition output. It then applies to every check at those registers, so the 1,082 scan links into the station registers are held to 36 ps. Against their own 10 ps they need 0.2 ps a chain, and 84 of the 1,082 chains need any delay at all.
 
 Within the classes:
@@ -173,7 +173,7 @@ The same path on the global-route estimates, with no hold cells yet, against the
 Trial: no hold repair at global route
 -------------------------------------
 
-The hold repair was taken out of the global route stage (commit ``81dd25d``), and every margin was kept.
+The hold repair was taken out of the global route stage (commit ``133f994``), and every margin was kept.
 The top was rebuilt from global route in its own build, and flat timing was run on the result.
 The stage's other repairs still report 97 hold buffers, as they did before, but none of them is left under a hold name in either build.
 
@@ -211,12 +211,41 @@ The stage's other repairs still report 97 hold buffers, as they did before, but 
 The top register class fell from 3,056 to 1,690 cells and the scan links between top registers from 5,221 to 3,801.
 The one-hop classes and the raised scan links hardly moved (1,056, 571 and 1,649 cells, from 1,053, 611 and 1,645), because the clock stage and the routed repair put those cells in.
 
-Proposed next
--------------
+Trial: one-hop margin only in the routed repair
+-----------------------------------------------
 
-- Keep the raised uncertainty off the ``SI`` pins of the registers that capture partition outputs, except those fed from a partition's ``scan_out``. One way is a hold false path to those pins during the raised repair, after a plain one. That would free most of the 1,649 cells on those links. The clock stage can do it, but the routed repair cannot do it in its single call, so that stage needs a second pass or another way to scope the margin.
-- Leave the one-hop margin at 36. The view and flat timing agree to within 1 ps, and the 16 ps of excess comes from the clock stage's repair on estimates, not from the margin. Repairing one-hop paths at the clock stage with the plain margin, and raising it only in the routed repair, would let the routed stage add what the one-hop paths still need.
-- The partition's 60 ps input budget needs no change for this, and neither does the partition's build.
+The two proposals of the first trial were tried together on top of it.
+The clock stage repaired every path to the plain 10 ps, and the routed repair ran twice: every path to 10 ps first, then the one-hop paths to 36 ps with the scan inputs of the capture registers (those that no partition drives, 1,106 pins) held out by a hold false path for that pass only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first trial
+     - one-hop margin in the routed repair
+   * - hold cells (clock, routed repair first and second pass)
+     - 9,104
+     - 9,414 (3,321, 3,535, 2,558)
+   * - flow setup, hold (ps)
+     - +70.0, +13.8
+     - +131.5, +12.9
+   * - flat setup at SS, hold at FF (ps)
+     - +21.6, +12.6
+     - +21.6, +12.6
+   * - flat one-hop hold at FF, into and out of a partition (ps)
+     - 50.4, 51.4
+     - 52.4, 54.6
+
+It added 310 cells, and the second pass alone put 2,558 cells on 319 endpoints.
+The worst one-hop paths were unchanged, because they carry no hold cell: the worst path into a partition (``g_station[0].u_in_beat.q[193]`` to ``u_partition0/input_data[193]``) has 52.4 ps with no buffer on it, so the 16 ps above 36 is the layout's own and no repair put it there.
+The change was not kept.
+
+Outcome
+-------
+
+The flow keeps the first trial (no hold repair at global route) with every margin as it was.
+The 9,104 cells that remain serve needs of the routed layout: scan links between leaf clusters under different clock gates (about 13 ps each), the ingress pins against the derated clock (16 ps a chain), and the one-hop margin of 36 ps in the partition's view, which flat timing confirms to within 1 ps.
+The scan links into the capture registers keep the raised margin, since scoping it away cost more cells than it saved.
 
 Not checked
 -----------
