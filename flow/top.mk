@@ -114,7 +114,7 @@ $(TOP)/%: export TOP_ECO_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
 $(TOP)/%: export TOP_FILL_CELLS := $(TOP_FILL_CELLS)
 
 .PHONY: top-synth top-floorplan top-scan top-place top-stitch top-cts top-groute top-route top-eco top-final \
-	top-gds top-early top-flat-timing top-check-scan top-bus-delays top-clock-report \
+	top-gds top-views top-abstract top-early top-flat-timing top-check-scan top-bus-delays top-clock-report \
 	top-check-floorplan top-floorplan-faults
 
 # A stage reruns when the content of its inputs or one of the settings above changed.
@@ -201,6 +201,18 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_PARTITION_GDS) flow/top/merge_gds.p
 	  --gds $(TOP_CELL_LAYOUTS) --block srb_partition=$(TOP_PARTITION_GDS) \
 	  --allow-empty 'fakeram_.*|fakeregfile_.*' --out $@ 2>&1 | tee $(TOP)/6_final_gds.log
 
+# TIMING VIEWS
+# One session a corner, with the cells and the partition's view of that corner.
+TOP_VIEW_CORNERS = SS TT FF
+TOP_VIEWS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/views/srb_top_$(corner).lib)
+$(TOP)/views/srb_top_%.lib: $(TOP)/6_final.odb $(TOP_PARTITION)/views/srb_partition_%.lib flow/top/views.tcl $(TOP_SDC)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* TOP_LIBS="$(call top_cell_libs,$*) $(TOP_PARTITION)/views/srb_partition_$*.lib" $(PNR) flow/top/views.tcl
+
+# ABSTRACT
+$(TOP)/srb_top.lef: $(TOP)/6_final.odb flow/top/abstract.tcl
+	$(PNR) flow/top/abstract.tcl
+
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-scan: $(TOP)/2_2_scan.odb
@@ -212,6 +224,8 @@ top-route: $(TOP)/5_2_route.odb
 top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-gds: $(TOP)/6_final.gds
+top-views: $(TOP_VIEWS)
+top-abstract: $(TOP)/srb_top.lef
 
 # FLAT TIMING
 # Both levels' routed netlists with extracted parasitics, one corner a session. Paths of one hop
