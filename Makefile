@@ -144,6 +144,7 @@ print-early:
 
 # TOP LEVEL
 -include flow/top.mk
+include flow/handoff.mk
 include flow/eq.mk
 include flow/checks.mk
 

@@ -1,0 +1,15 @@
+# The mode comes from SIGNOFF_MODE, as in sign-off. The budgets are resolved on the routed design
+# with the clocks propagated and the slow corner's parasitics.
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(HANDOFF_DEF)
+read_spef $::env(HANDOFF_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+write_sdc -no_timestamp $::env(HANDOFF_OUT)
