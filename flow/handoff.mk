@@ -2,6 +2,7 @@
 # The routed databases, abstracts, views, netlists, parasitics and constraints of both levels, as
 # the switch's integration takes them. Every file is copied or written from the final stages.
 HANDOFF := build/handoff
+HANDOFF_CHECKS := build/handoff_checks
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_PARTITION_LEFS = $(TOP_CELL_LEFS) $(foreach macro,$(MACRO_MASTERS),$(ASAP7)/lef/$(macro).lef)
@@ -11,8 +12,9 @@ HANDOFF_TOP_LIBS = $(call top_cell_libs,SS) $(TOP_PARTITION_LIB)
 # Parasitics and constraints come from OpenROAD on the DEF, as sign-off reads the layout. The
 # router's own extraction gave 8.7% more capacitance on the partition than sign-off's, and its
 # session chose another reference pin for the partition's budgets, 0.8 ps off in setup.
-# These sessions run on one core each, so 'make -j 4 handoff' keeps to four.
+# These sessions and the checks run on one core each, so 'make -j 4 handoff' keeps to four.
 OPENROAD = $(MEASURE) openroad -threads 1 -no_splash -log $(basename $@).log -exit
+STA = $(MEASURE) sta -no_init -no_splash -exit
 
 $(PARTITION)/6_final.def $(TOP)/6_final.def: %/6_final.def: %/6_final.odb
 
@@ -55,5 +57,65 @@ endef
 $(eval $(call handoff_level,srb_partition,$(PARTITION),$(HANDOFF_PARTITION_LEFS),$(HANDOFF_PARTITION_LIBS),$(SDC_FILE)))
 $(eval $(call handoff_level,srb_top,$(TOP),$(TOP_CELL_LEFS) $(TOP_PARTITION_LEF),$(HANDOFF_TOP_LIBS),$(TOP_SDC)))
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 handoff: $(HANDOFF_FILES)
+
+# CHECKS
+# The written constraints are read in a plain session and must time the worst endpoints as the
+# original ones do at SS, where they were resolved. Sign-off resolves the budgets again at each
+# corner, on another reference pin, so at FF the two differ by up to 2 ps.
+HANDOFF_CHECK_CORNERS = SS
+HANDOFF_TOLERANCE_PS = 0.5
+handoff_partition_libs = $(call top_cell_libs,$(1)) $(foreach macro,$(MACRO_MASTERS),$(ASAP7)/lib/NLDM/$(macro).lib)
+handoff_top_libs = $(call top_cell_libs,$(1)) $(TOP_PARTITION)/views/srb_partition_$(1).lib
+
+# $(1) level, $(2) mode, $(3) corner, $(4) Liberty of the corner, $(5) original SDC
+define handoff_timing_check
+HANDOFF_CHECK_REPORTS += $(HANDOFF_CHECKS)/$(1)/$(2)_$(3).rpt
+HANDOFF_CHECK_$(1)_$(2)_$(3) = CHECK_LIBS="$(4)" CHECK_NETLIST=$(HANDOFF)/$(1)/$(1)_logic.v CHECK_DESIGN=$(1) \
+  CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef
+
+$(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_original.tsv: $(HANDOFF)/$(1)/$(1)_logic.v $(HANDOFF)/$(1)/$(1)_$(3).spef $(5) \
+  scripts/handoff_timing.tcl
+	@mkdir -p $$(@D)
+	SIGNOFF_MODE=$(2) CHECK_PLAIN=0 CHECK_SDC=$(5) CHECK_REPORT=$$@ $$(HANDOFF_CHECK_$(1)_$(2)_$(3)) \
+	$$(STA) scripts/handoff_timing.tcl > $$(basename $$@).log
+
+$(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_written.tsv: $(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_original.tsv $(HANDOFF)/$(1)/$(1)_$(2).sdc
+	CHECK_PLAIN=1 CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc CHECK_ENDPOINTS=$$< CHECK_REPORT=$$@ \
+	$$(HANDOFF_CHECK_$(1)_$(2)_$(3)) $$(STA) scripts/handoff_timing.tcl > $$(basename $$@).log
+
+$(HANDOFF_CHECKS)/$(1)/$(2)_$(3).rpt: $(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_original.tsv \
+  $(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_written.tsv scripts/compare_handoff_timing.py
+	python3 scripts/compare_handoff_timing.py --original $$< --written $$(word 2,$$^) \
+	  --sdc $(HANDOFF)/$(1)/$(1)_$(2).sdc --tolerance $(HANDOFF_TOLERANCE_PS) | tee $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
+  $(eval $(call handoff_timing_check,srb_partition,$(mode),$(corner),$(call handoff_partition_libs,$(corner)),$(SDC_FILE)))\
+  $(eval $(call handoff_timing_check,srb_top,$(mode),$(corner),$(call handoff_top_libs,$(corner)),$(TOP_SDC)))))
+
+# The reserved header bits and the byte offset of the APB address are read by nothing, and
+# test_mode is held at 0 by the constraints the views are written from.
+HANDOFF_TOP_UNTIMED = test_mode apb_paddr[0] apb_paddr[1] \
+  $(foreach port,0 1 2 3,$(foreach bit,21 22 23,ingress$(port)_header[$(bit)]))
+
+$(HANDOFF_CHECKS)/srb_top/view_arcs_%.rpt: $(HANDOFF)/srb_top/srb_top_%.lib $(HANDOFF)/srb_top/srb_top_logic.v \
+  scripts/check_view_arcs.tcl
+	@mkdir -p $(@D)
+	CHECK_LIBS="$(call handoff_top_libs,$*)" CHECK_NETLIST=$(HANDOFF)/srb_top/srb_top_logic.v CHECK_DESIGN=srb_top \
+	CHECK_VIEW=$< CHECK_LIBRARY=srb_top_$* CHECK_CLOCKS="clk pclk" CHECK_UNTIMED="$(HANDOFF_TOP_UNTIMED)" \
+	CHECK_REPORT=$@ $(STA) scripts/check_view_arcs.tcl > $(basename $@).log
+
+$(HANDOFF_CHECKS)/srb_top/abstract.rpt: $(HANDOFF)/srb_top/srb_top.lef $(HANDOFF)/srb_top/srb_top_logic.v \
+  scripts/check_abstract.tcl
+	@mkdir -p $(@D)
+	CHECK_LEFS="$(TOP_CELL_LEFS) $(TOP_PARTITION_LEF)" CHECK_NETLIST=$(HANDOFF)/srb_top/srb_top_logic.v \
+	CHECK_DESIGN=srb_top CHECK_ABSTRACT=$< CHECK_SUPPLIES="VDD VSS" CHECK_SUPPLY_LAYER=M9 \
+	CHECK_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9" CHECK_REPORT=$@ \
+	$(MEASURE) openroad -no_splash -log $(basename $@).log -exit scripts/check_abstract.tcl
+
+HANDOFF_CHECK_REPORTS += $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/srb_top/view_arcs_$(corner).rpt) \
+  $(HANDOFF_CHECKS)/srb_top/abstract.rpt
+
+handoff-check: $(HANDOFF_CHECK_REPORTS)
