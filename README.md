@@ -78,6 +78,7 @@ Outputs go to `build/`.
 | `make flow-gate` | routed figures of each level held against `signoff/pending` |
 | `make eq` | the last netlist of each level proved equal to the RTL |
 | `make partition-final top-final` | also the GDS, abstract and timing views |
+| `make -j 4 handoff` | for each level in `build/handoff/LEVEL/`: the routed `.odb` and DEF, GDS (the top's with the four partitions merged), LEF abstract, Liberty at SS, TT and FF, the final netlist and `LEVEL_logic.v` without fill, taps and decap, SPEF at SS, TT and FF, and SDC of the modes `func` and `shift` with the port budgets resolved for plain OpenSTA; `make handoff-check` reads them back |
 | `make xcheck vt-share check-floorplan` | the project's own checks |
 | `bash .ci/run` | what CI runs |
 | `signoff run signoff/srb_partition.toml`, then `signoff/srb_top.toml` | sign-off, partition first |
