@@ -37,7 +37,11 @@ if {$mode eq "shift"} {
 }
 
 # DRIVERS AND LOADS (fF)
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without driving cells (SDC_NO_DRIVERS), because the model
+# would count the clock port's driver into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [get_ports {ingress*_ready apb_prdata* apb_pready apb_pslverr scan_out*}]
 set_load 8 [get_ports {egress*_request egress*_valid egress*_cell* egress*_data*}]
 

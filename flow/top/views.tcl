@@ -6,14 +6,7 @@ source [file dirname [info script]]/setup.tcl
 read_db $results/6_final.odb
 set ::clock_tree_built 1
 
-# The constraints are read without their driving cells, because the model would count the clock
-# port's driver into every arc. A switch in the SDC itself would restamp every stage of the top.
-rename set_driving_cell set_driving_cell_ignored
-proc set_driving_cell {args} {}
 read_sdc $::env(TOP_SDC)
-rename set_driving_cell {}
-rename set_driving_cell_ignored set_driving_cell
-
 set_propagated_clock [all_clocks]
 read_spef $results/6_final.spef
 
