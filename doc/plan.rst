@@ -368,6 +368,7 @@ Bank 0 is the west half of the row.
      - 58 um
 
 The utilization counts the macros, as the floorplan script does.
+The partition's die area of 31,808 um\ :sup:`2` is a goal of its sign-off (``die_area_um2``), and so is the top's 460 x 394 um, 181,240 um\ :sup:`2`, below.
 The cells fill about 42% of the area outside the macros (20,291 um\ :sup:`2`), which includes the four lane channels (6,720 um\ :sup:`2`).
 The 58 um band holds the pin registers, the count table, both bank queues and the egress stage.
 Routing uses M1 to M6.
