@@ -35,7 +35,6 @@ Hand-off
 --------
 
 The hand-off is built by ``make handoff`` under ``build/handoff/LEVEL/``, for LEVEL ``srb_partition`` and ``srb_top``, and is not committed.
-The file names below are those that ``make handoff`` is to write.
 The switch needs the ``srb_top`` set, and the ``srb_partition`` set holds the same kinds of file for flat analysis across both levels.
 
 .. list-table::
@@ -50,13 +49,13 @@ The switch needs the ``srb_top`` set, and the ``srb_partition`` set holds the sa
    * - ``srb_top_SS.lib``, ``srb_top_TT.lib``, ``srb_top_FF.lib``
      - timing views, one corner a session, from the constraints without their driving cells
    * - ``srb_top.v``
-     - final netlist without physical-only cells (taps and fillers), for timing and simulation
-   * - ``srb_top.phys.v``
-     - final netlist with every cell, for layout comparison
+     - final netlist with every cell, fill and taps included, for layout comparison
+   * - ``srb_top_logic.v``
+     - final netlist without physical-only cells (fill, taps, decap), for timing, simulation and equivalence
    * - ``srb_top_SS.spef``, ``srb_top_TT.spef``, ``srb_top_FF.spef``
      - parasitics of each extraction corner that sign-off reads
    * - ``srb_top_func.sdc``, ``srb_top_shift.sdc``
-     - constraints of each mode, with the budgets' clock references resolved, so that each reads in a plain OpenSTA session
+     - constraints of each mode, with the budgets' clock references resolved at SS, so that each reads in a plain OpenSTA session; at SS they time every path as sign-off's constraints do (within 0.5 ps, ``make handoff-check``), and at FF, where sign-off takes another reference register, up to 2 ps apart
    * - ``srb_top.odb``, ``srb_top.def``
      - routed database and DEF
 
