@@ -53,7 +53,7 @@ The PLL keep-out (x = 0 to 40 um, y = 177 to 217 um) is blocked on M1 to M7.
 
 The bands beside the keep-out first failed detailed routing, with 33,000 violations after the first pass, because placement had packed the ingress ports, the crossbar and their hold buffers into the 60 um next to the west edge while the middle of the spine stayed empty.
 During global placement the cell density there is capped at 35% (x = 0 to 70 um in both bands, and x = 40 to 70 um beside the keep-out).
-The cells then spread east along the wires that the buses need anyway, global routing ends without overflow, and the router closes with no violation.
+The cells then spread east along the wires that the buses need anyway, global routing ends with one track of overflow, and the router closes with no violation.
 
 Budgets
 -------
@@ -66,7 +66,7 @@ Because the top's registers are balanced to the partitions' registers (see the i
 Delays
 ------
 
-The delays below are measured on the routed top of commit ``cb781e1`` with extracted parasitics at SS, 5% derates included, by ``scripts/bus_delays.tcl`` (``make top-bus-delays``).
+The delays below are measured on the routed top of the make signoff run of commit ``b9d85aa`` with extracted parasitics at SS, 5% derates included, by ``scripts/bus_delays.tcl`` (``make top-bus-delays``).
 Each delay is the longest among the segment's 64 worst paths, from the launch clock at a register (or the data at a pin) to the data at the capture pin, so clock to output, logic, repeaters and wires, and each slack the least among them.
 Repeaters are the buffers and inverters, hold buffers included, on the wires that lead straight from the segment's starts to its ends, counted in the routed netlist.
 The script fails when a segment passes its budget or its slack is negative.
@@ -81,102 +81,102 @@ The script fails when a segment passes its budget or its slack is negative.
      - repeaters
    * - ingress pins to port registers
      - 592
-     - 368.9
-     - 149.6
+     - 339.7
+     - 175.4
      - 0
    * - port registers to crossbar
      - 922
-     - 762.5
-     - 100.8
+     - 759.9
+     - 119.5
      - 33
    * - crossbar to stations 0, 1 (SW, NW)
      - 922
-     - 193.3, 236.2
-     - 671.7, 637.3
+     - 196.0, 234.0
+     - 657.6, 639.8
      - 296, 324
    * - stations 0, 1 to partition pins
      - 520
-     - 229.5, 228.8
-     - 475.6, 490.8
-     - 583, 584
+     - 243.6, 214.8
+     - 479.2, 490.8
+     - 564, 563
    * - crossbar to stations 2, 3 (SE, NE)
      - 922
-     - 328.7, 349.1
-     - 530.4, 506.1
+     - 323.0, 350.9
+     - 535.7, 503.1
      - 514, 527
    * - stations 2, 3 to partition pins
      - 520
-     - 430.1, 434.1
-     - 241.9, 293.7
+     - 421.4, 437.9
+     - 239.9, 287.5
      - 1,094, 1,079
    * - partitions 0, 1 to stations
      - 500
-     - 372.4, 363.2
-     - 238.7, 299.7
+     - 367.7, 368.0
+     - 244.4, 292.5
      - 783, 807
    * - partitions 2, 3 to stations
      - 500
-     - 153.7, 177.1
-     - 520.4, 500.3
-     - 546, 520
+     - 180.0, 184.3
+     - 525.6, 499.7
+     - 549, 520
    * - stations 0 to 3 to egress FIFOs
      - 922
-     - 750.5, 756.5, 744.5, 744.6
-     - 128.6, 122.0, 106.8, 108.5
-     - 35, 42, 207, 201
+     - 748.4, 754.9, 742.3, 742.4
+     - 128.5, 121.4, 105.8, 107.4
+     - 35, 38, 184, 174
    * - select, egress crossbar to stations 0 to 3
      - 922
-     - 124.2, 140.9, 150.2, 149.2
-     - 765.8, 736.2, 720.9, 724.4
+     - 124.6, 141.0, 150.4, 148.7
+     - 765.4, 736.1, 722.7, 726.8
      - 2, 2, 2, 2
    * - select, stations 0 to 3 to partition pins
      - 520
-     - 499.0, 445.6, 193.8, 175.3
-     - 267.0, 331.6, 575.9, 589.7
+     - 497.8, 436.8, 193.7, 173.6
+     - 268.9, 341.1, 575.1, 590.5
      - 15, 15, 4, 5
    * - credit, partitions 0 to 3 to stations
      - 500
-     - 174.1, 154.9, 127.4, 143.5
-     - 539.4, 552.0, 567.3, 545.7
+     - 179.8, 156.6, 127.3, 146.8
+     - 532.1, 548.0, 565.4, 538.4
      - 0
    * - credit, stations 0 to 3 to crossbar counters
      - 922
-     - 356.9, 393.6, 431.2, 593.6
-     - 538.9, 487.3, 460.4, 294.8
+     - 357.7, 384.4, 432.0, 593.8
+     - 538.2, 497.2, 459.5, 295.4
      - 0, 0, 1, 2
    * - done, partitions 0 to 3 to stations
      - 500
-     - 319.2, 315.9, 49.1, 57.3
-     - 354.0, 369.5, 618.5, 611.3
+     - 318.3, 320.2, 48.8, 57.1
+     - 354.2, 371.9, 618.2, 610.3
      - 0
    * - done, stations 0 to 3 to egress crossbar
      - 922
-     - 818.7, 816.2, 821.6, 820.9
-     - 73.0, 76.0, 69.7, 70.4
+     - 818.4, 816.9, 819.4, 821.4
+     - 73.4, 75.3, 72.1, 70.0
      - 0
    * - egress registers to pins
      - 492
-     - 342.2
-     - 132.1
+     - 350.7
+     - 126.9
      - 2,798
    * - APB pins to bridge
      - 5,970
-     - 597.8
-     - 5316.0
+     - 609.1
+     - 5304.7
      - 0
    * - core reset to partitions
      - 922
-     - 526.5
-     - 261.2
+     - 529.4
+     - 256.4
      - 0
    * - scan hops between partitions
      - 922
-     - 357.4
-     - 189.9
+     - 356.4
+     - 188.7
      - 54
 
 Every segment is within its budget.
-The tightest are the ``done_valid`` return (70 to 76 ps of slack), the port registers into the crossbar (101 ps) and the egress FIFO writes (107 to 129 ps), where the delay is mostly arbitration, the FIFO's write selection and the crossbar's multiplexers, not wire.
+The tightest are the ``done_valid`` return (70 to 75 ps of slack), the egress FIFO writes (106 to 129 ps) and the port registers into the crossbar (120 ps), where the delay is mostly arbitration, the FIFO's write selection and the crossbar's multiplexers, not wire.
 The M7 and M8 supply mesh over the partitions took about 50 ps from these paths against the build before it, because the wires over the partitions lost a fifth of M7.
 The station paths into the east partitions carry the most repeaters, because their wires run the length of the partition column and their hold buffers sit on the same wires.
 
