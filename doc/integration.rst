@@ -9,8 +9,8 @@ What the ports do is specified in the Interface document, and this note gives wh
 Builds
 ------
 
-Every figure below names the build that made it.
-A figure that the final sign-off run will change stands in the one table of its topic, with the build in a column of its own.
+Every figure below names the build or run that made it.
+A figure that the final sign-off run will change stands in the one table of its topic, with its run in a column of its own.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +24,20 @@ A figure that the final sign-off run will change stands in the one table of its 
      - whole run on that layout
      - SIGNOFF PASS, 27 checks
    * - ``srb_top``
-     - commit ``cb781e1``, with the partition of ``2506918``
-     - whole run on that build, sources of commit ``84d2abe``
+     - commit ``b9d85aa``, with the partition of ``2506918``
+     - whole run on the build of commit ``cb781e1``, sources of commit ``84d2abe``
      - SIGNOFF PASS, 29 checks
+
+The layout figures of the top come from the make signoff run of commit ``b9d85aa``, which rebuilt both levels from a clean checkout.
+Its partition layout is the one of ``2506918`` (the same DEF, byte for byte).
+The sign-off figures of the top (drop, power, sign-off's clocks and slacks) still come from the whole run on the build of ``cb781e1`` and are marked so.
+The top's shift test (section Scan) is also still the one run on that build.
+The build of ``b9d85aa`` differs from the build of ``cb781e1`` in these points:
+
+- Hold is no longer repaired at global route, so the top holds 9,104 hold cells instead of 12,007 and 71,158 placed cells instead of 74,061, fill and taps not counted (run record Hold repair at the top).
+- The top's supply pins lie on its M8 and M9 straps only (run record Top floorplan check, section Supply pins).
+- The top's timing views are written from its constraints without their driving cells.
+- ``make handoff`` writes the hand-off of both levels (next section).
 
 Sign-off of the top reads the partitions through their timing views, and flat timing of both levels' routed netlists (``make top-flat-timing``) checks the paths between them.
 The run record Third pass, section Whole runs of the top, gives the top's run in full.
@@ -45,17 +56,17 @@ The switch needs the ``srb_top`` set, and the ``srb_partition`` set holds the sa
    * - ``srb_top.gds``
      - layout, merged with the partitions' layout under their four placements
    * - ``srb_top.lef``
-     - abstract, 460 x 394 um, signal pins by side and layer as in Pins, ``VDD`` and ``VSS`` pins on the M8 and M9 straps, obstructions over every layer that the block uses
+     - abstract, 460 x 394 um, signal pins by side and layer as in Pins, ``VDD`` and ``VSS`` pins on the M8 and M9 straps only, obstructions over M1 to M9
    * - ``srb_top_SS.lib``, ``srb_top_TT.lib``, ``srb_top_FF.lib``
      - timing views, one corner a session, from the constraints without their driving cells
    * - ``srb_top.v``
      - final netlist with every cell, fill and taps included, for layout comparison
    * - ``srb_top_logic.v``
-     - final netlist without physical-only cells (fill, taps, decap), for timing, simulation and equivalence
+     - final netlist without physical-only cells (fill, taps, decap), the same as the flow's ``6_final.v``, for timing, simulation and equivalence
    * - ``srb_top_SS.spef``, ``srb_top_TT.spef``, ``srb_top_FF.spef``
-     - parasitics of each extraction corner that sign-off reads
+     - parasitics of the three corners, all from one extraction with one set of rules and identical to what sign-off reads (the files differ only in their date line)
    * - ``srb_top_func.sdc``, ``srb_top_shift.sdc``
-     - constraints of each mode, with the budgets' clock references resolved at SS, so that each reads in a plain OpenSTA session; at SS they time every path as sign-off's constraints do (within 0.5 ps, ``make handoff-check``), and at FF, where sign-off takes another reference register, up to 2 ps apart
+     - constraints of each mode, with the budgets' clock references resolved at SS, so that each reads in a plain OpenSTA session
    * - ``srb_top.odb``, ``srb_top.def``
      - routed database and DEF
 
@@ -69,16 +80,24 @@ The ``srb_partition`` set has the same entries under ``build/handoff/srb_partiti
    * - ``srb_partition``
      - routed database of the layout of commit ``2506918``
    * - ``srb_top``
-     - routed database of the build of commit ``cb781e1``
+     - routed database of the make signoff run of commit ``b9d85aa``
 
 The timing views are written one corner a session, because with several corners loaded every view takes the slow corner's clock-to-output.
 They are written without the driving cells of the constraints, because a driving cell on a clock port would be counted into every arc of the model.
 The kit has no layout for either SRAM (``fakeram_256x128``, ``fakeregfile_128x64``), so the GDS holds them as empty cells and the layout is compared to their LEF pins only.
 
+``make handoff-check`` reads the hand-off back in sessions of its own, and on the hand-off of ``b9d85aa`` it found the following:
+
+- The written constraints time every path as the original ones do, within 0.5 ps at SS and up to 2 ps apart at FF, where sign-off chooses its reference register for that corner.
+- The abstract, the three parasitics files and the two netlists are as the table gives them.
+
+The top's SS view reads hold at the ingress inputs 12 to 34 ps more optimistic than the netlist timed with the partition's view (80 to 102 ps against 68 ps).
+The cause has not been found, and until it is, hold at these pins is better taken from the netlist and parasitics, which give the lower figure.
+
 Pins
 ----
 
-The DEF of the build of commit ``cb781e1`` holds 2,313 signal pins and ``VDD`` and ``VSS``.
+The DEF of the make signoff run of commit ``b9d85aa`` holds 2,313 signal pins and ``VDD`` and ``VSS``, whose pins are 62 M8 and 11 M9 strap shapes for each net.
 Spans are along the edge, from the die's south-west corner, and give the centers of the first and last pin of each group.
 Within a side, the pins of different ports are interleaved, and the abstract gives each pin's place.
 
@@ -184,51 +203,65 @@ The port budgets count from the mean arrival at the top's own registers (next se
 
    * - clock
      - corner
-     - pin to the top's registers, min, mean, max (ps)
+     - pin to the top's registers, min, mean, max (ps), report
+     - port registers' skew about the mean (ps), report
+     - report build
      - pin to the top's registers, mean (ps), sign-off
-     - port registers' skew about the mean (ps), report and sign-off
-     - build
+     - port registers' skew (ps), sign-off
+     - sign-off run
    * - ``clk``
      - SS
-     - 434.7, 450.5, 469.7
+     - 436.9, 453.2, 472.9
+     - 11.7 inputs, 13.9 outputs
+     - ``b9d85aa``
      - 462.0
-     - 10.5 inputs, 13.4 outputs, 11.0
+     - 11.0
      - ``cb781e1``
    * - ``clk``
      - TT
      - not measured
+     - not measured
+     -
      - 339.5
-     - not measured, 7.6
+     - 7.6
      - ``cb781e1``
    * - ``clk``
      - FF
-     - 250.0, 262.2, 276.0
+     - 250.6, 263.6, 277.6
+     - 8.1 inputs, 7.3 outputs
+     - ``b9d85aa``
      - 270.1
-     - 7.4 inputs, 7.4 outputs, 6.2
+     - 6.2
      - ``cb781e1``
    * - ``pclk``
      - SS
-     - 133.7, 136.0, 137.2
+     - 133.8, 136.1, 137.1
+     - 2.3
+     - ``b9d85aa``
      - 139.6
-     - 2.3, 1.9
+     - 1.9
      - ``cb781e1``
    * - ``pclk``
      - TT
      - not measured
+     - not measured
+     -
      - 103.2
-     - not measured, 1.1
+     - 1.1
      - ``cb781e1``
    * - ``pclk``
      - FF
-     - 75.7, 76.7, 77.9
+     - 75.8, 76.7, 77.8
+     - 1.1
+     - ``b9d85aa``
      - 84.0
-     - 1.2, 1.1
+     - 1.1
      - ``cb781e1``
 
-The third column and the report's skew come from the top's clock report (``make top-clock-report``), which reads the routed database with the flow's parasitics at SS and FF only, so it has no TT figures.
-The other figures come from sign-off's clocks check, which times the layout on its own and reads 4 to 12 ps later than the report.
+The report columns come from the top's clock report (``make top-clock-report``), which reads the routed database with the flow's parasitics at SS and FF only, so it has no TT figures.
+The sign-off columns come from sign-off's clocks check, which times the layout on its own and on the build of ``cb781e1`` read 4 to 12 ps later than the report on that build.
 The partitions' registers lie within the range of the top's (section Clock latency), so the third column also bounds every ``clk`` register of the block.
-Sign-off's skew figure for the whole tree is 30.3 ps, and its worst clock slew is 27.9 ps at TT (limit 60 ps).
+On the build of ``cb781e1``, sign-off's skew figure for the whole tree is 30.3 ps, and its worst clock slew is 27.9 ps at TT (limit 60 ps).
 The skew window at the port registers is 47.6 ps for ``clk`` (5% of the period) and 500 ps for ``pclk``.
 
 As the partition's views do, the top's timing views carry this insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on ``clk`` and ``pclk``, so the switch's clock tree can balance the copies against them directly.
@@ -248,20 +281,26 @@ Both clocks have 30 ps of setup and 8 ps of hold uncertainty, with derates of 0.
      - clock
      - external max, min (ps)
      - left inside the top (ps)
-     - worst delay inside at SS (ps)
-     - slack at SS (ps)
-     - build
+     - worst delay inside at SS (ps), bus plan
+     - slack at SS (ps), bus plan
+     - bus plan build
+     - slack at SS (ps), sign-off
+     - sign-off run
    * - ``ingressN_valid``, ``ingressN_header``, ``ingressN_data``
      - ``clk``
      - 330, 0
      - 592
-     - 368.9
-     - 149.6
-     - ``cb781e1``
+     - 339.7
+     - 175.4
+     - ``b9d85aa``
+     -
+     -
    * - ``ingressN_ready``
      - ``clk``
      - 330, 0
      - 592
+     -
+     -
      -
      - 164.1 or more
      - ``cb781e1``
@@ -271,21 +310,27 @@ Both clocks have 30 ps of setup and 8 ps of hold uncertainty, with derates of 0.
      - 492
      -
      -
-     - ``cb781e1``
+     -
+     -
+     -
    * - ``egressN_request``, ``egressN_valid``, ``egressN_cell``, ``egressN_data``
      - ``clk``
      - 430, 0
      - 492
-     - 342.2
-     - 132.1 (bus plan), 164.1 (sign-off)
+     - 350.7
+     - 126.9
+     - ``b9d85aa``
+     - 164.1
      - ``cb781e1``
    * - ``apb_*``
      - ``pclk``
      - 4,000, 0
      - 5,970
-     - 597.8
-     - 5,316.0
-     - ``cb781e1``
+     - 609.1
+     - 5,304.7
+     - ``b9d85aa``
+     -
+     -
    * - ``scan_in``, ``scan_out``
      - ``clk`` (0 to 7), ``pclk`` (8)
      - 30% of the period, 0
@@ -293,11 +338,13 @@ Both clocks have 30 ps of setup and 8 ps of hold uncertainty, with derates of 0.
      -
      -
      -
+     -
+     -
 
 An input budget of 330 ps means that the switch's launch, its wires and its buffers must deliver ingress data to the pin within 330 ps of the top's mean clock arrival, and an output budget of 430 ps that the switch's wires and its capture setup take at most 430 ps from the pin.
-A minimum of 0 ps means that an input holds its value until the top's mean clock arrival, and that an output changes no earlier than that (the worst output does so 58.8 ps later, at FF).
-Sign-off's worst output setup slack over all outputs, 164.1 ps at SS, bounds ``ingressN_ready`` and the egress outputs, and its setup slack over every path (+77.1 ps at SS) covers the grant.
-The other delays and slacks come from the Bus plan document, section Delays.
+A minimum of 0 ps means that an input holds its value until the top's mean clock arrival, and that an output changes no earlier than that (on the build of ``cb781e1`` the worst output did so 58.8 ps later, at FF).
+Sign-off's worst output setup slack over all outputs bounds ``ingressN_ready`` and the egress outputs, and its setup slack over every path (+77.1 ps at SS on the build of ``cb781e1``) covers the grant.
+The bus plan columns come from the Bus plan document, section Delays.
 Shift mode keeps the functional budgets and runs both clocks at 10 ns.
 
 ``rst_n`` and ``presetn`` have no clock and no budget.
@@ -391,7 +438,7 @@ The switch feeds the block on its M9 straps, and the block's own grid carries th
      - 0.018
      - row height
 
-The DEF of ``cb781e1`` also has one short M9 pair over the channel between the columns (``VDD`` at x = 228.676 um, ``VSS`` at x = 231.316 um), outside the spine.
+The DEF of ``b9d85aa`` also has one M9 pair over the channel between the columns (``VDD`` at x = 228.676 um, ``VSS`` at x = 231.316 um), broken over the middle of the spine (y = 154 to 238.8 um).
 M8 and M9 carry nothing but the supply.
 
 The drop analysis rests on an assumed bump map until the switch fixes its own.
@@ -406,7 +453,7 @@ A sparser bump map raises the top's drop, which is the larger share.
      - ``VDD``
      - ``VSS``
      - limit
-     - build
+     - sign-off run
    * - partition, its own grid (sign-off)
      - 0.27% (1.90 mV)
      - 0.25% (1.77 mV)
@@ -424,14 +471,14 @@ A sparser bump map raises the top's drop, which is the larger share.
      - ``cb781e1`` with ``2506918``
 
 The sum adds the top's drop at each partition's supply pins to the partition's own drop at each SRAM, where the current is densest.
-Even the two worst figures added, wherever they lie, give 1.98% on ``VDD``, within 3%.
+Even the two worst figures added, wherever they lie, give 1.98% on ``VDD`` (sign-off of ``cb781e1``), within 3%.
 
 .. list-table::
    :header-rows: 1
 
    * - power at TT on the bench's ``+test=workload`` (3,301.5 ns)
      - mW
-     - build
+     - sign-off run
    * - one partition (clock 2.63, registers 6.70, logic 2.89, SRAMs 45.88, estimate)
      - 58.09
      - ``2506918``
@@ -473,19 +520,19 @@ Chain 8 holds every ``pclk`` register of the top.
      - 1,512
      - 1,990
      - 8,038
-     - ``cb781e1`` with ``2506918``
+     - ``b9d85aa`` with ``2506918``
    * - 3, 7
      - ``clk``
      - 1,513
      - 1,991
      - 8,043
-     - ``cb781e1`` with ``2506918``
+     - ``b9d85aa`` with ``2506918``
    * - 8
      - ``pclk``
      -
      - 249
      - 249
-     - ``cb781e1``
+     - ``b9d85aa``
 
 ``scan_en`` high shifts every chain and opens every clock gate.
 Each chain ends on an AND with ``scan_en`` ahead of its port buffer, so ``scan_out`` is low while ``scan_en`` is low, as in the RTL.
@@ -652,19 +699,19 @@ The top's clock stage reads those tables at the slew of its own taps, adds them 
      - top registers, mean (ps)
      - build
    * - SS
-     - 214.5 to 215.0
-     - 456.7 to 457.2
-     - 450.5
-     - ``cb781e1`` with ``2506918``
+     - 217.7 to 218.1
+     - 459.9 to 460.3
+     - 453.2
+     - ``b9d85aa`` with ``2506918``
    * - FF
-     - 129.0 to 129.5
-     - 266.6 to 267.1
-     - 262.2
-     - ``cb781e1`` with ``2506918``
+     - 130.5 to 131.0
+     - 268.1 to 268.6
+     - 263.6
+     - ``b9d85aa`` with ``2506918``
 
 The partition registers' time is the routed arrival at its pins plus its mean insertion.
 The balance is struck at SS with estimated wires, where both sides came out about 70 ps later than routed.
-On the routed top the top's registers come about 7 ps (SS) and 5 ps (FF) ahead of the partitions' registers, which the one-hop hold figures below already include.
+On the routed top of ``b9d85aa`` the top's registers come about 7 ps (SS) and 5 ps (FF) ahead of the partitions' registers, which the one-hop hold figures below already include.
 
 Hold on the one-hop paths
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -681,15 +728,15 @@ Flat timing reads them up to 6 ps worse than the view, and confirms the 30 ps wi
      - worst one-hop hold out of a partition (ps)
      - build
    * - SS
-     - 125.2
-     - 106.4
-     - ``cb781e1`` with ``2506918``
+     - 123.7
+     - 102.5
+     - ``b9d85aa`` with ``2506918``
    * - FF
-     - 52.1
-     - 53.3
-     - ``cb781e1`` with ``2506918``
+     - 50.4
+     - 51.4
+     - ``b9d85aa`` with ``2506918``
 
-Flat timing gives +21.6 ps of setup at SS and +12.6 ps of hold at FF over both levels, the worst paths lying inside a partition.
+On the build of ``b9d85aa``, flat timing gives +21.6 ps of setup at SS and +12.6 ps of hold at FF over both levels, the worst paths lying inside a partition.
 
 Not checked
 -----------
@@ -702,7 +749,7 @@ Not checked
    * - ``clk`` and ``pclk`` at TT over every register, and the arrival at the partition pins at TT
      - The top's clock report runs SS and FF only. Sign-off gives the TT mean and skew at the port registers alone.
    * - spread of parasitics between corners
-     - One set of extraction rules serves SS, TT and FF, so the three SPEF files carry the same wires (138.9 pF at the top).
+     - One set of extraction rules serves SS, TT and FF, so the three SPEF files carry the same wires (138.8 pF at the top of ``b9d85aa``).
    * - crosstalk
      - The flow's extraction holds no coupling capacitance, and no noise analysis was run.
    * - SRAM timing, power and layout
@@ -723,7 +770,7 @@ Not checked
      - Gray coding, pulse widths and data stability across the APB crossing are left to the bench, and shift mode was not searched.
    * - the block among its neighbours
      - Nothing of the switch (its bump map, its wires over the block, the PLL, the placement of sixteen copies) was part of any run.
-   * - hand-off files
-     - ``make handoff`` has not yet run, so its views, SDC and abstract of ``srb_top`` have not been read back in a separate session.
+   * - hold at the ingress inputs in the top's timing view
+     - The SS view reads it more optimistic than the netlist timed with the partition's view (section Hand-off), and the cause was not found.
 
 Four partition mutants and one top mutant survive the bench (run record Third pass, section Mutants that survive).
