@@ -755,7 +755,7 @@ Not checked
    * - SRAM timing, power and layout
      - The SRAM models are typical only and the kit has no layout for them. Paths through them, their power and the drops they feed are estimates, and the layout is compared to their LEF pins only.
    * - DRC over the whole die
-     - The deck ran on 368 of the top's 1,840 windows and 69 of the partition's 345. Markers of the rules that stock blocks also break (17 at the top, 12 in the partition) are not judged.
+     - In the sign-off runs of ``cb781e1`` and ``2506918`` the deck ran on 368 of the top's 1,840 windows and 69 of the partition's 345. Markers of the rules that stock blocks also break (17 at the top, 12 in the partition) are not judged.
    * - devices in the layout comparison
      - ASAP7 has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted. At the top the partitions were traced to their pins only.
    * - antenna
@@ -773,4 +773,4 @@ Not checked
    * - hold at the ingress inputs in the top's timing view
      - The SS view reads it more optimistic than the netlist timed with the partition's view (section Hand-off), and the cause was not found.
 
-Four partition mutants and one top mutant survive the bench (run record Third pass, section Mutants that survive).
+In the sign-off runs of ``2506918`` and ``cb781e1``, four partition mutants and one top mutant survive the bench (run record Third pass, section Mutants that survive).
