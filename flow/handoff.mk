@@ -69,17 +69,18 @@ HANDOFF_TOLERANCE_PS = 0.5
 handoff_partition_libs = $(call top_cell_libs,$(1)) $(foreach macro,$(MACRO_MASTERS),$(ASAP7)/lib/NLDM/$(macro).lib)
 handoff_top_libs = $(call top_cell_libs,$(1)) $(TOP_PARTITION)/views/srb_partition_$(1).lib
 
-# $(1) level, $(2) mode, $(3) corner, $(4) Liberty of the corner, $(5) original SDC
+# $(1) level, $(2) mode, $(3) corner, $(4) Liberty of the corner, $(5) original SDC, $(6) LEFs
 define handoff_timing_check
 HANDOFF_CHECK_REPORTS += $(HANDOFF_CHECKS)/$(1)/$(2)_$(3).rpt
 HANDOFF_CHECK_$(1)_$(2)_$(3) = CHECK_LIBS="$(4)" CHECK_NETLIST=$(HANDOFF)/$(1)/$(1)_logic.v CHECK_DESIGN=$(1) \
   CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef
 
-$(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_original.tsv: $(HANDOFF)/$(1)/$(1)_logic.v $(HANDOFF)/$(1)/$(1)_$(3).spef $(5) \
+# The original constraints are resolved on the routed DEF, as the written ones were.
+$(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_original.tsv: $(HANDOFF)/$(1)/$(1).def $(HANDOFF)/$(1)/$(1)_$(3).spef $(5) \
   scripts/handoff_timing.tcl
 	@mkdir -p $$(@D)
 	SIGNOFF_MODE=$(2) CHECK_PLAIN=0 CHECK_SDC=$(5) CHECK_REPORT=$$@ $$(HANDOFF_CHECK_$(1)_$(2)_$(3)) \
-	$$(STA) scripts/handoff_timing.tcl > $$(basename $$@).log
+	CHECK_DEF=$(HANDOFF)/$(1)/$(1).def CHECK_LEFS="$(6)" $$(OPENROAD) scripts/handoff_timing.tcl
 
 $(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_written.tsv: $(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_original.tsv $(HANDOFF)/$(1)/$(1)_$(2).sdc
 	CHECK_PLAIN=1 CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc CHECK_ENDPOINTS=$$< CHECK_REPORT=$$@ \
@@ -92,8 +93,10 @@ $(HANDOFF_CHECKS)/$(1)/$(2)_$(3).rpt: $(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_original.
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\
-  $(eval $(call handoff_timing_check,srb_partition,$(mode),$(corner),$(call handoff_partition_libs,$(corner)),$(SDC_FILE)))\
-  $(eval $(call handoff_timing_check,srb_top,$(mode),$(corner),$(call handoff_top_libs,$(corner)),$(TOP_SDC)))))
+  $(eval $(call handoff_timing_check,srb_partition,$(mode),$(corner),$(call handoff_partition_libs,$(corner)),$(SDC_FILE),\
+    $(HANDOFF_PARTITION_LEFS)))\
+  $(eval $(call handoff_timing_check,srb_top,$(mode),$(corner),$(call handoff_top_libs,$(corner)),$(TOP_SDC),\
+    $(TOP_CELL_LEFS) $(TOP_PARTITION_LEF)))))
 
 # The reserved header bits and the byte offset of the APB address are read by nothing, and
 # test_mode is held at 0 by the constraints the views are written from.

@@ -4,8 +4,17 @@ if {[catch {
   foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
   }
-  read_verilog $::env(CHECK_NETLIST)
-  link_design $::env(CHECK_DESIGN)
+  # The original constraints pick their reference register as the written ones were picked, on the
+  # routed DEF, because two sessions can rank registers within 1 ps of the mean differently.
+  if {[info exists ::env(CHECK_DEF)]} {
+    foreach lef $::env(CHECK_LEFS) {
+      read_lef $lef
+    }
+    read_def $::env(CHECK_DEF)
+  } else {
+    read_verilog $::env(CHECK_NETLIST)
+    link_design $::env(CHECK_DESIGN)
+  }
   read_spef $::env(CHECK_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
