@@ -64,7 +64,7 @@ if part build-partition make partition-final THREADS="$threads"; then
   mkdir -p build/signoff
   ( part signoff-partition bash -c "set -o pipefail; signoff run -j $partition_jobs signoff/srb_partition.toml \
       --out build/signoff/srb_partition $signoff_args | tee build/signoff/srb_partition.log | tail -n 200 && \
-      tail -n 1 build/signoff/srb_partition.log | grep -qx 'SIGNOFF PASS'" ) &
+      tail -n 1 build/signoff/srb_partition.log | grep -q '^SIGNOFF PASS '" ) &
   partition_signoff=$!
 
   part partition-clocks make partition-clock-report THREADS="$threads"
@@ -95,7 +95,7 @@ if part build-partition make partition-final THREADS="$threads"; then
   if [ "$top_built" = 1 ] && [ $partition_passed -eq 0 ]; then
     part signoff-top bash -c "set -o pipefail; signoff run -j $top_jobs signoff/srb_top.toml \
         --out build/signoff/srb_top $signoff_args | tee build/signoff/srb_top.log | tail -n 200 && \
-        tail -n 1 build/signoff/srb_top.log | grep -qx 'SIGNOFF PASS'"
+        tail -n 1 build/signoff/srb_top.log | grep -q '^SIGNOFF PASS '"
     part ir-sum make ir-sum
   else
     skipped signoff-top "the top did not build, or the partition's sign-off did not pass"
