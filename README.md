@@ -80,6 +80,6 @@ Outputs go to `build/`.
 | `make partition-final top-final` | also the GDS, abstract and timing views |
 | `make -j 4 handoff` | for each level in `build/handoff/LEVEL/`: the routed `.odb` and DEF, GDS (the top's with the four partitions merged), LEF abstract, Liberty at SS, TT and FF, the final netlist and `LEVEL_logic.v` without fill, taps and decap, SPEF at SS, TT and FF, and SDC of the modes `func` and `shift` with the port budgets resolved for plain OpenSTA; `make handoff-check` reads them back |
 | `make xcheck vt-share check-floorplan` | the project's own checks |
-| `make signoff` | from an empty `build/`: both levels to GDS, views and hand-off, the whole sign-off run of the partition and then of the top, and the project's checks (scan shift at both levels, four-state reset, flat timing with the one-hop table, SLVT share, utilization and floorplans, port-register clocks, bus delays, summed IR drop), with one summary in `build/make_signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | from an empty `build/`: both levels to GDS, views and hand-off, the whole sign-off run of the partition and then of the top, and the project's checks (scan shift at both levels, four-state reset, flat timing with the one-hop table, SLVT share, utilization and floorplans, port-register clocks, bus delays, summed IR drop), with one summary in `build/make_signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars |
 | `bash .ci/run` | what CI runs |
 | `signoff run signoff/srb_partition.toml`, then `signoff/srb_top.toml` | sign-off, partition first |
