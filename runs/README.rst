@@ -159,3 +159,13 @@ A blank field was not measured in that run.
      - 0
      - 138,679
      - 133f994
+   * - ``closure.rst``
+     - both
+     - make signoff from a clean checkout: both levels to GDS, release runs of both, every project check
+     - partition +28.2, top +77.5 (sign-off), flat +21.6
+     - 0
+     - partition +12.2, top +13.2 (sign-off), flat +12.6, one-hop 50.4
+     - 1 track
+     - 0, both levels pass
+     - 138,679
+     - 826f2ac

@@ -1,0 +1,133 @@
+Closure: make signoff from a clean checkout
+===========================================
+
+``make signoff`` starts from an empty ``build/``, builds both levels to GDS with their ECO stages, views and hand-off, runs the partition's whole sign-off beside the top's flow and the project's checks, then the top's whole sign-off, and last the drop summed over both levels.
+It ends with one summary (``build/make_signoff/summary.txt``) and fails when any part fails or cannot run.
+Both runs below were made on a fresh clone of main with an empty environment, on 15 cores.
+
+First run, commit b9d85aa
+-------------------------
+
+The first run (``SIGNOFF_ARGS=--record``) ended after 37 minutes with 12 of 16 parts passed::
+
+  handoff-check        FAIL     818 s
+  signoff-partition    FAIL    1933 s  SIGNOFF PASS srb_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  signoff-top          FAIL       0 s  not run: the top did not build, or the partition's sign-off did not pass
+  ir-sum               FAIL       0 s  not run: no top sign-off
+  MAKE SIGNOFF FAIL
+
+Two faults of the project's own scripts stopped it.
+
+- The partition's sign-off passed, but the driver wanted the verdict line to read exactly ``SIGNOFF PASS``, while the line goes on with the design's name and the counts. The part was taken as failed, and the top's sign-off was not started. The driver now takes a line that starts with ``SIGNOFF PASS`` (commit ``678134f``); a stand-in command that prints ``SIGNOFF OPEN`` or ``SIGNOFF PASSED`` still fails the part.
+- The hand-off check found the top's written shift-mode constraints 0.849 ps away from the originals at SS on 115 endpoints, against its 0.5 ps tolerance::
+
+    115 endpoints, largest difference 0.849 ps (tolerance 0.5 ps)
+    FAIL max all scan_out[0]: 6540.19 ps under the original, 6541.04 written
+    FAIL min inputs g_ingress[2].u_ingress_port.head_data[75]$_DFFE_PP_/D: 60.85 ps under the original, 60.25 written
+
+  The written file names the register that the budget helper ranked nearest the mean clock arrival in the writing session, on the routed DEF. The check timed the originals on the netlist, where the helper ranked another register first, 0.85 ps away. In the build of ``cb781e1`` the two had agreed within 0.16 ps. The check now resolves the originals on the DEF as well (commit ``6e996ad``), and reads the written files in a plain session on the netlist as before. On the same build every mode of both levels then agrees to 0.000 ps.
+
+The rest passed: both builds, the hand-off, both scan shift tests, the partition's port-register clocks, both floorplan checks, flat timing, the top's clock report, bus delays, SLVT share and the four-state reset check.
+The partition's whole run gave the same figures as its run on the layout of ``2506918``, whose DEF it rebuilt byte for byte.
+
+Second run, commit 826f2ac
+--------------------------
+
+The second run (``SIGNOFF_ARGS=--release``, so both sign-off runs were whole runs under the release bars, with nothing allowed open) passed every part in 152 minutes::
+
+  build-partition      PASS     234 s
+  build-top            PASS     452 s
+  handoff              PASS     384 s
+  signoff-partition    PASS    1644 s  SIGNOFF PASS srb_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  handoff-check        PASS    1038 s
+  floorplan            PASS      40 s
+  top-scan             PASS      15 s
+  flat-timing          PASS      42 s
+  top-clocks           PASS      16 s
+  bus-delays           PASS      57 s
+  vt-share             PASS       2 s
+  xcheck               PASS       1 s
+  signoff-top          PASS    6810 s  SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  ir-sum               PASS      20 s
+  make signoff: 16 of 16 parts passed in 152 minutes
+  MAKE SIGNOFF PASS
+
+The partition's clock report and its scan shift test passed as well (10 s and 8 s).
+A release run cannot write ``runs/signoff.csv``, so the ``record`` check compared both levels with the figures recorded from the earlier whole runs (partition on the layout of ``2506918``, top on the build of ``cb781e1``), and passed at both (19 of 19 items at the top).
+The file therefore still holds those runs' figures, each within 2% of this run's; the top's cell area moved most (11,492.5 to 11,323.8 um2, 1.5%), with the hold cells that no longer go in at global route.
+
+From the top's report::
+
+  PASS  slack        42 of 42 items passed, 2296 s
+  PASS  clocks       16 of 16 items passed, 5998 s
+  PASS  ir           2 of 2 items passed, 6130 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... cell_area_um2=11324 wire_length_um=8.8885e+05 power_mw=249.44 period_ns=0.952 setup_slack_ns=0.077482 hold_slack_ns=0.013204 ...
+  SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+From the partition's::
+
+  PASS  mutants      2 of 2 items passed, 1560 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS srb_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``srb_partition``
+     - ``srb_top``
+   * - setup slack at SS, func (ps)
+     - +28.2
+     - +77.5 (with the partition's view)
+   * - hold slack, worst corner (ps)
+     - +12.2 (FF)
+     - +13.2 (FF)
+   * - shift mode, setup at SS and hold at FF (ps)
+     - +8,706, +12.2
+     - +5,271, +13.2
+   * - port-register skew about the mean arrival (ps, limit 47.6)
+     - 9.5
+     - 16.2 (``clk``), 1.6 (``pclk``)
+   * - clock slew at TT (ps, limit 60)
+     - 33.1
+     - 27.9
+   * - static IR drop, VDD and VSS (limit 0.5% and 2.5%)
+     - 0.27%, 0.25%
+     - 1.70%, 1.67%
+   * - drop summed over both levels at the SRAMs (``make ir-sum``, limit 3%)
+     - 1.81%, 1.81%
+     -
+   * - power on the workload at TT (mW, estimate: typical-only SRAM models)
+     - 58.09
+     - 249.44, four partitions included
+   * - mutants caught, all and control logic
+     - 28 of 30, 16 of 20
+     - 29 of 30, 17 of 20
+   * - lines and branches covered
+     - 99.5%, 99.5%
+     - 98.9%, 98.7%
+   * - synthesized cells (limit 97,500 and 48,000)
+     - 63,346
+     - 45,008
+   * - die area (um2, goal)
+     - 31,808
+     - 181,240
+
+The project's checks in the run gave: flat timing across both levels +21.6 ps setup at SS and +12.6 ps hold at FF, one-hop hold at FF 50.4 ps into and 51.4 ps out of a partition (30 ps margin), at SS 123.7 and 102.5 ps; SLVT 4.55% in the partition, 1.77% at the top, 4.00% in all (limit 28%); partition utilization 67.8% placed (floorplan 63%); both floorplan checks passed, with the keep-out empty below M8 and channels of 11.968 um; both scan shift tests passed (8 chains in the partition, 9 at the top, 15,901 bits on the longest run); the partition's port registers lie within 10.4 ps of its mean clock arrival and the top's within 13.9 ps; every bus segment met its budget.
+
+Review findings
+---------------
+
+- Top floorplan check: ``make check-floorplan`` holds the routed top to the keep-out, pin sides, partition places and orientations, channels, layers, chains and clocks, and CI runs it; seven bad copies of the DEF fail it (Top floorplan check record). No M3 strap, rail or via stack reaches into the keep-out; the supply pins that stood on M1, M2 and M7 at the die's edges were taken off at the floorplan.
+- Hold repair at the top: broken down by class in the Hold repair at the top record. The excess came from repair on estimates at global route, not from a margin; that repair was removed (12,007 to 9,104 hold cells, 74,061 to 71,158 placed cells with fill and taps aside, top power 249.456 to 249.438 mW). Scoping the one-hop margin off the scan links cost more cells than it saved, and the worst one-hop paths carry no hold cell, so the 36 ps view margin and the flat 30 ps stand.
+- Unconstrained endpoints: the flow gate counts input ports that drive nothing apart, as unread inputs, since no path ends there; the row is gone and the pending list is empty.
+- Clock gating: the Interface document, section Clock gating, says when each gate is open, and the ``core_reset`` run checks resets with every gated unit busy and over a single edge in test mode. The gate-enable mutants that survive only open a gate more often, which shows at no port or register.
+- Hand-off constraints: ``make handoff`` writes each mode's constraints with the budgets resolved, and ``make handoff-check`` reads them in a plain session; sign-off keeps the budget helper.
+
+Not checked
+-----------
+
+- ``runs/signoff.csv`` was not renewed from this build (a release run cannot record); its figures lie within 2% of this run's.
+- The hand-off constraints are resolved at SS; at FF sign-off takes another reference register, up to 2 ps apart.
+- The DRC deck ran on a sample of windows at each level (368 of 1,840 at the top, 69 of 345 in the partition).
