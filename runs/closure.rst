@@ -116,6 +116,18 @@ From the partition's::
 
 The project's checks in the run gave: flat timing across both levels +21.6 ps setup at SS and +12.6 ps hold at FF, one-hop hold at FF 50.4 ps into and 51.4 ps out of a partition (30 ps margin), at SS 123.7 and 102.5 ps; SLVT 4.55% in the partition, 1.77% at the top, 4.00% in all (limit 28%); partition utilization 67.8% placed (floorplan 63%); both floorplan checks passed, with the keep-out empty below M8 and channels of 11.968 um; both scan shift tests passed (8 chains in the partition, 9 at the top, 15,901 bits on the longest run); the partition's port registers lie within 10.4 ps of its mean clock arrival and the top's within 13.9 ps; every bus segment met its budget.
 
+New checks seen to fail
+-----------------------
+
+Each check that this work added or made to judge was run once on a bad input, on the build of ``cb781e1`` or its successors:
+
+- flow gate, unconstrained endpoints: with the egress output budget taken out of the top's constraints it counted 1,076 unconstrained endpoints and failed (``unconstrained_endpoints 1076 is not listed``); with the constraints as they are it counts 0, and 14 unread inputs apart;
+- flat timing: with the one-hop margin raised to 60 ps it failed on six one-hop paths at FF (``u_partition0 in hold 52.148834 under 60``, and five more);
+- the partition's port-register clocks: with a 5 ps window it failed two groups (``2 port register groups lie outside their window``);
+- the top's floorplan check: seven bad copies of the DEF (run record Top floorplan check);
+- the hand-off read-back: a written slack moved by 1 ps, the original constraints passed off as written, an unparsed line and a port left out of the abstract each fail it;
+- the ``make signoff`` driver: a stand-in ``signoff`` that prints ``SIGNOFF OPEN`` or ``SIGNOFF PASSED`` fails its part, and the summary then ends in ``MAKE SIGNOFF FAIL``.
+
 Review findings
 ---------------
 
