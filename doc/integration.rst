@@ -21,17 +21,17 @@ A figure that the final sign-off run will change stands in the one table of its 
      - verdict
    * - ``srb_partition``
      - commit ``2506918``
-     - whole run on that layout
-     - SIGNOFF PASS, 27 checks
+     - release run within the make signoff run of commit ``826f2ac``
+     - SIGNOFF PASS, 29 checks
    * - ``srb_top``
      - commit ``b9d85aa``, with the partition of ``2506918``
-     - whole run on the build of commit ``cb781e1``, sources of commit ``84d2abe``
-     - SIGNOFF PASS, 29 checks
+     - release run within the make signoff run of commit ``826f2ac``
+     - SIGNOFF PASS, 30 checks
 
 The layout figures of the top come from the make signoff run of commit ``b9d85aa``, which rebuilt both levels from a clean checkout.
 Its partition layout is the one of ``2506918`` (the same DEF, byte for byte).
-The sign-off figures of the top (drop, power, sign-off's clocks and slacks) still come from the whole run on the build of ``cb781e1`` and are marked so.
-The top's shift test (section Scan) is also still the one run on that build.
+The make signoff run of commit ``826f2ac`` rebuilt both levels from a clean checkout as well, and its layout is byte for byte the one of ``b9d85aa`` (DEF, netlist and parasitics), so the layout figures hold for both runs.
+The sign-off figures of both levels (drop, power, sign-off's clocks and slacks, DRC windows and mutants) and the shift tests come from the make signoff run of ``826f2ac``, which passed all 16 of its parts, with both sign-off runs in release mode.
 The build of ``b9d85aa`` differs from the build of ``cb781e1`` in these points:
 
 - Hold is no longer repaired at global route, so the top holds 9,104 hold cells instead of 12,007 and 71,158 placed cells instead of 74,061, fill and taps not counted (run record Hold repair at the top).
@@ -40,7 +40,7 @@ The build of ``b9d85aa`` differs from the build of ``cb781e1`` in these points:
 - ``make handoff`` writes the hand-off of both levels (next section).
 
 Sign-off of the top reads the partitions through their timing views, and flat timing of both levels' routed netlists (``make top-flat-timing``) checks the paths between them.
-The run record Third pass, section Whole runs of the top, gives the top's run in full.
+The run record Third pass, section Whole runs of the top, gives the earlier whole run of the top, on the build of ``cb781e1``.
 
 Hand-off
 --------
@@ -214,54 +214,54 @@ The port budgets count from the mean arrival at the top's own registers (next se
      - 436.9, 453.2, 472.9
      - 11.7 inputs, 13.9 outputs
      - ``b9d85aa``
-     - 462.0
-     - 11.0
-     - ``cb781e1``
+     - 463.3
+     - 11.3
+     - ``826f2ac``
    * - ``clk``
      - TT
      - not measured
      - not measured
      -
-     - 339.5
-     - 7.6
-     - ``cb781e1``
+     - 340.5
+     - 7.7
+     - ``826f2ac``
    * - ``clk``
      - FF
      - 250.6, 263.6, 277.6
      - 8.1 inputs, 7.3 outputs
      - ``b9d85aa``
-     - 270.1
-     - 6.2
-     - ``cb781e1``
+     - 271.0
+     - 6.7
+     - ``826f2ac``
    * - ``pclk``
      - SS
      - 133.8, 136.1, 137.1
      - 2.3
      - ``b9d85aa``
-     - 139.6
-     - 1.9
-     - ``cb781e1``
+     - 139.5
+     - 1.6
+     - ``826f2ac``
    * - ``pclk``
      - TT
      - not measured
      - not measured
      -
      - 103.2
-     - 1.1
-     - ``cb781e1``
+     - 0.9
+     - ``826f2ac``
    * - ``pclk``
      - FF
      - 75.8, 76.7, 77.8
      - 1.1
      - ``b9d85aa``
      - 84.0
-     - 1.1
-     - ``cb781e1``
+     - 1.0
+     - ``826f2ac``
 
 The report columns come from the top's clock report (``make top-clock-report``), which reads the routed database with the flow's parasitics at SS and FF only, so it has no TT figures.
-The sign-off columns come from sign-off's clocks check, which times the layout on its own and on the build of ``cb781e1`` read 4 to 12 ps later than the report on that build.
+The sign-off columns come from sign-off's clocks check in the make signoff run of ``826f2ac``, which times the layout on its own and, on the same layout as ``b9d85aa``, reads 3 to 10 ps later than the report.
 The partitions' registers lie within the range of the top's (section Clock latency), so the third column also bounds every ``clk`` register of the block.
-On the build of ``cb781e1``, sign-off's skew figure for the whole tree is 30.3 ps, and its worst clock slew is 27.9 ps at TT (limit 60 ps).
+In the make signoff run of ``826f2ac``, sign-off's skew figure for the whole tree is 31.5 ps, and its worst clock slew is 27.9 ps at TT (limit 60 ps).
 The skew window at the port registers is 47.6 ps for ``clk`` (5% of the period) and 500 ps for ``pclk``.
 
 As the partition's views do, the top's timing views carry this insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on ``clk`` and ``pclk``, so the switch's clock tree can balance the copies against them directly.
@@ -302,8 +302,8 @@ Both clocks have 30 ps of setup and 8 ps of hold uncertainty, with derates of 0.
      -
      -
      -
-     - 164.1 or more
-     - ``cb781e1``
+     - 159.2 or more
+     - ``826f2ac``
    * - ``egressN_grant``
      - ``clk``
      - 430, 0
@@ -320,8 +320,8 @@ Both clocks have 30 ps of setup and 8 ps of hold uncertainty, with derates of 0.
      - 350.7
      - 126.9
      - ``b9d85aa``
-     - 164.1
-     - ``cb781e1``
+     - 159.2
+     - ``826f2ac``
    * - ``apb_*``
      - ``pclk``
      - 4,000, 0
@@ -342,14 +342,14 @@ Both clocks have 30 ps of setup and 8 ps of hold uncertainty, with derates of 0.
      -
 
 An input budget of 330 ps means that the switch's launch, its wires and its buffers must deliver ingress data to the pin within 330 ps of the top's mean clock arrival, and an output budget of 430 ps that the switch's wires and its capture setup take at most 430 ps from the pin.
-A minimum of 0 ps means that an input holds its value until the top's mean clock arrival, and that an output changes no earlier than that (on the build of ``cb781e1`` the worst output did so 58.8 ps later, at FF).
-Sign-off's worst output setup slack over all outputs bounds ``ingressN_ready`` and the egress outputs, and its setup slack over every path (+77.1 ps at SS on the build of ``cb781e1``) covers the grant.
+A minimum of 0 ps means that an input holds its value until the top's mean clock arrival, and that an output changes no earlier than that (in the make signoff run of ``826f2ac`` the worst output did so 59.0 ps later, at FF).
+Sign-off's worst output setup slack over all outputs bounds ``ingressN_ready`` and the egress outputs, and its setup slack over every path (+77.5 ps at SS in the make signoff run of ``826f2ac``) covers the grant.
 The bus plan columns come from the Bus plan document, section Delays.
 Shift mode keeps the functional budgets and runs both clocks at 10 ns.
 
 ``rst_n`` and ``presetn`` have no clock and no budget.
 From either pin through its synchronizer's clear to every register's reset, the paths are held to one core period (952 ps), and ``presetn`` to the APB outputs to one APB period.
-Sign-off's recovery slack from ``rst_n`` to the synchronizer's last stage is 416 ps at SS on the build of ``cb781e1``.
+Sign-off's recovery slack from ``rst_n`` to the synchronizer's last stage is 414.7 ps at SS in the make signoff run of ``826f2ac``.
 
 Resets
 ------
@@ -458,20 +458,20 @@ A sparser bump map raises the top's drop, which is the larger share.
      - 0.27% (1.90 mV)
      - 0.25% (1.77 mV)
      - 0.5%
-     - ``2506918``
+     - ``826f2ac``
    * - top, with the partitions' power (sign-off)
-     - 1.71% (11.94 mV)
+     - 1.70% (11.93 mV)
      - 1.67% (11.71 mV)
      - 2.5%
-     - ``cb781e1``
+     - ``826f2ac``
    * - both levels summed over the SRAM rows (``make ir-sum``)
      - 1.814%
      - 1.813%
      - 3%
-     - ``cb781e1`` with ``2506918``
+     - ``826f2ac``
 
 The sum adds the top's drop at each partition's supply pins to the partition's own drop at each SRAM, where the current is densest.
-Even the two worst figures added, wherever they lie, give 1.98% on ``VDD`` (sign-off of ``cb781e1``), within 3%.
+Even the two worst figures added, wherever they lie, give 1.98% on ``VDD`` (make signoff run of ``826f2ac``), within 3%.
 
 .. list-table::
    :header-rows: 1
@@ -481,19 +481,19 @@ Even the two worst figures added, wherever they lie, give 1.98% on ``VDD`` (sign
      - sign-off run
    * - one partition (clock 2.63, registers 6.70, logic 2.89, SRAMs 45.88, estimate)
      - 58.09
-     - ``2506918``
-   * - four partitions
+     - ``826f2ac``
+   * - four partitions (estimate)
      - 232.37
-     - ``2506918``
-   * - the top's own cells (clock 4.61, registers 10.19, logic 2.28)
-     - 17.08
-     - ``cb781e1``
+     - ``826f2ac``
+   * - the top's own cells (clock 4.61, registers 10.19, logic 2.27)
+     - 17.07
+     - ``826f2ac``
    * - one copy of ``srb_top`` (estimate)
-     - 249.5
-     - ``cb781e1``
+     - 249.4
+     - ``826f2ac``
    * - sixteen copies (estimate)
      - 3,991
-     - ``cb781e1``
+     - ``826f2ac``
 
 The SRAMs' power comes from their models, which are typical only, so every power figure that includes them, and the drops that they feed, are estimates.
 The activity comes from a simulation without cell delays, so glitch power is left out.
@@ -536,7 +536,7 @@ Chain 8 holds every ``pclk`` register of the top.
 
 ``scan_en`` high shifts every chain and opens every clock gate.
 Each chain ends on an AND with ``scan_en`` ahead of its port buffer, so ``scan_out`` is low while ``scan_en`` is low, as in the RTL.
-In shift mode both clocks run at 10 ns, and on the build of ``cb781e1`` sign-off's worst shift-mode slack is +5.296 ns setup (SS) and +13.4 ps hold (FF).
+In shift mode both clocks run at 10 ns, and in the make signoff run of ``826f2ac`` sign-off's worst shift-mode slack is +5.271 ns setup (SS) and +13.2 ps hold (FF).
 
 ``make top-check-scan`` (``tools/scan_shift_top.sh``) simulates the top's routed netlist with both clocks at 10 ns and each partition as a shift register of its routed chain lengths.
 It shifts random bits for twice the longest chain plus 64 cycles and compares every bit that leaves a chain, inverted where the chain has an odd number of flops, and then drops ``scan_en`` and expects every ``scan_out`` low.
@@ -547,19 +547,22 @@ The partition's own test (``make check-scan``) shifts its eight chains flop by f
 
    * - shift test
      - result
-     - build
+     - run
    * - top, chains of 8,038 flops
      - 8,112 bits checked on each, passed
-     - ``cb781e1``
+     - ``826f2ac``
    * - top, chains of 8,043 flops (3 and 7)
      - 8,107 bits checked on each, passed
-     - ``cb781e1``
+     - ``826f2ac``
    * - top, chain 8 (249 flops)
      - 15,901 bits checked, passed
-     - ``cb781e1``
-   * - partition, eight chains of 1,512 or 1,513 flops
-     - passed in the CI run that built the layout
-     - ``2506918``
+     - ``826f2ac``
+   * - partition, chains of 1,512 flops (0 to 2 and 4 to 6)
+     - 1,578 bits checked on each, passed
+     - ``826f2ac``
+   * - partition, chains of 1,513 flops (3 and 7)
+     - 1,577 bits checked on each, passed
+     - ``826f2ac``
 
 With chain 3 listed one flop longer than stitched, the top's test fails with 4,034 wrong bits (run record Top scan chains, section Shift test).
 
@@ -669,23 +672,27 @@ The partition's tree, from its clock report on the routed database with extracte
    * - corner
      - registers
      - insertion, min, mean, max (ps)
+     - report build
      - mean (ps), sign-off
-     - build
+     - sign-off run
    * - SS
      - 12,098
      - 231.3, 242.2, 249.7
-     - 241.2
      - ``2506918``
+     - 241.2
+     - ``826f2ac``
    * - TT
      - 12,098
      - not measured
+     -
      - 174.6
-     - ``2506918``
+     - ``826f2ac``
    * - FF
      - 12,098
      - 131.6, 137.6, 144.7
-     - 137.7
      - ``2506918``
+     - 137.7
+     - ``826f2ac``
 
 The views carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables on the ``clk`` pin.
 The top's clock stage reads those tables at the slew of its own taps, adds them to the arrival at each partition's ``clk`` pin, and delays its own register and gate trees until they meet that time.
@@ -755,7 +762,7 @@ Not checked
    * - SRAM timing, power and layout
      - The SRAM models are typical only and the kit has no layout for them. Paths through them, their power and the drops they feed are estimates, and the layout is compared to their LEF pins only.
    * - DRC over the whole die
-     - In the sign-off runs of ``cb781e1`` and ``2506918`` the deck ran on 368 of the top's 1,840 windows and 69 of the partition's 345. Markers of the rules that stock blocks also break (17 at the top, 12 in the partition) are not judged.
+     - In the make signoff run of ``826f2ac`` the deck ran on 368 of the top's 1,840 windows and 69 of the partition's 345. The 135,586 markers at the top and 28,574 in the partition lie in rules that stock blocks also break (17 at the top, 12 in the partition) and are not judged.
    * - devices in the layout comparison
      - ASAP7 has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted. At the top the partitions were traced to their pins only.
    * - antenna
@@ -773,4 +780,4 @@ Not checked
    * - hold at the ingress inputs in the top's timing view
      - The SS view reads it more optimistic than the netlist timed with the partition's view (section Hand-off), and the cause was not found.
 
-In the sign-off runs of ``2506918`` and ``cb781e1``, four partition mutants and one top mutant survive the bench (run record Third pass, section Mutants that survive).
+In the make signoff run of ``826f2ac``, the bench catches 29 of 30 mutants and 17 of 20 control mutants at the top (survivors 16, 90, 94 and 106), and 28 of 30 and 16 of 20 in the partition (survivors 17, 21, 90, 94, 100 and 109). The run record Third pass, section Mutants that survive, describes the kinds that survive.
