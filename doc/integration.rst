@@ -40,7 +40,7 @@ The build of ``b9d85aa`` differs from the build of ``cb781e1`` in these points:
 - ``make handoff`` writes the hand-off of both levels (next section).
 
 Sign-off of the top reads the partitions through their timing views, and flat timing of both levels' routed netlists (``make top-flat-timing``) checks the paths between them.
-The run record Third pass, section Whole runs of the top, gives the earlier whole run of the top, on the build of ``cb781e1``.
+The run record Closure: make signoff from a clean checkout gives the run of ``826f2ac``, and the run record Third pass, section Whole runs of the top, the earlier whole run of the top, on the build of ``cb781e1``.
 
 Hand-off
 --------
@@ -780,4 +780,4 @@ Not checked
    * - hold at the ingress inputs in the top's timing view
      - The SS view reads it more optimistic than the netlist timed with the partition's view (section Hand-off), and the cause was not found.
 
-In the make signoff run of ``826f2ac``, the bench catches 29 of 30 mutants and 17 of 20 control mutants at the top (survivors 16, 90, 94 and 106), and 28 of 30 and 16 of 20 in the partition (survivors 17, 21, 90, 94, 100 and 109). The run record Third pass, section Mutants that survive, describes the kinds that survive.
+In the make signoff run of ``826f2ac``, the bench catches 29 of 30 mutants and 17 of 20 control mutants at the top (survivors 16, 90, 94 and 106), and 28 of 30 and 16 of 20 in the partition (survivors 17, 21, 90, 94, 100 and 109). The README, section What is closed and what is open, gives the reason that no test shows each of them.
