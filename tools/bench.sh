@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Usage: tools/bench.sh [--rtl DIR] [--build DIR] [--period NS] ["+test=NAME +seed=N" ...]
-# Without run entries, the runs of designs/srb_top.json are used.
+# Usage: tools/bench.sh [--rtl DIR] [--build DIR] [--period NS] [--gates] ["+test=NAME +seed=N" ...]
+# Without run entries, the runs of designs/srb_top.json are used. With --gates the bench runs
+# under tb/srb_gate_tb.sv, which checks every clock gate's enable in every cycle.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -8,12 +9,14 @@ rtl_dir=$root/rtl
 build_dir=$root/build/bench
 period=0.952
 entries=()
+gates=0
 
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl_dir=$(cd "$2" && pwd); shift 2 ;;
     --build) mkdir -p "$2"; build_dir=$(cd "$2" && pwd); shift 2 ;;
     --period) period=$2; shift 2 ;;
+    --gates) gates=1; shift ;;
     *) entries+=("$1"); shift ;;
   esac
 done
@@ -49,9 +52,14 @@ for file in "$rtl_dir"/*.sv; do
 done
 files+=("$root/tb/srb_tb_pkg.sv" "$root/tb/fakeram_256x128.sv" "$root/tb/fakeregfile_128x64.sv"
         "$build_dir/icg_model.sv" "$root/tb/srb_tb.sv")
+top=srb_tb
+if [ $gates -eq 1 ]; then
+  files+=("$root/tb/srb_gate_tb.sv")
+  top=srb_gate_tb
+fi
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module srb_tb -Mdir "$build_dir/obj" -o srb_tb "${files[@]}" > "$build_dir/build.log" 2>&1 || {
+verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  --top-module $top -Mdir "$build_dir/obj" -o srb_tb "${files[@]}" > "$build_dir/build.log" 2>&1 || {
   grep -E '%Error' "$build_dir/build.log" | head -30
   echo "bench build failed, see $build_dir/build.log"
   exit 1
@@ -65,6 +73,15 @@ for entry in "${entries[@]}"; do
   (cd "$root" && "$build_dir/obj/srb_tb" $entry +period_ns=$period) > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " "$log" | tail -n 1)
+  if [ $gates -eq 1 ]; then
+    # The gate summary follows the verdict, and a gate fault stops the run with %Error.
+    last=$(grep -v -E "^- |^GATES " "$log" | tail -n 1)
+    if grep -q "%Error" "$log"; then
+      last=$(grep -m 1 "%Error" "$log")
+    elif [ "$(grep -c "^GATES " "$log")" -ne 3 ]; then
+      last="no gate summary"
+    fi
+  fi
   printf '%-40s %6.1f s  %s\n' "$name" "$seconds" "$last"
   [ "$last" = "BENCH PASS" ] || status=1
 done
