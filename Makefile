@@ -22,7 +22,7 @@ LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: all partition-synth partition-floorplan partition-scan partition-place partition-stitch partition-cts \
 	partition-groute partition-route partition-eco partition-final check-scan partition-early check-floorplan \
-	ci-flow print-early flow-gate partition-clock-report signoff FORCE
+	ci-flow print-early flow-gate partition-clock-report signoff check-gates FORCE
 
 all: partition-final
 
@@ -130,6 +130,10 @@ check-floorplan: $(PARTITION)/3_place.odb
 
 check-scan: $(PARTITION)/6_final.odb
 	$(SCAN_SHIFT) $(PARTITION)/6_final.v $(PARTITION)/scan_chains.txt $(PARTITION)/scan_shift
+
+# Every run of the testbench with each clock gate's enable checked in every cycle
+check-gates:
+	tools/bench.sh --gates --build build/check_gates
 
 partition-early: $(PARTITION)/3_place.odb
 	$(SIGNOFF) signoff/srb_partition.toml --early $(PARTITION)/3_place.def --out $(EARLY_OUT)
