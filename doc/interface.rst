@@ -4,7 +4,7 @@ Interface
 Montgomery-SRB sums contributions of sixteen BF16 values into cells of sixteen FP32 partial sums.
 A contribution names its cell and the number of contributions that the cell expects.
 When the last one has arrived, the sum is rounded to BF16 and offered on the egress port that the last contribution names.
-Everything in this document can be seen at the ports of ``srb_top`` and is what the testbench checks.
+Everything in this document can be seen at the ports of ``srb_top`` and is what the testbench checks, except when the clock gates are closed (section Clock gating).
 
 Clocks and resets
 -----------------
@@ -349,7 +349,8 @@ Clock gating
 ------------
 
 Each bank pipeline, each bank queue and each output FIFO runs on its own gated ``clk``, through the kit's integrated clock gate.
-There are twenty gates, and each one passes the edges of ``clk`` in every cycle in which any of its conditions holds.
+There are twenty gates.
+A gate passes the rising edge of ``clk`` that ends a cycle in which any of its conditions holds, and outside scan shift it is closed in every other cycle.
 
 .. list-table::
    :header-rows: 1
@@ -359,18 +360,44 @@ There are twenty gates, and each one passes the edges of ``clk`` in every cycle 
      - open while
    * - bank queue
      - one per bank, 8
-     - core reset asserted, a contribution for the bank in the partition's input or count-check register, or a contribution held in the queue
+     - the partition's reset window, a contribution for the bank in the partition's input or count-check register, or a contribution held in the queue
    * - bank pipeline
      - one per bank, 8
-     - core reset asserted, a contribution at the head of the bank's queue, an egress read pending for the bank, or a read, sum, write-back or completion still in the bank's pipeline
+     - the partition's reset window, a contribution at the head of the bank's queue, an egress read pending for the bank, or a read, sum, write-back or completion still in the bank's pipeline
    * - output FIFO
      - one per egress port, 4
-     - core reset asserted, or a finished cell entering the port's FIFO
+     - the core's reset window, or a finished cell entering the port's FIFO
    * - every gate
      - 20
      - ``scan_en`` high
 
-A gate that opens in more cycles than these costs power and changes nothing at the ports.
+A contribution in the input or count-check register counts whether it is later dropped or not.
+A contribution is held in the queue from the edge that accepts it to the cycle in which the bank issues it, and the one at the head is the oldest of them.
+A contribution is in the pipeline from the cycle after its issue until both of its halves are written back, and the completion of a round's last contribution follows in the next cycle.
+An egress read is pending from the cycle in which a finished cell of the bank is offered for reading until the cycle of the read.
+
+The reset windows follow ``rst_n`` through the core's reset synchronizer, and the partitions see it one edge later through their pin register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - first edge passed
+     - last edge passed
+   * - core (output FIFO gates)
+     - the first rising edge after ``rst_n`` falls
+     - the third rising edge after ``rst_n`` rises
+   * - partition (bank queue and bank pipeline gates)
+     - the second rising edge after ``rst_n`` falls
+     - the fourth rising edge after ``rst_n`` rises
+   * - either, with ``test_mode`` high
+     - the first rising edge at which ``rst_n`` is low
+     - the last rising edge at which ``rst_n`` is low
+
+The windows reach three and four edges past the release of ``rst_n``, and these edges cost power only once after each reset.
+In the testbench's workload run they are 4 of 3,467 cycles of a bank gate (0.12%), which bounds their cost at 0.07 mW of the partition's 58.09 mW on that run even if all of it were gated clock power.
+A gate that is open in more cycles than these changes nothing at the ports and only costs power, so the closing rule cannot be seen at the ports.
+It is checked by a gate-check run of every test, which reads each gate's enable in every cycle outside scan shift and compares it with the unit's work, counted from the contributions taken, issued and written back, the egress reads offered and the cells entering each FIFO.
 A gate that closes while its unit still holds work is a fault, and it shows at the ports as a lost, late or wrong cell.
 
 The gated registers reset synchronously like every other register, and they do so because their gates are open for the whole core reset.
