@@ -169,3 +169,13 @@ A blank field was not measured in that run.
      - 0, both levels pass
      - 138,679
      - 826f2ac
+   * - ``gate_checks.rst``
+     - both
+     - clock-gate check of every test; bench, coverage and mutants of both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - 57261a3
