@@ -6,8 +6,8 @@ HANDOFF_CHECKS := build/handoff_checks
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_PARTITION_LEFS = $(TOP_CELL_LEFS) $(foreach macro,$(MACRO_MASTERS),$(ASAP7)/lef/$(macro).lef)
-HANDOFF_PARTITION_LIBS = $(call top_cell_libs,SS) $(foreach macro,$(MACRO_MASTERS),$(ASAP7)/lib/NLDM/$(macro).lib)
-HANDOFF_TOP_LIBS = $(call top_cell_libs,SS) $(TOP_PARTITION_LIB)
+handoff_partition_libs = $(call top_cell_libs,$(1)) $(foreach macro,$(MACRO_MASTERS),$(ASAP7)/lib/NLDM/$(macro).lib)
+handoff_top_libs = $(call top_cell_libs,$(1)) $(TOP_PARTITION)/views/srb_partition_$(1).lib
 
 # Parasitics and constraints come from OpenROAD on the DEF, as sign-off reads the layout. The
 # router's own extraction gave 8.7% more capacitance on the partition than sign-off's, and its
@@ -19,10 +19,10 @@ STA = $(MEASURE) sta -no_init -no_splash -exit
 $(PARTITION)/6_final.def $(TOP)/6_final.def: %/6_final.def: %/6_final.odb
 
 # LEVEL
-# $(1) level, $(2) its build folder, $(3) physical libraries, $(4) Liberty at SS, $(5) SDC
+# $(1) level, $(2) its build folder, $(3) physical libraries, $(4) Liberty at SS
 define handoff_level
 HANDOFF_FILES += $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .odb .def .v _logic.v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
 $(HANDOFF)/$(1)/$(1).gds: $(2)/6_final.gds
 $(HANDOFF)/$(1)/$(1).odb: $(2)/6_final.odb
@@ -47,27 +47,39 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $(2)
 	HANDOFF_LEFS="$(3)" HANDOFF_UNITS_LIB=$(firstword $(4)) HANDOFF_DEF=$(2)/6_final.def \
 	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_OUT=$(HANDOFF)/$(1)/$(1) $$(OPENROAD) flow/handoff/spef.tcl
 
-# CONSTRAINTS
-$(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/6_final.def $(HANDOFF)/$(1)/$(1)_SS.spef $(5) flow/handoff/sdc.tcl
-	@mkdir -p $$(@D)
-	SIGNOFF_MODE=$$* HANDOFF_LEFS="$(3)" HANDOFF_LIBS="$(4)" HANDOFF_DEF=$(2)/6_final.def \
-	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef HANDOFF_SDC=$(5) HANDOFF_OUT=$$@ $$(OPENROAD) flow/handoff/sdc.tcl
 endef
 
-$(eval $(call handoff_level,srb_partition,$(PARTITION),$(HANDOFF_PARTITION_LEFS),$(HANDOFF_PARTITION_LIBS),$(SDC_FILE)))
-$(eval $(call handoff_level,srb_top,$(TOP),$(TOP_CELL_LEFS) $(TOP_PARTITION_LEF),$(HANDOFF_TOP_LIBS),$(TOP_SDC)))
+$(eval $(call handoff_level,srb_partition,$(PARTITION),$(HANDOFF_PARTITION_LEFS),$(call handoff_partition_libs,SS)))
+$(eval $(call handoff_level,srb_top,$(TOP),$(TOP_CELL_LEFS) $(TOP_PARTITION_LEF),$(call handoff_top_libs,SS)))
+
+# CONSTRAINTS
+# One file for each mode and corner, resolved with that corner's Liberty and parasitics.
+# $(1) level, $(2) its build folder, $(3) physical libraries, $(4) Liberty of the corner, $(5) SDC, $(6) mode,
+# $(7) corner
+define handoff_constraints
+HANDOFF_FILES += $(HANDOFF)/$(1)/$(1)_$(6)_$(7).sdc
+$(HANDOFF)/$(1)/$(1)_$(6)_$(7).sdc: $(2)/6_final.def $(HANDOFF)/$(1)/$(1)_$(7).spef $(5) flow/handoff/sdc.tcl \
+  flow/handoff/scan_enable.tcl
+	@mkdir -p $$(@D)
+	SIGNOFF_MODE=$(6) HANDOFF_LEFS="$(3)" HANDOFF_LIBS="$(4)" HANDOFF_DEF=$(2)/6_final.def \
+	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(7).spef HANDOFF_SDC=$(5) HANDOFF_OUT=$$@ $$(OPENROAD) flow/handoff/sdc.tcl
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints,srb_partition,$(PARTITION),$(HANDOFF_PARTITION_LEFS),\
+    $(call handoff_partition_libs,$(corner)),$(SDC_FILE),$(mode),$(corner)))\
+  $(eval $(call handoff_constraints,srb_top,$(TOP),$(TOP_CELL_LEFS) $(TOP_PARTITION_LEF),\
+    $(call handoff_top_libs,$(corner)),$(TOP_SDC),$(mode),$(corner)))))
 
 .PHONY: handoff handoff-check
 handoff: $(HANDOFF_FILES)
 
 # CHECKS
-# The written constraints are read in a plain session and must time the worst endpoints as the
-# original ones do at SS, where they were resolved. Sign-off resolves the budgets again at each
-# corner, on another reference pin, so at FF the two differ by up to 2 ps.
-HANDOFF_CHECK_CORNERS = SS
+# The written constraints of each mode and corner are read in a plain session and must time the
+# worst endpoints as the original ones do in a session that reads them as sign-off does, and leave
+# no register unclocked and no endpoint unconstrained.
+HANDOFF_CHECK_CORNERS = SS TT FF
 HANDOFF_TOLERANCE_PS = 0.5
-handoff_partition_libs = $(call top_cell_libs,$(1)) $(foreach macro,$(MACRO_MASTERS),$(ASAP7)/lib/NLDM/$(macro).lib)
-handoff_top_libs = $(call top_cell_libs,$(1)) $(TOP_PARTITION)/views/srb_partition_$(1).lib
 
 # $(1) level, $(2) mode, $(3) corner, $(4) Liberty of the corner, $(5) original SDC, $(6) LEFs
 define handoff_timing_check
@@ -77,19 +89,19 @@ HANDOFF_CHECK_$(1)_$(2)_$(3) = CHECK_LIBS="$(4)" CHECK_NETLIST=$(HANDOFF)/$(1)/$
 
 # The original constraints are resolved on the routed DEF, as the written ones were.
 $(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_original.tsv: $(HANDOFF)/$(1)/$(1).def $(HANDOFF)/$(1)/$(1)_$(3).spef $(5) \
-  scripts/handoff_timing.tcl
+  scripts/handoff_timing.tcl flow/handoff/scan_enable.tcl
 	@mkdir -p $$(@D)
 	SIGNOFF_MODE=$(2) CHECK_PLAIN=0 CHECK_SDC=$(5) CHECK_REPORT=$$@ $$(HANDOFF_CHECK_$(1)_$(2)_$(3)) \
 	CHECK_DEF=$(HANDOFF)/$(1)/$(1).def CHECK_LEFS="$(6)" $$(OPENROAD) scripts/handoff_timing.tcl
 
-$(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_written.tsv: $(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_original.tsv $(HANDOFF)/$(1)/$(1)_$(2).sdc
-	CHECK_PLAIN=1 CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc CHECK_ENDPOINTS=$$< CHECK_REPORT=$$@ \
+$(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_written.tsv: $(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_original.tsv $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
+	CHECK_PLAIN=1 CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc CHECK_ENDPOINTS=$$< CHECK_REPORT=$$@ \
 	$$(HANDOFF_CHECK_$(1)_$(2)_$(3)) $$(STA) scripts/handoff_timing.tcl > $$(basename $$@).log
 
 $(HANDOFF_CHECKS)/$(1)/$(2)_$(3).rpt: $(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_original.tsv \
   $(HANDOFF_CHECKS)/$(1)/$(2)_$(3)_written.tsv scripts/compare_handoff_timing.py
 	python3 scripts/compare_handoff_timing.py --original $$< --written $$(word 2,$$^) \
-	  --sdc $(HANDOFF)/$(1)/$(1)_$(2).sdc --tolerance $(HANDOFF_TOLERANCE_PS) | tee $$@
+	  --sdc $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc --tolerance $(HANDOFF_TOLERANCE_PS) | tee $$@
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),\

@@ -6,21 +6,28 @@ import sys
 HELPER_NAMES = re.compile(r"at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff|sdc\.tcl")
 
 
+FLAGGED = ("unclocked", "unconstrained")
+
+
 def read_slacks(path):
     slacks = {}
+    flagged = {kind: set() for kind in FLAGGED}
     with open(path) as report:
         for number, line in enumerate(report, 1):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 4:
                 sys.exit(f"{path}:{number}: unparsed line: {line.rstrip()}")
-            side, group, endpoint, slack = fields
+            side, group, endpoint, value = fields
+            if side in FLAGGED:
+                flagged[side].add(endpoint)
+                continue
             try:
-                slacks[(side, group, endpoint)] = float(slack)
+                slacks[(side, group, endpoint)] = float(value)
             except ValueError:
-                sys.exit(f"{path}:{number}: slack is not a number: {slack}")
+                sys.exit(f"{path}:{number}: slack is not a number: {value}")
     if not slacks:
         sys.exit(f"{path}: no endpoints")
-    return slacks
+    return slacks, flagged
 
 
 def main():
@@ -37,8 +44,17 @@ def main():
             if HELPER_NAMES.search(line):
                 failures.append(f"{args.sdc}:{number} names the budget helper: {line.strip()[:100]}")
 
-    original = read_slacks(args.original)
-    written = read_slacks(args.written)
+    original, original_flagged = read_slacks(args.original)
+    written, written_flagged = read_slacks(args.written)
+    for kind in FLAGGED:
+        names = sorted(written_flagged[kind])
+        listed = " ".join(names[:8]) + (" ..." if len(names) > 8 else "")
+        print(f"{kind} pins: {len(original_flagged[kind])} under the original, {len(names)} written {listed}".rstrip())
+    if original_flagged["unclocked"] or written_flagged["unclocked"]:
+        failures.append("registers are unclocked")
+    if original_flagged["unconstrained"] != written_flagged["unconstrained"]:
+        gap = original_flagged["unconstrained"] ^ written_flagged["unconstrained"]
+        failures.append(f"unconstrained pins differ: {len(gap)} in only one session, such as {sorted(gap)[0]}")
     if set(original) != set(written):
         failures.append(f"endpoints differ: {len(set(original) ^ set(written))} in only one report")
     worst = 0.0

@@ -17,20 +17,39 @@ if {[catch {
   }
   read_spef $::env(CHECK_SPEF)
   set ::clock_tree_built 1
+  # The original constraints are read as sign-off times them, with the clock gates passing the
+  # clock in shift mode. The written ones must need no such help.
+  if {!$::env(CHECK_PLAIN)} {
+    source [file join [file dirname [info script]] .. flow handoff scan_enable.tcl]
+  }
   read_sdc $::env(CHECK_SDC)
   set_propagated_clock [all_clocks]
   set_cmd_units -time ps
 
-  # PLAIN SESSION
-  # A written file must leave no procedure of the budget helper behind.
-  if {$::env(CHECK_PLAIN)} {
-    foreach name {at_mean_arrival mean_clock_arrival} {
-      if {[info commands $name] ne ""} {
-        error "$::env(CHECK_SDC) defines $name"
-      }
+  # UNCLOCKED AND UNCONSTRAINED
+  sta::redirect_string_begin
+  check_setup -verbose -no_clock -unconstrained_endpoints
+  set findings [sta::redirect_string_end]
+  set flagged {}
+  set kind ""
+  foreach line [split $findings \n] {
+    if {[regexp {There (?:are|is) (\d+) unclocked} $line -> count]} {
+      set kind unclocked
+    } elseif {[regexp {There (?:are|is) (\d+) unconstrained} $line -> count]} {
+      set kind unconstrained
+    } elseif {$kind ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+      dict lappend flagged $kind $pin
+      continue
+    } elseif {[string trim $line] eq ""} {
+      continue
+    } else {
+      error "unparsed line of check_setup: $line"
     }
-    if {[namespace exists ::clock_arrival]} {
-      error "$::env(CHECK_SDC) loads the budget helper"
+    dict set expected $kind $count
+  }
+  foreach kind [dict keys $flagged] {
+    if {[llength [dict get $flagged $kind]] != [dict get $expected $kind]} {
+      error "check_setup counts [dict get $expected $kind] $kind pins and lists [llength [dict get $flagged $kind]]"
     }
   }
 
@@ -40,7 +59,10 @@ if {[catch {
   if {[info exists ::env(CHECK_ENDPOINTS)]} {
     set list [open $::env(CHECK_ENDPOINTS)]
     foreach line [split [read -nonewline $list] \n] {
-      lappend ends [lrange [split $line \t] 0 2]
+      set fields [split $line \t]
+      if {[lindex $fields 0] ni {unclocked unconstrained}} {
+        lappend ends [lrange $fields 0 2]
+      }
     }
     close $list
   } else {
@@ -55,6 +77,11 @@ if {[catch {
 
   # SLACK
   set report [open $::env(CHECK_REPORT) w]
+  dict for {kind pins} $flagged {
+    foreach pin $pins {
+      puts $report [join [list $kind - $pin 0] \t]
+    }
+  }
   foreach end $ends {
     lassign $end side group name
     set pin [get_ports -quiet $name]

@@ -1,5 +1,6 @@
 # The mode comes from SIGNOFF_MODE, as in sign-off. The budgets are resolved on the routed design
-# with the clocks propagated and the slow corner's parasitics.
+# with the clocks propagated, one corner a session with that corner's Liberty and parasitics, so
+# that each file names the reference register that sign-off takes at that corner.
 foreach lef $::env(HANDOFF_LEFS) {
   read_lef $lef
 }
@@ -9,6 +10,7 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] scan_enable.tcl]
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
