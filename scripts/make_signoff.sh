@@ -72,8 +72,15 @@ if part build-partition make partition-final THREADS="$threads"; then
 
   # TOP TO GDS, VIEWS AND PROJECT CHECKS
   if part build-top make top-final THREADS="$threads"; then
-    part handoff make -j 3 handoff THREADS="$threads"
-    part handoff-check make -j 3 handoff-check THREADS="$threads"
+    # HAND-OFF, BESIDE THE REST
+    # Its sessions run on one core each and read only finished files, so they overlap the checks
+    # below and the top's sign-off.
+    ( if part handoff make -j 4 handoff THREADS="$threads"; then
+        part handoff-check make -j 4 handoff-check THREADS="$threads"
+      else
+        skipped handoff-check "the hand-off was not written"
+      fi ) &
+    handoff_job=$!
     part floorplan make check-floorplan
     part top-scan make top-check-scan THREADS="$threads"
     part flat-timing make top-flat-timing THREADS="$threads"
@@ -86,8 +93,10 @@ if part build-partition make partition-final THREADS="$threads"; then
       skipped "$name" "the top did not build"
     done
     top_built=0
+    handoff_job=
   fi
   part xcheck make xcheck THREADS="$threads"
+  part gates make check-gates THREADS="$threads"
 
   # TOP SIGN-OFF, AFTER THE PARTITION'S
   wait "$partition_signoff"
@@ -101,9 +110,12 @@ if part build-partition make partition-final THREADS="$threads"; then
     skipped signoff-top "the top did not build, or the partition's sign-off did not pass"
     skipped ir-sum "no top sign-off"
   fi
+  if [ -n "$handoff_job" ]; then
+    wait "$handoff_job"
+  fi
 else
   for name in signoff-partition partition-clocks partition-scan build-top handoff handoff-check floorplan top-scan \
-      flat-timing top-clocks bus-delays vt-share xcheck signoff-top ir-sum; do
+      flat-timing top-clocks bus-delays vt-share xcheck gates signoff-top ir-sum; do
     skipped "$name" "the partition did not build"
   done
 fi
