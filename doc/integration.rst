@@ -65,8 +65,8 @@ The switch needs the ``srb_top`` set, and the ``srb_partition`` set holds the sa
      - final netlist without physical-only cells (fill, taps, decap), the same as the flow's ``6_final.v``, for timing, simulation and equivalence
    * - ``srb_top_SS.spef``, ``srb_top_TT.spef``, ``srb_top_FF.spef``
      - parasitics of the three corners, all from one extraction with one set of rules and identical to what sign-off reads (the files differ only in their date line)
-   * - ``srb_top_func.sdc``, ``srb_top_shift.sdc``
-     - constraints of each mode, with the budgets' clock references resolved at SS, so that each reads in a plain OpenSTA session
+   * - ``srb_top_MODE_CORNER.sdc``
+     - constraints of each mode (``func``, ``shift``) at each corner (``SS``, ``TT``, ``FF``), with the budgets' clock references resolved at that corner, so that each reads in a plain OpenSTA session
    * - ``srb_top.odb``, ``srb_top.def``
      - routed database and DEF
 
