@@ -134,3 +134,62 @@ HANDOFF_CHECK_REPORTS += $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/s
   $(HANDOFF_CHECKS)/srb_top/abstract.rpt
 
 handoff-check: $(HANDOFF_CHECK_REPORTS)
+
+# VIEWS AGAINST NETLISTS
+# Each corner's view is timed in a wrapper and the routed netlist with that corner's parasitics, both
+# under the level's constraints without driving cells and with every budget counted from the clock
+# port, as the view's arcs are. The top's netlist reads the partition's view of the same corner.
+# A view may read up to 1 ps more slack than the netlist, for its tables, and up to 20 ps less,
+# because the router's timer, which writes the views, gives a few cells with state-dependent arcs
+# other delays than sign-off's timer does (17.1 ps at most, always against the view).
+VIEW_CHECK_OPTIMISM_PS = 1.0
+VIEW_CHECK_PESSIMISM_PS = 20.0
+VIEW_CHECK_SDC_srb_partition = $(SDC_FILE)
+VIEW_CHECK_SDC_srb_top = $(TOP_SDC)
+VIEW_CHECK_GROUPS_srb_partition = in_inputs=in_valid,in_header*,in_data* select_inputs=select_* \
+  control_inputs=rst_n,scan_en scan_inputs=scan_in* out_outputs=out_* credit_outputs=credit_return* \
+  done_outputs=done_valid* event_outputs=event_* scan_outputs=scan_out*
+VIEW_CHECK_GROUPS_srb_top = $(foreach port,0 1 2 3,ingress$(port)_inputs=ingress$(port)_valid,ingress$(port)_header*,ingress$(port)_data*) \
+  ingress_outputs=ingress*_ready egress_inputs=egress*_grant \
+  egress_outputs=egress*_request,egress*_valid,egress*_cell*,egress*_data* \
+  apb_inputs=apb_paddr*,apb_psel,apb_penable,apb_pwrite,apb_pwdata* apb_outputs=apb_prdata*,apb_pready,apb_pslverr \
+  scan_inputs=scan_in*,scan_en scan_outputs=scan_out*
+# test_mode is held by case analysis. The top's resets are bounded from the pin with the clock
+# latency ignored, which a view cannot carry, so the notes give that bound to the integrator.
+VIEW_CHECK_UNTIMED_srb_partition = clk test_mode
+VIEW_CHECK_UNTIMED_srb_top = clk pclk rst_n presetn $(HANDOFF_TOP_UNTIMED)
+
+# $(1) level, $(2) corner, $(3) Liberty of the netlist at that corner
+define view_timing_check
+VIEW_CHECK_REPORTS += $(HANDOFF_CHECKS)/$(1)/view_timing_$(2).rpt
+VIEW_CHECK_$(1)_$(2) = SDC_NO_DRIVERS=1 CHECK_DESIGN=$(1) CHECK_NETLIST=$(HANDOFF)/$(1)/$(1)_logic.v \
+  CHECK_SDC=$(VIEW_CHECK_SDC_$(1))
+
+$(HANDOFF_CHECKS)/$(1)/view_timing_$(2)_netlist.tsv: $(HANDOFF)/$(1)/$(1)_logic.v $(HANDOFF)/$(1)/$(1)_$(2).spef \
+  $(3) $(VIEW_CHECK_SDC_$(1)) scripts/view_timing.tcl
+	@mkdir -p $$(@D)
+	$$(VIEW_CHECK_$(1)_$(2)) CHECK_SIDE=netlist CHECK_LIBS="$(3)" CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
+	CHECK_REPORT=$$@ $$(STA) scripts/view_timing.tcl > $$(basename $$@).log
+
+$(HANDOFF_CHECKS)/$(1)/view_timing_$(2)_view.tsv: $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_logic.v \
+  $(VIEW_CHECK_SDC_$(1)) scripts/view_timing.tcl
+	@mkdir -p $$(@D)
+	$$(VIEW_CHECK_$(1)_$(2)) CHECK_SIDE=view CHECK_LIBS= CHECK_VIEW=$$< CHECK_REPORT=$$@ \
+	$$(STA) scripts/view_timing.tcl > $$(basename $$@).log
+
+$(HANDOFF_CHECKS)/$(1)/view_timing_$(2).rpt: $(HANDOFF_CHECKS)/$(1)/view_timing_$(2)_netlist.tsv \
+  $(HANDOFF_CHECKS)/$(1)/view_timing_$(2)_view.tsv scripts/compare_view_timing.py
+	python3 scripts/compare_view_timing.py --netlist $$< --view $$(word 2,$$^) --label "$(1) $(2)" \
+	  $(foreach group,$(VIEW_CHECK_GROUPS_$(1)),--group '$(group)') --untimed '$(VIEW_CHECK_UNTIMED_$(1))' \
+	  --optimism $(VIEW_CHECK_OPTIMISM_PS) --pessimism $(VIEW_CHECK_PESSIMISM_PS) > $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+	cat $$@
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call view_timing_check,srb_partition,$(corner),$(call handoff_partition_libs,$(corner))))\
+  $(eval $(call view_timing_check,srb_top,$(corner),$(call handoff_top_libs,$(corner)))))
+
+.PHONY: view-check
+view-check: $(VIEW_CHECK_REPORTS)
+handoff-check: $(VIEW_CHECK_REPORTS)
