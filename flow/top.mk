@@ -203,12 +203,14 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_PARTITION_GDS) flow/top/merge_gds.p
 
 # TIMING VIEWS
 # One session a corner, with the cells and the partition's view of that corner, from the SDC without
-# its driving cells.
+# its driving cells and with the hand-off's parasitics.
 TOP_VIEW_CORNERS = SS TT FF
 TOP_VIEWS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/views/srb_top_$(corner).lib)
-$(TOP)/views/srb_top_%.lib: $(TOP)/6_final.odb $(TOP_PARTITION)/views/srb_partition_%.lib flow/top/views.tcl $(TOP_SDC)
+$(TOP)/views/srb_top_%.lib: $(TOP)/6_final.odb $(TOP_PARTITION)/views/srb_partition_%.lib build/handoff/srb_top/srb_top_%.spef \
+  flow/top/views.tcl $(TOP_SDC)
 	@mkdir -p $(@D)
-	SDC_NO_DRIVERS=1 VIEW_CORNER=$* TOP_LIBS="$(call top_cell_libs,$*) $(TOP_PARTITION)/views/srb_partition_$*.lib" $(PNR) flow/top/views.tcl
+	SDC_NO_DRIVERS=1 VIEW_CORNER=$* VIEW_SPEF=build/handoff/srb_top/srb_top_$*.spef \
+	TOP_LIBS="$(call top_cell_libs,$*) $(TOP_PARTITION)/views/srb_partition_$*.lib" $(PNR) flow/top/views.tcl
 
 # ABSTRACT
 $(TOP)/srb_top.lef: $(TOP)/6_final.odb flow/top/abstract.tcl
