@@ -101,11 +101,13 @@ $(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb flow/partition/merge_gds.py
 	  --gds $(CELL_LAYOUTS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(PARTITION)/6_final_gds.log
 
 # TIMING VIEWS
-# One session a corner, from the SDC without its driving cells.
+# One session a corner, from the SDC without its driving cells and with the hand-off's parasitics.
 VIEWS = $(foreach corner,$(VIEW_CORNERS),$(PARTITION)/views/$(DESIGN_NAME)_$(corner).lib)
-$(PARTITION)/views/$(DESIGN_NAME)_%.lib: $(PARTITION)/6_final.odb flow/partition/views.tcl
+$(PARTITION)/views/$(DESIGN_NAME)_%.lib: $(PARTITION)/6_final.odb build/handoff/$(DESIGN_NAME)/$(DESIGN_NAME)_%.spef \
+  flow/partition/views.tcl
 	@mkdir -p $(@D)
-	SDC_NO_DRIVERS=1 VIEW_CORNER=$* $(PNR) flow/partition/views.tcl
+	SDC_NO_DRIVERS=1 VIEW_CORNER=$* VIEW_SPEF=build/handoff/$(DESIGN_NAME)/$(DESIGN_NAME)_$*.spef \
+	$(PNR) flow/partition/views.tcl
 
 # CLOCK ARRIVAL AT THE PORT REGISTERS
 $(PARTITION)/6_final_clock.rpt: $(PARTITION)/6_final.odb scripts/clock_report.tcl

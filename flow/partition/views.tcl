@@ -6,7 +6,10 @@ read_db $build/6_final.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+
+# PARASITICS
+# The hand-off's extraction, which sign-off reads too, rather than the router's own.
+read_spef $::env(VIEW_SPEF)
 
 file mkdir $build/views
 write_timing_model -library_name $::env(DESIGN_NAME)_$corners \
