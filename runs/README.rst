@@ -179,3 +179,13 @@ A blank field was not measured in that run.
      -
      -
      - 57261a3
+   * - ``view_check.rst``
+     - both
+     - timing views of SS, TT and FF against the netlists with the hand-off's parasitics; views rewritten on the existing layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - 9d5a419
