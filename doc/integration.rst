@@ -58,7 +58,7 @@ The switch needs the ``srb_top`` set, and the ``srb_partition`` set holds the sa
    * - ``srb_top.lef``
      - abstract, 460 x 394 um, signal pins by side and layer as in Pins, ``VDD`` and ``VSS`` pins on the M8 and M9 straps only, obstructions over M1 to M9
    * - ``srb_top_SS.lib``, ``srb_top_TT.lib``, ``srb_top_FF.lib``
-     - timing views, one corner a session, from the constraints without their driving cells
+     - timing views, one corner a session, from the constraints without their driving cells and with the hand-off's parasitics (section Timing views)
    * - ``srb_top.v``
      - final netlist with every cell, fill and taps included, for layout comparison
    * - ``srb_top_logic.v``
@@ -91,8 +91,81 @@ The kit has no layout for either SRAM (``fakeram_256x128``, ``fakeregfile_128x64
 - The written constraints time every path as the original ones do, within 0.5 ps at SS and up to 2 ps apart at FF, where sign-off chooses its reference register for that corner.
 - The abstract, the three parasitics files and the two netlists are as the table gives them.
 
-The top's SS view reads hold at the ingress inputs 12 to 34 ps more optimistic than the netlist timed with the partition's view (80 to 102 ps against 68 ps).
-The cause has not been found, and until it is, hold at these pins is better taken from the netlist and parasitics, which give the lower figure.
+The check also times every view of both levels against its netlist (next section).
+The views of release 1.0 were written from the router's own extraction and fail it at every corner, and the views written from the hand-off's parasitics pass it.
+
+Timing views
+^^^^^^^^^^^^
+
+The views of both levels are written from the hand-off's parasitics, so that they time the block as sign-off and the hand-off's netlist and parasitics do.
+The release views were written from the router's extraction instead, and read hold at the ingress inputs up to 20 ps more optimistic than the netlist at SS (13 to 20 ps at the worst pin of each port, run record Timing views against their netlists).
+The top's layout of ``b9d85aa`` was built on the partition's views of that kind.
+
+A view's arcs start at its clock pin (``clk`` or ``pclk``), and a view contains:
+
+- the insertion delay from the pin, in every arc and as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables,
+- the level's own derates (0.95 early, 1.05 late) on its clock and data paths, in the setup and hold arcs,
+- the library setup and hold times and the hand-off's parasitics,
+- tables over the transitions at the data and clock pins and over the load at the outputs, from an ideal edge at every input.
+
+The integrator adds the rest, as the check below does:
+
+- the budget's reference, which is the mean arrival at the level's registers, from its clock pin (table below),
+- the clock uncertainty of 30 ps for setup and 8 ps for hold, which no view contains,
+- derates of 0.95 early and 1.05 late on the views' clock-to-output arcs, which carry none, and the switch's own derates and common-path credit on its paths up to the clock pins (a view offers no common path inside),
+- the drivers and loads on the switch's side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - clock
+     - mean arrival from the clock pin, SS, TT, FF (ps)
+     - derate on the view's arcs
+   * - ``srb_top``
+     - ingress and egress inputs, ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``
+     - ``clk``
+     - 427.5, 320.2, 258.6
+     - none
+   * - ``srb_top``
+     - ingress and egress outputs, ``scan_out[0]`` to ``scan_out[7]``
+     - ``clk``
+     - 427.5, 320.2, 258.6
+     - 0.95 early, 1.05 late
+   * - ``srb_top``
+     - APB inputs, ``scan_in[8]``
+     - ``pclk``
+     - 107.2, 86.0, 73.2
+     - none
+   * - ``srb_top``
+     - APB outputs, ``scan_out[8]``
+     - ``pclk``
+     - 107.2, 86.0, 73.2
+     - 0.95 early, 1.05 late
+   * - ``srb_partition``
+     - inputs
+     - ``clk``
+     - 220.8, 162.5, 129.6
+     - none
+   * - ``srb_partition``
+     - outputs
+     - ``clk``
+     - 220.8, 162.5, 129.6
+     - 0.95 early, 1.05 late
+
+These arrivals are timed from an ideal edge at the pin.
+Sign-off and the top's budgets put the constraints' ``BUFx4`` driving cell on ``clk``, which adds 35.7 ps at SS (463.2 ps against 427.5 ps), so the sign-off figures of section Clocks at the pins include it.
+The budgets' own reference register is taken at its early arrival for hold, 27.9 ps (SS) and 16.0 ps (FF) ahead of the mean, without common-path credit, so the netlist under the level's own constraints reads hold that much lower than a view counted from the mean.
+
+``rst_n`` and ``presetn`` of the top are not timed from the view.
+Their bound (952 ps from the pin to every register, and 10 ns from ``presetn`` to the APB outputs) ignores the clock latency, which a view cannot carry, and the integrator must apply it as section Port budgets gives it.
+
+``make handoff-check`` times each level's view of each corner in a wrapper and the netlist with that corner's parasitics (the top's with the partition's view of the same corner), both under the level's constraints with every budget counted from the clock pin and with the uncertainty and derates above.
+A view passes when at every port it reads at most 1 ps more and at most 20 ps less slack than the netlist, for setup and hold.
+The 1 ps covers the interpolation of the views' tables, and with the same parasitics no port read more than 0.4 ps above the netlist.
+The 20 ps covers the router's timer, which writes the views: it gives a few cells with state-dependent arcs other delays than sign-off's timer does, and this made the view up to 17.1 ps pessimistic (never optimistic) at the top, at SS.
+A view written without the derates fails the check, with the inputs up to 36 ps optimistic.
 
 Pins
 ----
@@ -777,7 +850,7 @@ Not checked
      - Gray coding, pulse widths and data stability across the APB crossing are left to the bench, and shift mode was not searched.
    * - the block among its neighbours
      - Nothing of the switch (its bump map, its wires over the block, the PLL, the placement of sixteen copies) was part of any run.
-   * - hold at the ingress inputs in the top's timing view
-     - The SS view reads it more optimistic than the netlist timed with the partition's view (section Hand-off), and the cause was not found.
+   * - timing views at input transitions other than an ideal edge, and the top's layout on the partition's new views
+     - The views were compared with the netlists from an ideal edge at every input only. The top's layout of ``b9d85aa`` was built on the partition's views from the router's extraction, and was not built again on those from the hand-off's parasitics.
 
 In the make signoff run of ``826f2ac``, the bench catches 29 of 30 mutants and 17 of 20 control mutants at the top (survivors 16, 90, 94 and 106), and 28 of 30 and 16 of 20 in the partition (survivors 17, 21, 90, 94, 100 and 109). The README, section What is closed and what is open, gives the reason that no test shows each of them.
