@@ -46,6 +46,13 @@ if {[catch {
   set ::clock_tree_built 0
   read_sdc $::env(CHECK_SDC)
   set_cmd_units -time ps -capacitance fF
+
+  # INPUT DRIVER
+  # An integrator's driver goes on the data inputs only. On a clock pin it would move the clock
+  # against the insertion that the view's own tables give.
+  if {[info exists ::env(CHECK_INPUT_DRIVER)]} {
+    set_driving_cell -lib_cell $::env(CHECK_INPUT_DRIVER) -pin Y [all_inputs -no_clocks]
+  }
   if {[info commands at_mean_arrival] eq ""} {
     error "$::env(CHECK_SDC) did not load the budget helper"
   }
