@@ -113,7 +113,32 @@ The integrator adds the rest, as the check below does:
 - the budget's reference, which is the mean arrival at the level's registers, from its clock pin (table below),
 - the clock uncertainty of 30 ps for setup and 8 ps for hold, which no view contains,
 - derates of 0.95 early and 1.05 late on the views' clock-to-output arcs, which carry none, and the switch's own derates and common-path credit on its paths up to the clock pins (a view offers no common path inside),
-- the drivers and loads on the switch's side.
+- the drivers and loads on the switch's side, and at a driven input the hold of the table below.
+
+A view gives each input one lumped capacitance, the whole of its net's, so a driver is timed into that lump more slowly than into the resistive net, and the view reads hold more optimistic than the netlist.
+With the constraints' ``BUFx4`` on every data input, the view's hold exceeds the netlist's by up to the figures below, which the integrator adds to the hold requirement of a driven pin (a stronger driver needs less).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - hold to add at a driven pin, SS, TT, FF (ps)
+   * - ``srb_top``
+     - ingress inputs
+     - 10.7, 8.7, 7.1
+   * - ``srb_top``
+     - ``egressN_grant``
+     - 1.7, 2.2, 2.2
+   * - ``srb_top``
+     - APB inputs
+     - 24.1, 18.2, 13.6
+   * - ``srb_top``
+     - ``scan_in``, ``scan_en``
+     - 13.5, 10.4, 8.2
+   * - ``srb_partition``
+     - inputs
+     - 2.6, 2.6, 2.6
 
 .. list-table::
    :header-rows: 1
@@ -850,7 +875,7 @@ Not checked
      - Gray coding, pulse widths and data stability across the APB crossing are left to the bench, and shift mode was not searched.
    * - the block among its neighbours
      - Nothing of the switch (its bump map, its wires over the block, the PLL, the placement of sixteen copies) was part of any run.
-   * - timing views at input transitions other than an ideal edge, and the top's layout on the partition's new views
-     - The views were compared with the netlists from an ideal edge at every input only. The top's layout of ``b9d85aa`` was built on the partition's views from the router's extraction, and was not built again on those from the hand-off's parasitics.
+   * - timing views at driven inputs, and the top's layout on the partition's new views
+     - ``make handoff-check`` compares the views with the netlists from an ideal edge at every input. The hold to add at a driven pin (section Timing views) was measured once, with a ``BUFx4``. The top's layout of ``b9d85aa`` was built on the partition's views from the router's extraction, and was not built again on those from the hand-off's parasitics.
 
 In the make signoff run of ``826f2ac``, the bench catches 29 of 30 mutants and 17 of 20 control mutants at the top (survivors 16, 90, 94 and 106), and 28 of 30 and 16 of 20 in the partition (survivors 17, 21, 90, 94, 100 and 109). The README, section What is closed and what is open, gives the reason that no test shows each of them.

@@ -226,10 +226,61 @@ The check then failed with every input group optimistic, while the outputs did n
 
 With the view written again from the committed script the check passed.
 
+Driven inputs
+^^^^^^^^^^^^^
+
+The check drives no input, as the views are written.
+With ``CHECK_INPUT_DRIVER=BUFx4_ASAP7_75t_R`` both sessions put the constraints' driving cell on every data input (not on the clocks), and the views then read hold more optimistic than the netlist.
+A view gives each input one lumped capacitance, the whole of its net's, so the driver is timed into that lump, more slowly than into the resistive net of the netlist, and the data arrive later.
+Setup moves the other way, to the view's pessimistic side.
+
+.. list-table:: Largest hold optimism of the view with a ``BUFx4`` on every data input (ps)
+   :header-rows: 1
+
+   * - level
+     - ports
+     - SS
+     - TT
+     - FF
+     - worst port
+   * - ``srb_top``
+     - ingress inputs
+     - 10.7
+     - 8.7
+     - 7.1
+     - ``ingress2_data[220]``
+   * - ``srb_top``
+     - ``egressN_grant``
+     - 1.7
+     - 2.2
+     - 2.2
+     - ``egress2_grant``
+   * - ``srb_top``
+     - APB inputs
+     - 24.1
+     - 18.2
+     - 13.6
+     - ``apb_psel``
+   * - ``srb_top``
+     - ``scan_in``, ``scan_en``
+     - 13.5
+     - 10.4
+     - 8.2
+     - ``scan_in[3]``, ``scan_in[0]``
+   * - ``srb_partition``
+     - inputs
+     - 2.6
+     - 2.6
+     - 2.6
+     - ``scan_en``
+
+These figures are not in ``make handoff-check``, which times the views from an ideal edge only.
+The Integration notes give them to the integrator as hold to add at a driven pin.
+
 Not checked
 -----------
 
 - The top's layout was not built again on the partition's new views, so its sign-off and flat timing on them were not run.
-- The views were compared with an ideal edge at every input. The view's tables cover other transitions, but only the zero-transition entry was timed against the netlist.
+- The check times the views from an ideal edge at every input. The driven case above was measured once with the constraints' ``BUFx4``, and other drivers were not tried.
 - The 20 ps allowed below the netlist rests on the largest timer difference seen (17.1 ps at SS); the cells behind it were not listed one by one.
 - Shift mode was not compared. The views are written from the constraints of the layout flow, whose functional clock and budgets they carry.
