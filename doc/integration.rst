@@ -136,6 +136,9 @@ With the constraints' ``BUFx4`` on every data input, the view's hold exceeds the
    * - ``srb_top``
      - ``scan_in``, ``scan_en``
      - 13.5, 10.4, 8.2
+   * - ``srb_top``
+     - ``scan_out``, on the path from a driven ``scan_en``
+     - 5.4, 4.8, 4.0
    * - ``srb_partition``
      - inputs
      - 2.6, 2.6, 2.6

@@ -267,6 +267,12 @@ Setup moves the other way, to the view's pessimistic side.
      - 10.4
      - 8.2
      - ``scan_in[3]``, ``scan_in[0]``
+   * - ``srb_top``
+     - ``scan_out``, through the path from ``scan_en``
+     - 5.4
+     - 4.8
+     - 4.0
+     - ``scan_out[1]``
    * - ``srb_partition``
      - inputs
      - 2.6
