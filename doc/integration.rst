@@ -110,38 +110,10 @@ A view's arcs start at its clock pin (``clk`` or ``pclk``), and a view contains:
 
 The integrator adds the rest, as the check below does:
 
-- the budget's reference, which is the mean arrival at the level's registers, from its clock pin (table below),
+- the budget's reference, which is the mean arrival at the level's registers, from its clock pin (first table below),
 - the clock uncertainty of 30 ps for setup and 8 ps for hold, which no view contains,
 - derates of 0.95 early and 1.05 late on the views' clock-to-output arcs, which carry none, and the switch's own derates and common-path credit on its paths up to the clock pins (a view offers no common path inside),
-- the drivers and loads on the switch's side, and at a driven input the hold of the table below.
-
-A view gives each input one lumped capacitance, the whole of its net's, so a driver is timed into that lump more slowly than into the resistive net, and the view reads hold more optimistic than the netlist.
-With the constraints' ``BUFx4`` on every data input, the view's hold exceeds the netlist's by up to the figures below, which the integrator adds to the hold requirement of a driven pin (a stronger driver needs less).
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - ports
-     - hold to add at a driven pin, SS, TT, FF (ps)
-   * - ``srb_top``
-     - ingress inputs
-     - 10.7, 8.7, 7.1
-   * - ``srb_top``
-     - ``egressN_grant``
-     - 1.7, 2.2, 2.2
-   * - ``srb_top``
-     - APB inputs
-     - 24.1, 18.2, 13.6
-   * - ``srb_top``
-     - ``scan_in``, ``scan_en``
-     - 13.5, 10.4, 8.2
-   * - ``srb_top``
-     - ``scan_out``, on the path from a driven ``scan_en``
-     - 5.4, 4.8, 4.0
-   * - ``srb_partition``
-     - inputs
-     - 2.6, 2.6, 2.6
+- the drivers and loads on the switch's side, and at a driven input the hold of the second table below.
 
 .. list-table::
    :header-rows: 1
@@ -185,6 +157,35 @@ With the constraints' ``BUFx4`` on every data input, the view's hold exceeds the
 These arrivals are timed from an ideal edge at the pin.
 Sign-off and the top's budgets put the constraints' ``BUFx4`` driving cell on ``clk``, which adds 35.7 ps at SS (463.2 ps against 427.5 ps), so the sign-off figures of section Clocks at the pins include it.
 The budgets' own reference register is taken at its early arrival for hold, 27.9 ps (SS) and 16.0 ps (FF) ahead of the mean, without common-path credit, so the netlist under the level's own constraints reads hold that much lower than a view counted from the mean.
+
+A view gives each input one lumped capacitance, the whole of its net's, so a driver is timed into that lump more slowly than into the resistive net, and the view reads hold more optimistic than the netlist.
+With the constraints' ``BUFx4`` on every data input, the view's hold slack exceeds the netlist's by up to the figures below, which the integrator adds to the hold requirement of a driven pin.
+Other drivers were not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - hold to add at a driven pin, SS, TT, FF (ps)
+   * - ``srb_top``
+     - ingress inputs
+     - 10.7, 8.7, 7.1
+   * - ``srb_top``
+     - ``egressN_grant``
+     - 1.7, 2.2, 2.2
+   * - ``srb_top``
+     - APB inputs
+     - 24.1, 18.2, 13.6
+   * - ``srb_top``
+     - ``scan_in``, ``scan_en``
+     - 13.5, 10.4, 8.2
+   * - ``srb_top``
+     - ``scan_out``, on the path from a driven ``scan_en``
+     - 5.4, 4.8, 4.0
+   * - ``srb_partition``
+     - inputs
+     - 2.6, 2.6, 2.6
 
 ``rst_n`` and ``presetn`` of the top are not timed from the view.
 Their bound (952 ps from the pin to every register, and 10 ns from ``presetn`` to the APB outputs) ignores the clock latency, which a view cannot carry, and the integrator must apply it as section Port budgets gives it.
