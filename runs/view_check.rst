@@ -100,7 +100,7 @@ For the worst hold pin of each ingress port, the slack under the signed-off cons
      - +8.00
      - 53.73
 
-Each column is the change in slack from the step before:
+Each column is one term of the difference in slack, and the terms add up from the first column to the last:
 
 - Driving cell: the signed-off constraints put a ``BUFx4`` driving cell on every input, whose delay helps hold on the data pin. The view assumes an ideal edge and leaves the driver to the integrator.
 - Reference register: the budgets count from the clock pin of the register nearest the mean arrival (``g_egress[3].u_egress_port.egress_data[140]$_DFF_P_/CLK``). For hold the timer takes its early arrival, derated by 0.95, which lies 27.9 ps (SS) and 16.0 ps (FF) ahead of the mean, and it gives no common-path credit between that register's clock and the capture clock (0.00 in every report). Counting from the ``clk`` pin at the mean arrival removes this term.
@@ -108,7 +108,7 @@ Each column is the change in slack from the step before:
 - Timer: the view, rewritten from the hand-off's parasitics, against the netlist in sign-off's timer, both from the ``clk`` pin.
 - Uncertainty: the views carry no clock uncertainty.
 
-The insertion delay, the derates on the clock and data paths inside the top and the library hold time are carried by the view's hold arcs. With the same parasitics, the view's arcs and the netlist agree on these pins within 0.5 ps, and the input transition and load that the view assumes (an ideal edge, tables over the input and clock transition) are the same as the netlist's without driving cells.
+The insertion delay, the derates on the clock and data paths inside the top and the library hold time are carried by the view's hold arcs. With the same parasitics, the view's arcs and the netlist agree on these pins within 0.5 ps, and the input transition and load that the view assumes (an ideal edge, tables over the input and clock transition) are the same as the netlist's without driving cells. With a driving cell they are not (section Driven inputs).
 
 From the netlist's report (SS, signed-off constraints)::
 
