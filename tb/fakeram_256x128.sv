@@ -19,4 +19,17 @@ module fakeram_256x128 (
       end
     end
 
+  // CLOCK CHECK
+  // The edge is judged when the pin falls, because at its rise the testbench may not yet have
+  // noted the core clock edge of the same time step.
+  realtime clock_rise = -1.0;
+
+  always @(posedge clk)
+    clock_rise = srb_tb_pkg::clock_time();
+
+  always @(negedge clk)
+    if (clock_rise >= 0.0 && !srb_tb_pkg::memory_clock_aligned(clock_rise))
+      $error("%m: clk rose at %0.3f ns, apart from the core clock's rising edge at %0.3f ns",
+             clock_rise, srb_tb_pkg::core_clock_rise);
+
 endmodule

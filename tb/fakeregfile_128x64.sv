@@ -21,4 +21,26 @@ module fakeregfile_128x64 (
     if (wen_in)
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
 
+  // CLOCK CHECK
+  // Each edge is judged when its pin falls, because at the rise the testbench may not yet have
+  // noted the core clock edge of the same time step.
+  realtime read_clock_rise = -1.0;
+  realtime write_clock_rise = -1.0;
+
+  always @(posedge rclk)
+    read_clock_rise = srb_tb_pkg::clock_time();
+
+  always @(posedge wclk)
+    write_clock_rise = srb_tb_pkg::clock_time();
+
+  always @(negedge rclk)
+    if (read_clock_rise >= 0.0 && !srb_tb_pkg::memory_clock_aligned(read_clock_rise))
+      $error("%m: rclk rose at %0.3f ns, apart from the core clock's rising edge at %0.3f ns",
+             read_clock_rise, srb_tb_pkg::core_clock_rise);
+
+  always @(negedge wclk)
+    if (write_clock_rise >= 0.0 && !srb_tb_pkg::memory_clock_aligned(write_clock_rise))
+      $error("%m: wclk rose at %0.3f ns, apart from the core clock's rising edge at %0.3f ns",
+             write_clock_rise, srb_tb_pkg::core_clock_rise);
+
 endmodule

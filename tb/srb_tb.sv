@@ -24,6 +24,7 @@ module srb_tb;
   always @(posedge clk) begin
     cycle = cycle + 1;
     edge_time = $realtime;
+    note_core_clock_rise();
   end
 
   // DEVICE UNDER TEST
@@ -1807,6 +1808,13 @@ module srb_tb;
         fail($sformatf("cell %0d finished and never delivered", c));
     group_end();
 
+    group_begin("end of run: memory clocks checked");
+    if (memory_edges_checked == 0 || memory_edges_unchecked != 0)
+      fail($sformatf("memory clock edges: %0d checked, %0d unchecked", memory_edges_checked,
+                     memory_edges_unchecked));
+    group_end();
+
+    $display("MEMORY CLOCKS %0d rising edges checked against clk", memory_edges_checked);
     $display("RESULT %s: %0d contributions, %0d beats, %0d errors", test_name, takes, beats, errors);
     if (errors == 0)
       $display("BENCH PASS");

@@ -36,6 +36,35 @@ package srb_tb_pkg;
     sram_writes.push_back(entry);
   endfunction
 
+  // MEMORY CLOCK CHECK
+  // Every testbench calls note_core_clock_rise at each rising edge of its core clock. The memory
+  // models then hold each rising edge of their own clock pins to that time step.
+  realtime core_clock_rise = -1.0;
+  bit      core_clock_named = 0;
+  int      memory_edges_checked = 0;
+  int      memory_edges_unchecked = 0;
+
+  function automatic realtime clock_time();
+    return $realtime;
+  endfunction
+
+  function automatic void note_core_clock_rise();
+    core_clock_named = 1;
+    core_clock_rise = $realtime;
+  endfunction
+
+  // A testbench that names no core clock leaves the check off, and the first edge says so.
+  function automatic bit memory_clock_aligned(realtime rise);
+    if (!core_clock_named) begin
+      if (memory_edges_unchecked == 0)
+        $display("NOTE memory clock check off: the testbench names no core clock");
+      memory_edges_unchecked++;
+      return 1'b1;
+    end
+    memory_edges_checked++;
+    return rise == core_clock_rise;
+  endfunction
+
   // Netlists may flatten or escape hierarchical names, so only the digits after each
   // instance stem are used, skipping up to three separator characters.
   function automatic int number_after(string path, string stem);

@@ -16,8 +16,10 @@ module srb_xcheck_tb;
 
   int cycle = 0;
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     cycle++;
+    srb_tb_pkg::note_core_clock_rise();
+  end
 
   // DEVICE UNDER TEST
   logic         ingress_valid [PORTS];
@@ -350,6 +352,10 @@ module srb_xcheck_tb;
       $display("UNKNOWN %s: %0d samples", key, unknown_count[key]);
     if (accesses != 9)
       fail($sformatf("%0d APB accesses ended where 9 were expected", accesses));
+    if (srb_tb_pkg::memory_edges_checked == 0 || srb_tb_pkg::memory_edges_unchecked != 0)
+      fail($sformatf("memory clock edges: %0d checked, %0d unchecked", srb_tb_pkg::memory_edges_checked,
+                     srb_tb_pkg::memory_edges_unchecked));
+    $display("MEMORY CLOCKS %0d rising edges checked against clk", srb_tb_pkg::memory_edges_checked);
     $display("xcheck: %0d passed, %0d failed (%0d clk cycles, %0d egress beats)", passed, failed,
              cycle, beats);
     if (failed != 0)
