@@ -326,6 +326,8 @@ A grant while the core is in reset claims nothing.
 
 After ``rst_n`` rises, each partition clears its count table, and the ingress ports stay not ready until that is done.
 Every ingress port is ready from the 145th rising ``clk`` edge after ``rst_n`` rises, or from the 146th where the release comes so close to an edge that the reset synchronizer takes it one edge later.
+With ``test_mode`` high, ``rst_n`` bypasses the reset synchronizer and the reset register at the input of each partition, which together take four edges in functional use.
+The count tables then start clearing at the first rising ``clk`` edge after the release, and every ingress port is ready from exactly the 141st rising ``clk`` edge after ``rst_n`` rises.
 An egress grant in the first cycle after reset claims nothing, since no cell has finished.
 
 An APB access that is waiting for the core when ``rst_n`` falls, or that starts while the core is in reset, ends with ``apb_pslverr`` high and read data 0.

@@ -577,26 +577,31 @@ module srb_tb;
   // After rst_n rises, every ingress port stays not ready while the partitions clear their count
   // tables, and is ready from the 145th rising clk edge after the release on, or from the 146th where
   // the reset synchronizer takes the release one edge later (interface specification, Core reset
-  // alone). A port that is ready earlier, or not yet ready after that, fails the test.
+  // alone). With test_mode high the reset synchronizer and the partitions' reset registers are
+  // bypassed, and the ports are ready from exactly the 141st. A port that is ready earlier, or not
+  // yet ready after that, fails the test.
   localparam int READY_EDGES = 145;
+  localparam int TEST_MODE_READY_EDGES = 141;
 
-  task automatic wait_core_ready();
+  task automatic wait_core_ready(int first = READY_EDGES, int last = READY_EDGES + 1);
     int waited = 0;
     while (1) begin
       @(negedge clk);
       waited = cycle - core_release_cycle;
       if (ingress_ready[0] && ingress_ready[1] && ingress_ready[2] && ingress_ready[3]) begin
-        if (waited < READY_EDGES)
+        if (waited < first)
           fail($sformatf("ingress ready %0d cycles after rst_n rose, before the %0d that the count table sweep takes",
-                         waited, READY_EDGES));
+                         waited, first));
+        else if (waited > last)
+          fail($sformatf("ingress ready %0d cycles after rst_n rose, later than the %0d allowed", waited, last));
         break;
       end
-      if (waited < READY_EDGES && (ingress_ready[0] || ingress_ready[1] || ingress_ready[2] || ingress_ready[3])) begin
+      if (waited < first && (ingress_ready[0] || ingress_ready[1] || ingress_ready[2] || ingress_ready[3])) begin
         fail($sformatf("an ingress port ready %0d cycles after rst_n rose, before the %0d that the count table sweep takes",
-                       waited, READY_EDGES));
+                       waited, first));
         break;
       end
-      if (waited > READY_EDGES + 1) begin
+      if (waited > last) begin
         fail($sformatf("ingress not ready %0d cycles after rst_n rose", waited));
         break;
       end
@@ -1616,7 +1621,6 @@ module srb_tb;
     group_begin("core reset of a single clk edge in test mode, during traffic");
     test_mode = 1'b1;
     for (int point = 0; point < 12; point++) begin
-      int waited = 0;
       if (point % 2 == 0) begin
         // single-contribution rounds keep every bank pipeline issuing lasts
         for (int p = 0; p < PORTS; p++)
@@ -1639,14 +1643,7 @@ module srb_tb;
       beats_before_reset = beats;
       #1.0;
       release_core_reset();
-      while (!(ingress_ready[0] && ingress_ready[1] && ingress_ready[2] && ingress_ready[3])) begin
-        @(negedge clk);
-        if (++waited > 300) begin
-          fail("ingress not ready 300 cycles after a test-mode reset");
-          break;
-        end
-      end
-      core_in_reset = 0;
+      wait_core_ready(TEST_MODE_READY_EDGES, TEST_MODE_READY_EDGES);
       expect_nothing_left(40);
       replay_and_compare($sformatf("after the test-mode reset at point %0d", point));
     end
