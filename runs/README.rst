@@ -189,3 +189,13 @@ A blank field was not measured in that run.
      -
      -
      - 9d5a419
+   * - ``memory_clock.rst``
+     - both
+     - bench, coverage, mutants and gate-level simulation of both levels; memory clock check, test-mode ready time
+     -
+     -
+     -
+     -
+     -
+     -
+     - ff8694f
