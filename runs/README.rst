@@ -178,7 +178,7 @@ A blank field was not measured in that run.
      -
      -
      -
-     - 57261a3
+     - 7211cd5
    * - ``view_check.rst``
      - both
      - timing views of SS, TT and FF against the netlists with the hand-off's parasitics; views rewritten on the existing layouts
@@ -198,4 +198,4 @@ A blank field was not measured in that run.
      -
      -
      -
-     - ff8694f
+     - 394d50b

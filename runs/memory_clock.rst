@@ -5,7 +5,7 @@ Two weaknesses of release 1.0 are closed here, and a third is confirmed.
 The count table's write clock inverted (top mutant 16) survived the bench, because a write half a cycle early shows at no port in a simulation without cell delays.
 The ready time after a core reset in test mode was bounded by the bench at 300 cycles and not specified.
 The command FIFO's full flag held clear (top mutant 106) still survives, and the reason is given below.
-The runs were made on commit ``ff8694f`` with three threads.
+The runs were made on commit ``394d50b`` with three threads.
 
 Memory clock check
 ------------------
