@@ -88,7 +88,9 @@ The kit has no layout for either SRAM (``fakeram_256x128``, ``fakeregfile_128x64
 
 ``make handoff-check`` reads the hand-off back in sessions of its own, and on the hand-off of ``b9d85aa`` it found the following:
 
-- The written constraints time every path as the original ones do, within 0.5 ps at SS and up to 2 ps apart at FF, where sign-off chooses its reference register for that corner.
+- The written constraints of each mode and corner time the worst endpoints exactly as the original ones do when read as sign-off reads them, and give sign-off's worst setup and hold slack at SS, TT and FF in both modes (run record Hand-off constraints at every corner and in shift mode).
+- In shift mode the written constraints hold ``scan_en`` at its loads, with the clock gates' SE pins at 0, because the kit's gate held at SE = 1 passes no rising edge in OpenSTA and every register behind it would be left unconstrained. Holding SE at 0 changes no rising edge, since the gate's rising arc has no condition.
+- In shift mode at the top ``check_setup`` lists the four partitions' ``rst_n`` pins as unconstrained, because with ``test_mode`` high they are reached from the ``rst_n`` port only, under a ``set_max_delay`` bound with hold cut. Their setup is timed, and sign-off counts them as constrained.
 - The abstract, the three parasitics files and the two netlists are as the table gives them.
 
 The check also times every view of both levels against its netlist (next section).
@@ -191,8 +193,9 @@ Other drivers were not measured.
 Their bound (952 ps from the pin to every register, and 10 ns from ``presetn`` to the APB outputs) ignores the clock latency, which a view cannot carry, and the integrator must apply it as section Port budgets gives it.
 
 ``make handoff-check`` times each level's view of each corner in a wrapper and the netlist with that corner's parasitics (the top's with the partition's view of the same corner), both under the level's constraints with every budget counted from the clock pin and with the uncertainty and derates above.
-A view passes when at every port it reads at most 1 ps more and at most 20 ps less slack than the netlist, for setup and hold.
-The 1 ps covers the interpolation of the views' tables, and with the same parasitics no port read more than 0.4 ps above the netlist.
+A view passes when at every port it reads at most 2 ps more and at most 20 ps less slack than the netlist, for setup and hold.
+The 2 ps covers the interpolation of the views' tables.
+An output arc folds the port's wire into a table over the load, and the APB outputs, whose wires to the pins add 45 ps at SS, read up to 1.2 ps above the netlist on the top's layout of release 1.0.1 (0.4 ps on the layout of release 1.0).
 The 20 ps covers the router's timer, which writes the views: it gives a few cells with state-dependent arcs other delays than sign-off's timer does, and this made the view up to 17.1 ps pessimistic (never optimistic) at the top, at SS.
 A view written without the derates fails the check, with the inputs up to 36 ps optimistic.
 

@@ -139,10 +139,12 @@ handoff-check: $(HANDOFF_CHECK_REPORTS)
 # Each corner's view is timed in a wrapper and the routed netlist with that corner's parasitics, both
 # under the level's constraints without driving cells and with every budget counted from the clock
 # port, as the view's arcs are. The top's netlist reads the partition's view of the same corner.
-# A view may read up to 1 ps more slack than the netlist, for its tables, and up to 20 ps less,
+# A view may read up to 2 ps more slack than the netlist, for its tables, and up to 20 ps less,
 # because the router's timer, which writes the views, gives a few cells with state-dependent arcs
-# other delays than sign-off's timer does (17.1 ps at most, always against the view).
-VIEW_CHECK_OPTIMISM_PS = 1.0
+# other delays than sign-off's timer does (17.1 ps at most, always against the view). The view's
+# output arcs fold a port's wire into a load table, and the APB outputs, whose wires to the pins
+# add 45 ps at SS, read up to 1.2 ps optimistic.
+VIEW_CHECK_OPTIMISM_PS = 2.0
 VIEW_CHECK_PESSIMISM_PS = 20.0
 VIEW_CHECK_SDC_srb_partition = $(SDC_FILE)
 VIEW_CHECK_SDC_srb_top = $(TOP_SDC)

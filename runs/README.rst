@@ -199,3 +199,13 @@ A blank field was not measured in that run.
      -
      -
      - 394d50b
+   * - ``handoff_constraints.rst``
+     - both
+     - hand-off constraints of both modes at SS, TT and FF read back against sign-off's figures; shift mode with the clock gates timed
+     -
+     -
+     -
+     -
+     -
+     -
+     - 9f7a525

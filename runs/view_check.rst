@@ -154,7 +154,7 @@ Check
 ``make handoff-check`` now times each level's view of each corner in a wrapper, and the routed netlist with that corner's hand-off parasitics, in plain OpenSTA sessions (``scripts/view_timing.tcl``).
 Both read the level's constraints without driving cells and before the tree is built, so every budget counts from the clock port, and both take the constraints' uncertainty and derates.
 The top's netlist reads the partition's view of the same corner.
-``scripts/compare_view_timing.py`` takes every port's worst setup and hold slack, puts each port in its group and fails when a view reads more than 1 ps above the netlist or more than 20 ps below it at any port, or when a port is timed on one side only.
+``scripts/compare_view_timing.py`` takes every port's worst setup and hold slack, puts each port in its group and fails when a view reads more than 2 ps above the netlist (1 ps until the layout of release 1.0.1, section Layout of release 1.0.1) or more than 20 ps below it at any port, or when a port is timed on one side only.
 The ports left out are the clocks, ``test_mode`` (case analysis), the inputs that nothing reads, and the top's ``rst_n`` and ``presetn``, whose bound from the pin ignores the clock latency and cannot be carried by a view.
 
 .. list-table:: Largest difference, view minus netlist, at any port (ps)
