@@ -19,16 +19,16 @@ srb_top,bench_cycles_per_eight_cells,17
 srb_top,bench_egress_latency_cycles,1
 srb_top,bench_ingress_latency_cycles,10
 srb_top,bench_latency_spread_cycles,0
-srb_top,cell_area_um2,11492.5
+srb_top,cell_area_um2,11048.1
 srb_top,core_area_um2,50546.3
 srb_top,die_area_um2,181240
 srb_top,excepted_endpoints,3722
 srb_top,exceptions,11
-srb_top,hold_slack_ns,0.013411
+srb_top,hold_slack_ns,0.008688
 srb_top,max_delays_ns,10.952
 srb_top,period_ns,0.952
-srb_top,power_mw,249.456
-srb_top,setup_slack_ns,0.077061
-srb_top,synth_cells,45008
+srb_top,power_mw,249.308
+srb_top,setup_slack_ns,0.119924
+srb_top,synth_cells,45148
 srb_top,timed_endpoints,69247
-srb_top,wire_length_um,890669
+srb_top,wire_length_um,863813
