@@ -101,7 +101,7 @@ Timing views
 
 The views of both levels are written from the hand-off's parasitics, so that they time the block as sign-off and the hand-off's netlist and parasitics do.
 The release views were written from the router's extraction instead, and read hold at the ingress inputs up to 20 ps more optimistic than the netlist at SS (13 to 20 ps at the worst pin of each port, run record Timing views against their netlists).
-The top's layout of ``b9d85aa`` was built on the partition's views of that kind.
+The top's layout of release 1.0 (``b9d85aa``) was built on the partition's views of that kind, and the top of release 1.0.1 is built again on the partition's views from the hand-off's parasitics (section Release 1.0.1).
 
 A view's arcs start at its clock pin (``clk`` or ``pclk``), and a view contains:
 
@@ -882,7 +882,7 @@ Not checked
      - Gray coding, pulse widths and data stability across the APB crossing are left to the bench, and shift mode was not searched.
    * - the block among its neighbours
      - Nothing of the switch (its bump map, its wires over the block, the PLL, the placement of sixteen copies) was part of any run.
-   * - timing views at driven inputs, and the top's layout on the partition's new views
-     - ``make handoff-check`` compares the views with the netlists from an ideal edge at every input. The hold to add at a driven pin (section Timing views) was measured once, with a ``BUFx4``. The top's layout of ``b9d85aa`` was built on the partition's views from the router's extraction, and was not built again on those from the hand-off's parasitics.
+   * - timing views at driven inputs
+     - ``make handoff-check`` compares the views with the netlists from an ideal edge at every input. The hold to add at a driven pin (section Timing views) was measured once, with a ``BUFx4``, on the layouts of release 1.0.
 
 In the make signoff run of ``826f2ac``, the bench catches 29 of 30 mutants and 17 of 20 control mutants at the top (survivors 16, 90, 94 and 106), and 28 of 30 and 16 of 20 in the partition (survivors 17, 21, 90, 94, 100 and 109). The README, section What is closed and what is open, gives the reason that no test shows each of them.

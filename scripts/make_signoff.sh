@@ -72,15 +72,6 @@ if part build-partition make partition-final THREADS="$threads"; then
 
   # TOP TO GDS, VIEWS AND PROJECT CHECKS
   if part build-top make top-final THREADS="$threads"; then
-    # HAND-OFF, BESIDE THE REST
-    # Its sessions run on one core each and read only finished files, so they overlap the checks
-    # below and the top's sign-off.
-    ( if part handoff make -j 4 handoff THREADS="$threads"; then
-        part handoff-check make -j 4 handoff-check THREADS="$threads"
-      else
-        skipped handoff-check "the hand-off was not written"
-      fi ) &
-    handoff_job=$!
     part floorplan make check-floorplan
     part top-scan make top-check-scan THREADS="$threads"
     part flat-timing make top-flat-timing THREADS="$threads"
@@ -89,14 +80,29 @@ if part build-partition make partition-final THREADS="$threads"; then
     part vt-share make vt-share VT_SHARE_NETLISTS="build/srb_partition/6_final.v build/srb_top/6_final.v"
     top_built=1
   else
-    for name in handoff handoff-check floorplan top-scan flat-timing top-clocks bus-delays vt-share; do
+    for name in floorplan top-scan flat-timing top-clocks bus-delays vt-share; do
       skipped "$name" "the top did not build"
     done
     top_built=0
-    handoff_job=
   fi
   part xcheck make xcheck THREADS="$threads"
   part gates make check-gates THREADS="$threads"
+
+  # HAND-OFF, BESIDE THE TOP'S SIGN-OFF
+  # Its sessions take one core each and now check three corners, so they overlap the top's sign-off.
+  # No other make runs until they end, because two makes in one build folder race on its stamps.
+  handoff_job=
+  if [ "$top_built" = 1 ]; then
+    ( if part handoff make -j 4 handoff THREADS="$threads"; then
+        part handoff-check make -j 4 handoff-check THREADS="$threads"
+      else
+        skipped handoff-check "the hand-off was not written"
+      fi ) &
+    handoff_job=$!
+  else
+    skipped handoff "the top did not build"
+    skipped handoff-check "the top did not build"
+  fi
 
   # TOP SIGN-OFF, AFTER THE PARTITION'S
   wait "$partition_signoff"
@@ -105,13 +111,16 @@ if part build-partition make partition-final THREADS="$threads"; then
     part signoff-top bash -c "set -o pipefail; signoff run -j $top_jobs signoff/srb_top.toml \
         --out build/signoff/srb_top $signoff_args | tee build/signoff/srb_top.log | tail -n 200 && \
         tail -n 1 build/signoff/srb_top.log | grep -q '^SIGNOFF PASS '"
+    if [ -n "$handoff_job" ]; then
+      wait "$handoff_job"
+    fi
     part ir-sum make ir-sum
   else
+    if [ -n "$handoff_job" ]; then
+      wait "$handoff_job"
+    fi
     skipped signoff-top "the top did not build, or the partition's sign-off did not pass"
     skipped ir-sum "no top sign-off"
-  fi
-  if [ -n "$handoff_job" ]; then
-    wait "$handoff_job"
   fi
 else
   for name in signoff-partition partition-clocks partition-scan build-top handoff handoff-check floorplan top-scan \
