@@ -169,6 +169,16 @@ A blank field was not measured in that run.
      - 0, both levels pass
      - 138,679
      - 826f2ac
+   * - ``closure.rst``
+     - both
+     - release 1.0.1: the top built again on the partition's new views, release runs of both, every project check with the hand-off's read-back
+     - partition +28.2, top +119.9 (sign-off), flat +21.6
+     - 0
+     - partition +12.2, top +8.7 (sign-off), flat +10.2, one-hop 36.6
+     - 1 track
+     - 0, both levels pass
+     -
+     - d6bdbb8
    * - ``gate_checks.rst``
      - both
      - clock-gate check of every test; bench, coverage and mutants of both levels

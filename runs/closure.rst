@@ -3,7 +3,7 @@ Closure: make signoff from a clean checkout
 
 ``make signoff`` starts from an empty ``build/``, builds both levels to GDS with their ECO stages, views and hand-off, runs the partition's whole sign-off beside the top's flow and the project's checks, then the top's whole sign-off, and last the drop summed over both levels.
 It ends with one summary (``build/make_signoff/summary.txt``) and fails when any part fails or cannot run.
-Both runs below were made on a fresh clone of main with an empty environment, on 15 cores.
+The runs of release 1.0 were made on a fresh clone of main with an empty environment, and the runs of release 1.0.1 on a fresh clone with the shell's environment, all on 15 cores.
 
 First run, commit b9d85aa
 -------------------------
@@ -128,6 +128,83 @@ Each check that this work added or made to judge was run once on a bad input, on
 - the hand-off read-back: a written slack moved by 1 ps, the original constraints passed off as written, an unparsed line and a port left out of the abstract each fail it;
 - the ``make signoff`` driver: a stand-in ``signoff`` that prints ``SIGNOFF OPEN`` or ``SIGNOFF PASSED`` fails its part, and the summary then ends in ``MAKE SIGNOFF FAIL``.
 
+Release 1.0.1, commit d6bdbb8
+-----------------------------
+
+A first release run on commit ``ec5c834`` started the hand-off in the background right after the top's build.
+Its make then raced the project checks' makes on the flow stamps of the shared build folder, and the part failed at once::
+
+  mv: cannot stat 'build/srb_partition/2_2_scan.sha1.new': No such file or directory
+  handoff              FAIL       2 s
+
+That run was stopped.
+The driver now starts the hand-off after the last other make part, beside the top's sign-off, and the summed drop waits for it.
+The run on ``d6bdbb8`` (``SIGNOFF_ARGS=--release``) then passed every part in 78 minutes::
+
+  build-partition      PASS     192 s
+  build-top            PASS     271 s
+  gates                PASS      69 s
+  handoff              PASS     319 s
+  signoff-partition    PASS     897 s  SIGNOFF PASS srb_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  handoff-check        PASS    1124 s
+  signoff-top          PASS    3594 s  SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  ir-sum               PASS       9 s
+  make signoff: 17 of 17 parts passed in 78 minutes
+  MAKE SIGNOFF PASS
+
+The other nine parts (partition clocks and scan shift, both floorplan checks, the top's scan shift, flat timing, clocks, bus delays, SLVT share, four-state reset) passed in 2 to 36 s each.
+The partition's layout is the DEF of release 1.0 byte for byte, and the top's is the DEF of the build of ``b77107d`` byte for byte.
+``runs/signoff.csv`` had been renewed from that build (section below), so the ``record`` check compared the release with its own figures and passed (19 of 19 items at the top).
+
+From the top's report::
+
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... synth_cells=45148 ... cell_area_um2=11048 wire_length_um=8.6381e+05 power_mw=249.31 period_ns=0.952 setup_slack_ns=0.11992 hold_slack_ns=0.008688 ...
+  SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``srb_partition``
+     - ``srb_top``
+   * - setup slack at SS, func (ps)
+     - +28.2
+     - +119.9
+   * - hold slack at FF, func (ps)
+     - +12.2
+     - +8.7
+   * - setup slack at SS, shift (ps)
+     - +8,706
+     - +5,327
+   * - port-register skew (ps)
+     - 9.5
+     - 8.3 (``clk``), 1.3 (``pclk``)
+   * - worst clock slew at TT (ps)
+     - 33.1
+     - 27.0
+   * - static drop on ``VDD`` (%)
+     - 0.27
+     - 1.68, summed 1.81
+   * - power on the workload at TT (mW)
+     - 58.09
+     - 249.31
+   * - mutants, all and control
+     - 28 of 30, 16 of 20
+     - 30 of 30, 17 of 20
+   * - lines and branches covered (%)
+     - 99.5, 99.5
+     - 98.9, 98.7
+
+Renewing the record
+^^^^^^^^^^^^^^^^^^^
+
+``runs/signoff.csv`` was renewed ahead of the release run, on the build of ``b77107d``.
+The partition's whole run with ``--record`` wrote the same figures as before, its layout being unchanged.
+At the top, runs of the checks slack, placement, routing, size and bench with ``--record``, and of power alone, wrote the figures of those checks.
+A first power run without the partition's own run beside it counted each partition only from its Liberty (16.94 mW for the whole top) and was run again with the partition's run in place (249.31 mW).
+The top's timed endpoints, exceptions and excepted endpoints come from the constraint audit of a whole run and stay from the whole run of the build of ``cb781e1``.
+
 Review findings
 ---------------
 
@@ -140,6 +217,6 @@ Review findings
 Not checked
 -----------
 
-- ``runs/signoff.csv`` was not renewed from this build (a release run cannot record); its figures lie within 2% of this run's.
-- The hand-off constraints are resolved at SS; at FF sign-off takes another reference register, up to 2 ps apart.
+- Release 1.0: ``runs/signoff.csv`` was not renewed from that build (a release run cannot record). Release 1.0.1 renewed it except for the three audit figures above.
+- Release 1.0: the hand-off constraints were resolved at SS. Release 1.0.1 writes one file per mode and corner (run record Hand-off constraints at every corner and in shift mode).
 - The DRC deck ran on a sample of windows at each level (368 of 1,840 at the top, 69 of 345 in the partition).

@@ -41,7 +41,7 @@ It fails on any unclocked register, and on unconstrained endpoints that are not 
 Result
 ------
 
-On the hand-off of the top's layout of release 1.0.1 (the partition's layout is unchanged), every file reads exactly the original constraints' worst slack, 0.000 ps apart, and these equal sign-off's figures of the same layout:
+On the hand-off of the top's layout of release 1.0.1 (the partition's layout is unchanged), built at commit ``b77107d`` and again in the make signoff run of ``d6bdbb8`` with the same results, every file reads exactly the original constraints' worst slack, 0.000 ps apart, and these equal sign-off's figures of the same layout:
 
 .. list-table:: Worst slack (ps), written constraints in a plain session, and sign-off
    :header-rows: 1

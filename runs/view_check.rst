@@ -308,7 +308,7 @@ On that layout the view check gave, as the largest difference of view minus netl
 The top's largest optimism lies at the APB outputs (``apb_prdata[14]``, setup), whose wires from the last buffer to the pins add 45 ps at SS.
 The view folds that wire into a table over the output load, and on this layout the table reads 1.2 ps more slack than the netlist, against 0.4 ps on the layout of release 1.0.
 The check allowed 1 ps and failed there, so its allowance above the netlist is now 2 ps, a quarter of the hold uncertainty, and a view written without its derates (36 ps optimistic) still fails it.
-These figures are from ``make handoff-check`` on the build of commit ``b77107d``, which is the layout of the release run.
+These figures are from ``make handoff-check`` on the build of commit ``b77107d``, and the make signoff run of release 1.0.1 (commit ``d6bdbb8``), whose layouts are the same DEF byte for byte, gave the same.
 
 Not checked
 -----------
