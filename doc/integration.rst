@@ -28,6 +28,61 @@ A figure that the final sign-off run will change stands in the one table of its 
      - release run within the make signoff run of commit ``826f2ac``
      - SIGNOFF PASS, 30 checks
 
+Release 1.0.1
+^^^^^^^^^^^^^
+
+Release 1.0.1 keeps the RTL and the partition's layout of release 1.0 (the same DEF, byte for byte).
+The partition's timing views are now written from the hand-off's parasitics (section Timing views), and the top's synthesis and layout read them, so the top was built again.
+The make signoff run of commit ``d6bdbb8`` rebuilt both levels from a clean checkout and passed all 17 of its parts, with both sign-off runs in release mode (SIGNOFF PASS, 29 checks for ``srb_partition`` and 30 checks for ``srb_top``).
+The table gives the figures of that run that differ from release 1.0.
+The rest of these notes give the figures of release 1.0 and name its runs, and they hold for the partition in both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0, run of ``826f2ac``
+     - release 1.0.1, run of ``d6bdbb8``
+   * - top, synthesized cells
+     - 45,008
+     - 45,148
+   * - top, cell area (um2)
+     - 11,323.8
+     - 11,048.1
+   * - top, setup slack at SS (ps)
+     - +77.5
+     - +119.9
+   * - top, hold slack at FF (ps)
+     - +13.2
+     - +8.7
+   * - flat timing across both levels, setup at SS and hold at FF (ps)
+     - +21.6, +12.6
+     - +21.6, +10.2
+   * - one-hop hold at FF, into and out of a partition (ps)
+     - 50.4, 51.4
+     - 42.0, 36.6
+   * - one-hop hold at SS, least of both directions (ps)
+     - 102.5
+     - 75.1
+   * - top, port-register skew about the mean arrival, ``clk`` and ``pclk`` (ps)
+     - 16.2, 1.6
+     - 8.3, 1.3
+   * - top, worst clock slew at TT (ps)
+     - 27.9
+     - 27.0
+   * - top, static drop on ``VDD``, and summed over both levels (%)
+     - 1.70, 1.81
+     - 1.68, 1.81
+   * - power of a copy on the workload at TT (mW)
+     - 249.4
+     - 249.3
+   * - SLVT share, top and all cells
+     - 1.77%, 4.00%
+     - 2.19%, 4.11%
+   * - mutants caught at the top, all and control
+     - 29 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+
 The layout figures of the top come from the make signoff run of commit ``b9d85aa``, which rebuilt both levels from a clean checkout.
 Its partition layout is the one of ``2506918`` (the same DEF, byte for byte).
 The make signoff run of commit ``826f2ac`` rebuilt both levels from a clean checkout as well, and its layout is byte for byte the one of ``b9d85aa`` (DEF, netlist and parasitics), so the layout figures hold for both runs.
