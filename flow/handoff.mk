@@ -195,3 +195,48 @@ $(foreach corner,$(HANDOFF_CORNERS),\
 .PHONY: view-check
 view-check: $(VIEW_CHECK_REPORTS)
 handoff-check: $(VIEW_CHECK_REPORTS)
+
+# VIEWS AT DRIVEN INPUTS
+# Both sides are timed again with the constraints' own driving cell on every data input. A view
+# lumps each input net into one capacitance, so the driver reads slower there and the view's hold
+# comes out optimistic. The largest difference of each port group is the hold that the Integration
+# notes ask the integrator to add at a driven pin, in the table that this writes.
+view_driver = $(shell sed -n 's/^ *set_driving_cell -lib_cell \([A-Za-z0-9_]*\) .*/\1/p' $(1))
+VIEW_DRIVER_srb_partition := $(call view_driver,$(SDC_FILE))
+VIEW_DRIVER_srb_top := $(call view_driver,$(TOP_SDC))
+DRIVEN_HOLD_TABLE = $(HANDOFF_CHECKS)/driven_hold.rst
+
+# $(1) level, $(2) corner, $(3) Liberty of the netlist at that corner, $(4) Liberty of the driving cell
+define view_driven_check
+$(HANDOFF_CHECKS)/$(1)/view_driven_$(2)_netlist.tsv: $(HANDOFF)/$(1)/$(1)_logic.v $(HANDOFF)/$(1)/$(1)_$(2).spef \
+  $(3) $(VIEW_CHECK_SDC_$(1)) scripts/view_timing.tcl
+	@mkdir -p $$(@D)
+	@test -n '$(VIEW_DRIVER_$(1))' || { echo "Error: no driving cell in $(VIEW_CHECK_SDC_$(1))"; exit 1; }
+	$$(VIEW_CHECK_$(1)_$(2)) CHECK_INPUT_DRIVER=$(VIEW_DRIVER_$(1)) CHECK_SIDE=netlist CHECK_LIBS="$(3)" \
+	CHECK_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef CHECK_REPORT=$$@ $$(STA) scripts/view_timing.tcl > $$(basename $$@).log
+
+$(HANDOFF_CHECKS)/$(1)/view_driven_$(2)_view.tsv: $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_logic.v \
+  $(VIEW_CHECK_SDC_$(1)) scripts/view_timing.tcl
+	@mkdir -p $$(@D)
+	@test -n '$(VIEW_DRIVER_$(1))' || { echo "Error: no driving cell in $(VIEW_CHECK_SDC_$(1))"; exit 1; }
+	$$(VIEW_CHECK_$(1)_$(2)) CHECK_INPUT_DRIVER=$(VIEW_DRIVER_$(1)) CHECK_SIDE=view CHECK_LIBS="$(4)" \
+	CHECK_VIEW=$$< CHECK_REPORT=$$@ $$(STA) scripts/view_timing.tcl > $$(basename $$@).log
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call view_driven_check,srb_partition,$(corner),$(call handoff_partition_libs,$(corner)),\
+    $(call top_cell_libs,$(corner))))\
+  $(eval $(call view_driven_check,srb_top,$(corner),$(call handoff_top_libs,$(corner)),$(call top_cell_libs,$(corner)))))
+
+$(HANDOFF_CHECKS)/%/driven_hold.tsv: scripts/driven_hold.py scripts/compare_view_timing.py \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,netlist view,\
+    $(HANDOFF_CHECKS)/%/view_timing_$(corner)_$(side).tsv $(HANDOFF_CHECKS)/%/view_driven_$(corner)_$(side).tsv))
+	python3 scripts/driven_hold.py measure --level $* --folder $(@D) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)) \
+	  $(foreach group,$(VIEW_CHECK_GROUPS_$*),--group '$(group)') --untimed '$(VIEW_CHECK_UNTIMED_$*)' \
+	  --driver '$(VIEW_DRIVER_$*)' --out $@
+
+$(DRIVEN_HOLD_TABLE): $(HANDOFF_CHECKS)/srb_top/driven_hold.tsv $(HANDOFF_CHECKS)/srb_partition/driven_hold.tsv \
+  scripts/driven_hold.py
+	python3 scripts/driven_hold.py table --out $@ $(filter %.tsv,$^)
+
+handoff-check: $(DRIVEN_HOLD_TABLE)
