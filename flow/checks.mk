@@ -35,3 +35,29 @@ ir-sum:
 	  --partition-def $(PARTITION)/6_final.def --report $(IR_SUM_REPORT)
 
 .PHONY: ir-sum
+
+# INTEGRATION NOTES FIGURES
+# The current-release tables of the Integration notes are written from a make signoff run's build
+# folder. notes-check writes them again and fails on any difference with the committed ones.
+NOTES_FIGURES = doc/figures
+NOTES_BUILD ?= build
+NOTES_SIGNOFF ?= $(NOTES_BUILD)/signoff
+NOTES_SUMMARY ?= $(NOTES_BUILD)/make_signoff/summary.txt
+NOTES_IR_SUM ?= $(NOTES_SIGNOFF)/ir_sum.rpt
+NOTES_DRIVEN_HOLD ?= $(NOTES_BUILD)/handoff_checks/driven_hold.rst
+notes_figures = python3 scripts/notes_figures.py --signoff $(NOTES_SIGNOFF) --summary $(NOTES_SUMMARY) \
+  --ir-sum $(NOTES_IR_SUM) --driven-hold $(NOTES_DRIVEN_HOLD) --top-clock $(NOTES_BUILD)/srb_top/6_final_clock.rpt \
+  --partition-clock $(NOTES_BUILD)/srb_partition/6_final_clock.rpt --flat $(NOTES_BUILD)/srb_top/flat \
+  --scan-logs $(NOTES_BUILD)/make_signoff --top-chains $(NOTES_BUILD)/srb_top/scan_chains.txt \
+  --partition-chains $(NOTES_BUILD)/srb_partition/scan_chains.txt --out $(1)
+
+notes-figures:
+	$(call notes_figures,$(NOTES_FIGURES))
+
+notes-check:
+	rm -rf build/notes_check
+	$(call notes_figures,build/notes_check)
+	diff -r $(NOTES_FIGURES) build/notes_check
+	@echo "notes-check: $(NOTES_FIGURES) matches the reports"
+
+.PHONY: notes-figures notes-check
