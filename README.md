@@ -59,7 +59,7 @@ Open: nothing in `signoff/pending`. `runs/signoff.csv` was renewed from the buil
 
 Weaknesses that stand:
 - Surviving mutants. Top 94 and partition 17, 90, 94 and 109 open a bank's clock gate in more cycles. `make check-gates` fails on each of them applied to a copy of the RTL, but sign-off's bench sees only the ports, where a gate that opens too often changes nothing. Top 90 and partition 100 hold an SRAM pair's enable on, so the pair is read in idle cycles whose data nothing uses, which neither the ports nor the gate check show. Partition 21 is a bank-queue row bit that is recomputed before use. Top 106, the command FIFO's full flag, cannot be reached: the APB bridge pushes a command only after the previous response has been popped, and the read pointer and the response's write pointer cross through synchronizers of equal depth, so the writer never sees more than one of the four words in use, and the flag rises only during a crossing reset, when the write is already held off.
-- A timing view gives each input one lumped capacitance, so with a driver on a data input it reads hold more optimistic than the netlist. The Integration notes give the hold to add at a driven pin, measured once with a `BUFx4` on the layouts of release 1.0, and `make handoff-check` times the views from an ideal edge only. The 20 ps allowed below the netlist rests on the largest difference seen between the timers, and the views are compared in functional mode only.
+- A timing view gives each input one lumped capacitance, so with a driver on a data input it reads hold more optimistic than the netlist. The Integration notes give the hold to add at a driven pin, which `make handoff-check` measures with the constraints' `BUFx4` on every data input; other drivers were not tried. The 20 ps allowed below the netlist rests on the largest difference seen between the timers, and the views are compared in functional mode only.
 - In the shift-mode constraints the clock gates' SE pins stand at 0 for 1, which is exact for the rising edge only, so pulse-width checks through the gates are not compared with sign-off's. `check_setup` lists the four partitions' `rst_n` pins as unconstrained in shift mode at the top, because their hold is cut as for every asynchronous input; their setup is timed.
 - The gate check does not run with `scan_en` high, on the netlists, or in the one-bank build, and no bench run needs the 146th edge of the functional ready time.
 - Power and drop rest on typical-only SRAM models, and the DRC deck ran on a sample of windows at each level (368 of 1,840 at the top, 69 of 345 in the partition).
@@ -91,9 +91,10 @@ Outputs go to `build/`.
 | `make flow-gate` | routed figures of each level held against `signoff/pending` |
 | `make eq` | the last netlist of each level proved equal to the RTL |
 | `make partition-final top-final` | also the GDS, abstract and timing views |
-| `make -j 4 handoff` | for each level in `build/handoff/LEVEL/`: the routed `.odb` and DEF, GDS (the top's with the four partitions merged), LEF abstract, Liberty at SS, TT and FF, the final netlist and `LEVEL_logic.v` without fill, taps and decap, SPEF at SS, TT and FF, and SDC of the modes `func` and `shift` at SS, TT and FF with the port budgets resolved for plain OpenSTA; `make handoff-check` reads the constraints back against the original ones, and times each corner's view against its netlist with the hand-off's parasitics |
+| `make -j 4 handoff` | for each level in `build/handoff/LEVEL/`: the routed `.odb` and DEF, GDS (the top's with the four partitions merged), LEF abstract, Liberty at SS, TT and FF, the final netlist and `LEVEL_logic.v` without fill, taps and decap, SPEF at SS, TT and FF, and SDC of the modes `func` and `shift` at SS, TT and FF with the port budgets resolved for plain OpenSTA; `make handoff-check` reads the constraints back against the original ones, and times each corner's view against its netlist with the hand-off's parasitics, from an ideal edge and with the constraints' driving cell on the data inputs (`build/handoff_checks/driven_hold.rst`) |
 | `make xcheck vt-share check-floorplan check-gates` | the project's own checks (`check-gates` runs every test with each clock gate's enable checked in every cycle) |
 | `make signoff` | from an empty `build/`: both levels to GDS, views and hand-off, the whole sign-off run of the partition and then of the top, and the project's checks (scan shift at both levels, four-state reset, clock-gate enables, flat timing with the one-hop table, SLVT share, utilization and floorplans, port-register clocks, bus delays, the hand-off's read-back, summed IR drop), with one summary in `build/make_signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars |
+| `make notes-figures`, `make notes-check` | the current-release tables of the Integration notes (`doc/figures/`) written again from the build of a make signoff run, or compared with it |
 | `bash .ci/run` | what CI runs |
 | `signoff run signoff/srb_partition.toml`, then `signoff/srb_top.toml` | sign-off, partition first |
 
