@@ -219,3 +219,13 @@ A blank field was not measured in that run.
      -
      -
      - 9f7a525
+   * - ``driven_hold.rst``
+     - both
+     - hold to add at a driven pin, measured by the hand-off check on the layouts of release 1.0.1 and written into the Integration notes
+     -
+     -
+     -
+     -
+     -
+     -
+     - d6bdbb8
