@@ -34,6 +34,7 @@
       "rtl/srb_async_fifo_wr.sv",
       "rtl/srb_egress_port.sv",
       "rtl/srb_egress_xbar.sv",
+      "rtl/srb_gated_station.sv",
       "rtl/srb_ingress_port.sv",
       "rtl/srb_ingress_xbar.sv",
       "rtl/srb_regs.sv",

@@ -14,6 +14,7 @@
     "rtl/srb_egress_stage.sv",
     "rtl/srb_egress_xbar.sv",
     "rtl/srb_fp32_lane.sv",
+    "rtl/srb_gated_station.sv",
     "rtl/srb_ingress_port.sv",
     "rtl/srb_ingress_xbar.sv",
     "rtl/srb_partition.sv",

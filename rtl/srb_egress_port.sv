@@ -28,6 +28,7 @@ module srb_egress_port #(
   logic [10:0]             write_cell;
   logic [255:0]            write_data;
   logic                    gated_clk;
+  logic                    output_clk;
   logic [ADDRESS_BITS-1:0] write_address;
   logic [ADDRESS_BITS-1:0] read_address;
   logic [3:0]              unclaimed;
@@ -96,7 +97,16 @@ module srb_egress_port #(
   end
 
   // EGRESS REGISTER
-  always_ff @(posedge clk) begin
+  // The register is already clear in a cycle after one without a grant, so its gate
+  // passes only the edges that load a beat or clear the last one.
+  srb_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (!rst_n || grant_q || egress_valid),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (!rst_n || !grant_q) begin
       egress_cell <= '0;
       egress_data <= '0;

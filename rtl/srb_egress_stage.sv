@@ -4,6 +4,7 @@ module srb_egress_stage
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   input  logic [BANKS-1:0]                      issue_last,
   input  logic [BANKS-1:0][ROW_BITS-1:0]        issue_row,
@@ -102,6 +103,7 @@ module srb_egress_stage
 
   for (genvar q = 0; q < PORTS; q++) begin : gen_queue
     logic [BANKS-1:0] arrive;
+    logic             queue_clk;
 
     for (genvar b = 0; b < BANKS; b++) begin : gen_arrive
       assign arrive[b] = completion_valid[b] && completion_port[b] == 2'(q);
@@ -117,7 +119,14 @@ module srb_egress_stage
                           - (QUEUE_BITS+1)'(take[q]);
     end
 
-    always_ff @(posedge clk) begin
+    srb_clock_gate u_queue_gate (
+      .clk       (clk),
+      .enable    (take[q] || |arrive),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
       logic [QUEUE_BITS:0] position;
       if (take[q])
         for (int i = 0; i < COMPLETION_DEPTH - 1; i++)
@@ -208,6 +217,7 @@ module srb_egress_stage
   logic [PORTS-1:0][DATA_BITS-1:0]       staging_data;
   logic [PORTS-1:0][LOCAL_CELL_BITS-1:0] staging_cell;
   logic                                  selected;
+  logic [PORTS-1:0]                      loaded;               // staging register loaded at the last edge
 
   assign selected = select_valid && staging_full[select_port];
   assign done_valid = staging_full;
@@ -215,6 +225,7 @@ module srb_egress_stage
   for (genvar q = 0; q < PORTS; q++) begin : gen_staging
     logic [BANKS-1:0] load;
     logic [BANK_BITS-1:0] source;
+    logic staging_clk;
 
     always_comb begin
       source = '0;
@@ -241,15 +252,33 @@ module srb_egress_stage
       end
     end
 
+    // Loaded is set in reset, because a reset of a single edge in test mode can still let a
+    // read load the staging register at the edge that ends it.
     always_ff @(posedge clk) begin
-      if (|load) begin
-        staging_data[q] <= rounded[source];
-        staging_cell[q] <= {read_row[source], BANKS > 1 ? 1'(source) : 1'b0};
-      end
+      if (!rst_n)
+        loaded[q] <= 1'b1;
+      else
+        loaded[q] <= |load;
+    end
+
+    srb_clock_gate u_staging_gate (
+      .clk       (clk),
+      .enable    (|load),
+      .scan_en   (scan_en),
+      .gated_clk (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+      staging_data[q] <= rounded[source];
+      staging_cell[q] <= {read_row[source], BANKS > 1 ? 1'(source) : 1'b0};
     end
   end
 
   // OUTPUT
+  // The output register keeps the value that loading it in every cycle would give. Its gate
+  // passes an edge only when the port selected or that port's staging register has changed.
+  logic output_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       out_valid <= 1'b0;
@@ -257,7 +286,14 @@ module srb_egress_stage
       out_valid <= selected;
   end
 
-  always_ff @(posedge clk) begin
+  srb_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (!rst_n || select_port != out_port || loaded[select_port]),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     out_port <= select_port;
     out_cell <= staging_cell[select_port];
     out_data <= staging_data[select_port];

@@ -2,6 +2,7 @@
 module srb_ingress_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         initialized,   // every bank has its credits
   input  logic         valid,
   output logic         ready,
@@ -19,6 +20,10 @@ module srb_ingress_port (
   logic         skid_valid_next;
   logic [23:0]  skid_header;
   logic [255:0] skid_data;
+  logic         head_load;
+  logic         skid_load;
+  logic         head_clk;
+  logic         skid_clk;
 
   assign accept = valid && ready;
   assign head_free = !head_valid || take;
@@ -46,24 +51,38 @@ module srb_ingress_port (
   end
 
   // DATA
-  // Data registers load whenever they are free, so the valid pin stays off their enables.
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      if (skid_valid) begin
-        head_header <= skid_header;
-        head_data <= skid_data;
-      end else begin
-        head_header <= header;
-        head_data <= data;
-      end
+  // Each data register loads only for a beat that can become valid, and its gate is closed
+  // otherwise. A register left stale is never read, because head_valid and skid_valid stay low.
+  assign head_load = head_free && (skid_valid || valid);
+  assign skid_load = !head_free && !skid_valid && valid;
+
+  srb_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  srb_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
+      head_header <= skid_header;
+      head_data <= skid_data;
+    end else begin
+      head_header <= header;
+      head_data <= data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!head_free && !skid_valid) begin
-      skid_header <= header;
-      skid_data <= data;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_header <= header;
+    skid_data <= data;
   end
 
 endmodule

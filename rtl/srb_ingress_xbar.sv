@@ -2,6 +2,7 @@
 module srb_ingress_xbar (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [3:0]        head_valid,
   input  logic [3:0][23:0]  head_header,
   input  logic [3:0][255:0] head_data,
@@ -54,6 +55,7 @@ module srb_ingress_xbar (
     logic [3:0] last;
     logic [18:0] header_selected;
     logic [255:0] data_selected;
+    logic out_clk;
 
     for (genvar port = 0; port < 4; port++) begin : g_eligible
       assign eligible[port] = head_valid[port] && in_range[port] && target[port] == partition &&
@@ -86,7 +88,15 @@ module srb_ingress_xbar (
       end
     end
 
-    always_ff @(posedge clk) begin
+    // The beat registers load only for a grant and hold a stale beat while out_valid is low.
+    srb_clock_gate u_out_gate (
+      .clk       (clk),
+      .enable    (|grant[partition]),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
       out_header[partition] <= header_selected;
       out_data[partition] <= data_selected;
     end

@@ -44,6 +44,7 @@ module srb_partition
   logic [DATA_BITS-1:0]        input_data;
   logic                        select_valid_pin;
   logic [1:0]                  select_port_pin;
+  logic                        input_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -55,11 +56,22 @@ module srb_partition
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The input and count-check registers load only with a beat. A stale value in them is
+  // never used, because every reader waits for input_valid or beat_valid.
+  srb_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     input_header <= in_header;
     input_data <= in_data;
-    select_port_pin <= select_port;
   end
+
+  always_ff @(posedge clk)
+    select_port_pin <= select_port;
 
   // COUNT CHECK
   logic                        beat_valid;
@@ -74,6 +86,7 @@ module srb_partition
   logic                        drop_zero;
   logic                        drop_mismatch;
   logic                        table_ready;
+  logic                        beat_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -82,7 +95,14 @@ module srb_partition
       beat_valid <= input_valid;
   end
 
-  always_ff @(posedge clk) begin
+  srb_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (input_valid),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_header <= input_header;
     beat_data <= input_data;
   end
@@ -218,6 +238,7 @@ module srb_partition
   srb_egress_stage u_egress (
     .clk              (clk),
     .rst_n            (reset_n),
+    .scan_en          (scan_en),
     .issue_last       (bank_issue_last),
     .issue_row        (bank_issue_row),
     .issue_port       (bank_issue_port),

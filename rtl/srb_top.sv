@@ -200,6 +200,7 @@ module srb_top (
     srb_ingress_port u_ingress_port (
       .clk         (clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .initialized (initialized),
       .valid       (ingress_valid[port]),
       .ready       (ingress_ready[port]),
@@ -215,6 +216,7 @@ module srb_top (
   srb_ingress_xbar u_ingress_xbar (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .head_valid    (head_valid),
     .head_header   (head_header),
     .head_data     (head_data),
@@ -228,7 +230,8 @@ module srb_top (
   );
 
   // STATIONS
-  // One station on every path of every partition, so all four see the same latency.
+  // One station on every path of every partition, so all four see the same latency. The beat
+  // stations load only with their valid and hold a stale beat in between.
   for (genvar partition = 0; partition < 4; partition++) begin : g_station
     srb_station #(.WIDTH(1)) u_in_valid (
       .clk   (clk),
@@ -237,11 +240,12 @@ module srb_top (
       .q     (in_valid[partition])
     );
 
-    srb_station #(.WIDTH(19 + 256), .RESET(1'b0)) u_in_beat (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     ({xbar_in_header[partition], xbar_in_data[partition]}),
-      .q     ({in_header[partition], in_data[partition]})
+    srb_gated_station #(.WIDTH(19 + 256)) u_in_beat (
+      .clk     (clk),
+      .enable  (xbar_in_valid[partition]),
+      .scan_en (scan_en),
+      .d       ({xbar_in_header[partition], xbar_in_data[partition]}),
+      .q       ({in_header[partition], in_data[partition]})
     );
 
     srb_station #(.WIDTH(2)) u_credit (
@@ -279,11 +283,12 @@ module srb_top (
       .q     (spine_out_valid[partition])
     );
 
-    srb_station #(.WIDTH(2 + 9 + 256), .RESET(1'b0)) u_out_beat (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .d     ({out_port[partition], out_cell[partition], out_data[partition]}),
-      .q     ({spine_out_port[partition], spine_out_cell[partition], spine_out_data[partition]})
+    srb_gated_station #(.WIDTH(2 + 9 + 256)) u_out_beat (
+      .clk     (clk),
+      .enable  (out_valid[partition]),
+      .scan_en (scan_en),
+      .d       ({out_port[partition], out_cell[partition], out_data[partition]}),
+      .q       ({spine_out_port[partition], spine_out_cell[partition], spine_out_data[partition]})
     );
 
     srb_station #(.WIDTH(3)) u_event (

@@ -1,0 +1,25 @@
+// Data register stage on a long spine bus, clocked only for a valid beat.
+module srb_gated_station #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             enable,
+  input  logic             scan_en,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic gated_clk;
+
+  srb_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    q <= d;
+  end
+
+endmodule
