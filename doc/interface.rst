@@ -351,7 +351,8 @@ Clock gating
 ------------
 
 Each bank pipeline, each bank queue and each output FIFO runs on its own gated ``clk``, through the kit's integrated clock gate.
-There are twenty gates.
+Data registers that load only with a beat are gated too (subsection Data register gates).
+There are 88 gates, 20 for units and 68 for data registers.
 A gate passes the rising edge of ``clk`` that ends a cycle in which any of its conditions holds, and outside scan shift it is closed in every other cycle.
 
 .. list-table::
@@ -369,8 +370,11 @@ A gate passes the rising edge of ``clk`` that ends a cycle in which any of its c
    * - output FIFO
      - one per egress port, 4
      - the core's reset window, or a finished cell entering the port's FIFO
+   * - data register
+     - 24 at the top, 11 per partition
+     - see subsection Data register gates
    * - every gate
-     - 20
+     - 88
      - ``scan_en`` high
 
 A contribution in the input or count-check register counts whether it is later dropped or not.
@@ -402,7 +406,7 @@ A gate that is open in more cycles than these changes nothing at the ports and o
 It is checked by a gate-check run of every test, which reads each gate's enable in every cycle outside scan shift and compares it with the unit's work, counted from the contributions taken, issued and written back, the egress reads offered and the cells entering each FIFO.
 A gate that closes while its unit still holds work is a fault, and it shows at the ports as a lost, late or wrong cell.
 
-The gated registers reset synchronously like every other register, and they do so because their gates are open for the whole core reset.
+The gated registers with a reset clear synchronously like every other register, and they do so because their gates are open for the whole core reset.
 This gives the following behaviour at the ports:
 
 - Contributions in the bank queues and pipelines and finished cells in the output FIFOs and partitions at the moment ``rst_n`` falls are lost. None of them is requested or delivered after the release, also when grants are high throughout.
@@ -410,3 +414,104 @@ This gives the following behaviour at the ports:
 - With ``test_mode`` high, ``rst_n`` reaches the registers without the synchronizer, so a reset of the least width can span a single rising ``clk`` edge. That one edge must reset the block as fully as a longer reset, with the same outcome as above.
 
 The gates also make the gated registers start from their reset values after power-up, whatever state they come up in.
+
+Data register gates
+^^^^^^^^^^^^^^^^^^^
+
+These gates stop data registers from loading in cycles in which their new value would never be read.
+A gate's enable is exactly the condition in the tables below, with no other terms, and outside scan shift the gate is closed in every cycle in which the condition is false.
+Every port of ``srb_top`` and every output of ``srb_partition`` keeps the value it had in release 1.0.1 in every cycle from the first reset on, including ``egress*_cell`` and ``egress*_data``, which are zero while ``egress*_valid`` is low.
+This is checked by a lockstep run of every test beside release 1.0.1, which compares every output of ``srb_top`` and of the four partitions at every falling edge of ``clk``.
+
+The top has 24 of these gates.
+Instance paths are below ``srb_top``, with ``p`` the ingress or egress port and ``k`` the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers behind it
+     - enable
+   * - ``g_ingress[p].u_ingress_port.u_head_gate``
+     - ``head_header``, ``head_data``
+     - ``head_free && (skid_valid || valid)``, with ``head_free = !head_valid || take``
+   * - ``g_ingress[p].u_ingress_port.u_skid_gate``
+     - ``skid_header``, ``skid_data``
+     - ``!head_free && !skid_valid && valid``
+   * - ``u_ingress_xbar.g_partition[k].u_out_gate``
+     - ``out_header[k]``, ``out_data[k]``
+     - ``|grant[k]``
+   * - ``g_station[k].u_in_beat.u_clock_gate``
+     - ``q`` of ``u_in_beat`` (the partition's ``in_header`` and ``in_data``)
+     - ``xbar_in_valid[k]``
+   * - ``g_station[k].u_out_beat.u_clock_gate``
+     - ``q`` of ``u_out_beat`` (``spine_out_port``, ``spine_out_cell``, ``spine_out_data``)
+     - ``out_valid[k]``, the partition's own ``out_valid`` ahead of the station
+   * - ``g_egress[p].u_egress_port.u_output_gate``
+     - ``egress_cell``, ``egress_data``
+     - ``!rst_n || grant_q || egress_valid``
+
+Each partition has 11, with paths below the partition instance and ``q`` the egress port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers behind it
+     - enable
+   * - ``u_input_gate``
+     - ``input_header``, ``input_data``
+     - ``in_valid`` (the pin)
+   * - ``u_beat_gate``
+     - ``beat_header``, ``beat_data``
+     - ``input_valid``
+   * - ``u_egress.gen_staging[q].u_staging_gate``
+     - ``staging_data[q]``, ``staging_cell[q]``
+     - ``|load``, a rounded read for port ``q``
+   * - ``u_egress.gen_queue[q].u_queue_gate``
+     - ``queue_cell[q]``
+     - ``take[q] || |arrive``, an egress read of the queue's head or a completion for port ``q``
+   * - ``u_egress.u_output_gate``
+     - ``out_port``, ``out_cell``, ``out_data``
+     - ``!rst_n || select_port != out_port || loaded[select_port]``
+
+``rst_n`` is the reset of the level, through the core's synchronizer at the top and through the partition's pin register in the partition.
+``select_port`` is the partition's pin register of the ``select_port`` pin, which stays on ``clk``.
+
+The partition's output register keeps its release 1.0.1 behaviour, in which it loaded ``staging_data[select_port]`` and ``staging_cell[select_port]`` at every edge.
+Its gate passes an edge whenever the port selected differs from ``out_port`` or the selected staging register loaded at the last edge.
+``loaded[q]`` is a register that holds ``|load`` of port ``q`` from the previous cycle.
+It is set in reset rather than cleared, because with ``test_mode`` high a reset of a single edge can still let a read load a staging register at the edge that ends it.
+The egress register at the top needs no such term, because it is already zero in any cycle after one without ``grant_q``.
+
+The following registers can now hold a stale beat.
+None of them is read in those cycles, and none drives a port of ``srb_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - stale while
+     - release 1.0.1 value
+   * - ``head_header``, ``head_data``
+     - ``head_valid`` is low
+     - the ingress pins, or the skid entry
+   * - ``skid_header``, ``skid_data``
+     - ``skid_valid`` is low
+     - the ingress pins
+   * - ``out_header[k]``, ``out_data[k]`` of the ingress crossbar, and ``u_in_beat``
+     - the matching ``out_valid[k]`` or ``xbar_in_valid[k]`` is low
+     - zero
+   * - ``u_out_beat``
+     - ``spine_out_valid[k]`` is low
+     - the partition's outputs
+   * - ``input_header``, ``input_data``
+     - ``input_valid`` is low
+     - the partition's pins
+   * - ``beat_header``, ``beat_data``
+     - ``beat_valid`` is low
+     - the input registers
+
+As a result, the partition's ``in_header`` and ``in_data`` pins hold the last beat between beats, where they were zero before, and the partition does not read them then.
+The bank queue's awaiting-egress lookup reads ``input_header`` in every cycle, but its result is used only for a beat that follows in the next cycle.
+The staging registers and the completion queues load on the same edges as before, so their contents are unchanged.

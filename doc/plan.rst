@@ -65,8 +65,8 @@ Top units, in data-flow order:
      - Port register and two-entry skid buffer, with ``ready`` from a flop.
    * - ``srb_ingress_xbar``
      - For each partition, a round-robin 4:1 arbiter over the ports whose head beat targets it and whose bank holds a credit, and a 280-bit multiplexer registered at the output. It keeps the per-bank credit counters, and at one bank it drops beats out of range.
-   * - ``srb_station``
-     - One register stage on a long bus.
+   * - ``srb_station``, ``srb_gated_station``
+     - One register stage on a long bus. The gated one clocks the beat stations only with their valid.
    * - ``srb_egress_xbar``
      - For each egress port, a round-robin arbiter over the partitions with a staged beat for that port. It selects only when the port's FIFO has room, counting beats in flight.
    * - ``srb_egress_port`` (x4)
@@ -129,7 +129,7 @@ Each latency is the number of the last edge in its table.
      - ``out_valid``, ``out_header``, ``out_data`` and ``credit`` in ``srb_ingress_xbar``
    * - 2
      - station
-     - ``q`` of the stations ``u_in_valid`` and ``u_in_beat`` (``srb_station``) in ``srb_top``
+     - ``q`` of the stations ``u_in_valid`` (``srb_station``) and ``u_in_beat`` (``srb_gated_station``) in ``srb_top``
    * - 3
      - partition pin register
      - ``input_valid``, ``input_header``, ``input_data`` in ``srb_partition``
@@ -290,7 +290,10 @@ The only paths between the clocks are the FIFO pointers and words, and the reset
 
 Clock gates are the kit's ICG behind ``srb_clock_gate``.
 They gate each bank's pipeline, each bank queue and each output FIFO, with the test enable on ``scan_en``.
-Every gate is open while its domain's reset is asserted, so gated registers reset too (design review, finding R14).
+Every one of these gates is open while its domain's reset is asserted, so gated registers reset too (design review, finding R14).
+Release 1.1 adds gates in front of the data registers that were clocked in every cycle but load only with a beat: the ingress head and skid registers, the ingress crossbar's output registers, the beat stations, the egress registers, and in each partition the input and count-check registers, the staging registers, the completion queues and the output register.
+Their enables and the registers that may now hold stale data are listed in the Interface document, section Clock gating.
+Of these, only the gates of the egress register and of the partition's output register are open in reset, the first because its register clears in reset and the second because its register must keep its release 1.0.1 values in every cycle.
 Timing is met with the gates in place.
 
 Resets
