@@ -1,8 +1,12 @@
 # RTL AND NETLIST CHECKS
-.PHONY: xcheck vt-share
+.PHONY: xcheck vt-share lockstep
 
 xcheck:
 	tools/xcheck.sh --threads $(THREADS)
+
+# Every test beside release 1.0.1, with every output of both levels compared in every cycle.
+lockstep:
+	THREADS=$(THREADS) tests/lockstep.sh
 
 # Synthesized netlists until both levels are routed. Each netlist is one level, and the
 # top's instances of srb_partition are counted with the partition's cells.

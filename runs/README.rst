@@ -229,3 +229,13 @@ A blank field was not measured in that run.
      -
      -
      - d6bdbb8
+   * - ``data_register_gates.rst``
+     - both
+     - data register gates; bench, unit gate check, four-state check, lockstep against release 1.0.1, both levels to final and equivalence
+     - partition +21.9, top +60.7
+     -
+     - partition +11.6, top +10.1
+     -
+     - 0, both levels
+     - 22,049 (70%), 139,006 (77%)
+     - aa7d058
