@@ -130,11 +130,36 @@ Sign-off's power check alone (``--only power``) was run on the partition's final
      - 180.9
 
 The release 1.0.1 figures are those of its sign-off run.
-At the top the four partitions would count 4 x 54.78 = 219.1 mW instead of 232.4 mW.
+The same check on the top's final layout counted the partitions at 0 mW, because no partition sign-off report was in the build folder, so its figure is the top's own logic only::
+
+  PASS  power        4 of 4 items passed, 376 s
+  figures: power_mw=7.4904
+
+.. list-table::
+   :header-rows: 1
+
+   * - top's own power mW
+     - release 1.0.1
+     - this change
+   * - logic
+     - 16.94
+     - 7.49
+   * - clock tree
+     - 4.54
+     - 1.90
+   * - registers
+     - 10.19
+     - 3.14
+   * - combinational
+     - 2.22
+     - 2.46
+
+With the partitions counted at 4 x 54.78 mW, the top would be about 226.6 mW against 249.31 mW in release 1.0.1.
+This sum was not produced by a whole sign-off run.
 The top's worst setup path is ``g_egress[2].u_egress_port.unclaimed[0]``, not a path into a new gate.
 
 Open
 ----
 
 - The new gates' enables are not checked cycle by cycle against their conditions. The gate check covers the 20 unit gates only, and the lockstep test sees only the ports, so a gate that opened in more cycles than its condition would pass.
-- The scan shift tests, the flat timing and sign-off were not run on this change.
+- The scan shift tests, the flat timing and the whole sign-off were not run on this change.
