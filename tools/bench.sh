@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Usage: tools/bench.sh [--rtl DIR] [--build DIR] [--period NS] [--gates] ["+test=NAME +seed=N" ...]
+# Usage: tools/bench.sh [--rtl DIR] [--build DIR] [--period NS] [--gates | --new-gates] ["+test=NAME +seed=N" ...]
 # Without run entries, the runs of designs/srb_top.json are used. With --gates the bench runs
-# under tb/srb_gate_tb.sv, which checks every clock gate's enable in every cycle.
+# under tb/srb_gate_tb.sv, which checks every clock gate's enable in every cycle. --new-gates adds
+# tests/gates/srb_gate_new_tb.sv around it, which also checks the gates of release 1.1.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,13 +11,16 @@ build_dir=$root/build/bench
 period=0.952
 entries=()
 gates=0
+summaries=0
 
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl_dir=$(cd "$2" && pwd); shift 2 ;;
     --build) mkdir -p "$2"; build_dir=$(cd "$2" && pwd); shift 2 ;;
     --period) period=$2; shift 2 ;;
-    --gates) gates=1; shift ;;
+    --gates) gates=1; summaries=3; gate_benches=("$root/tb/srb_gate_tb.sv"); shift ;;
+    --new-gates) gates=1; summaries=14
+                 gate_benches=("$root/tb/srb_gate_tb.sv" "$root/tests/gates/srb_gate_new_tb.sv"); shift ;;
     *) entries+=("$1"); shift ;;
   esac
 done
@@ -54,8 +58,8 @@ files+=("$root/tb/srb_tb_pkg.sv" "$root/tb/fakeram_256x128.sv" "$root/tb/fakereg
         "$build_dir/icg_model.sv" "$root/tb/srb_tb.sv")
 top=srb_tb
 if [ $gates -eq 1 ]; then
-  files+=("$root/tb/srb_gate_tb.sv")
-  top=srb_gate_tb
+  files+=("${gate_benches[@]}")
+  top=$(basename "${gate_benches[-1]}" .sv)
 fi
 
 verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
@@ -78,7 +82,7 @@ for entry in "${entries[@]}"; do
     last=$(grep -v -E "^- |^GATES " "$log" | tail -n 1)
     if grep -q "%Error" "$log"; then
       last=$(grep -m 1 "%Error" "$log")
-    elif [ "$(grep -c "^GATES " "$log")" -ne 3 ]; then
+    elif [ "$(grep -c "^GATES " "$log")" -ne $summaries ]; then
       last="no gate summary"
     fi
   fi
