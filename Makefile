@@ -133,9 +133,12 @@ check-floorplan: $(PARTITION)/3_place.odb
 check-scan: $(PARTITION)/6_final.odb
 	$(SCAN_SHIFT) $(PARTITION)/6_final.v $(PARTITION)/scan_chains.txt $(PARTITION)/scan_shift
 
-# Every run of the testbench with each clock gate's enable checked in every cycle
+# Every run of the testbench with each clock gate's enable checked in every cycle, under the
+# locked check and the check of the gates added in release 1.1, in one simulation
+GATES_RTL ?= rtl
+
 check-gates:
-	tools/bench.sh --gates --build build/check_gates
+	tools/bench.sh --new-gates --rtl $(GATES_RTL) --build build/check_gates
 
 partition-early: $(PARTITION)/3_place.odb
 	$(SIGNOFF) signoff/srb_partition.toml --early $(PARTITION)/3_place.def --out $(EARLY_OUT)
