@@ -11,9 +11,14 @@ module srb_gate_new_check (
 
   parameter string NAME = "";
 
+  string name = NAME;
+
+  // Macro arguments can bring a trailing space into the stringified path.
   initial begin
     open_cycles = 0;
     checked_cycles = 0;
+    while (name.len() > 0 && name[name.len() - 1] == " ")
+      name = name.substr(0, name.len() - 2);
   end
 
   always @(posedge strobe)
@@ -21,7 +26,7 @@ module srb_gate_new_check (
       checked_cycles++;
       open_cycles += longint'(enable === 1'b1);
       if (enable !== work)
-        $error("clock gate %s %s at edge %0d: enable %b, expected %b", NAME,
+        $error("clock gate %s %s at edge %0d: enable %b, expected %b", name,
                enable === 1'b1 ? "open with no work" : "closed with work", cycle + 1, enable, work);
     end
 
@@ -33,12 +38,14 @@ module srb_gate_new_tb;
   // The locked gate check runs alongside and lends its bench, sampling strobe and reset windows.
   srb_gate_tb locked ();
 
+  logic clk;
   logic strobe;
   logic scan_en;
   int   cycle;
   logic top_reset;
   logic partition_reset;
 
+  assign clk = locked.clk;
   assign strobe = locked.strobe;
   assign scan_en = locked.scan_en;
   assign cycle = locked.cycle;
@@ -100,22 +107,23 @@ module srb_gate_new_tb;
   // STATIONS
   // Each beat station loads only with the valid bit that travels beside it.
   for (genvar k = 0; k < 4; k++) begin : g_station
-    `SRB_GATE_CHECK(IN_BEAT, k, k, g_station[k].u_in_beat, locked.bench.dut.xbar_in_valid[k])
-    `SRB_GATE_CHECK(OUT_BEAT, k, k, g_station[k].u_out_beat, locked.bench.dut.out_valid[k])
+    `SRB_GATE_CHECK(IN_BEAT, k, k, g_station[k].u_in_beat.u_clock_gate, locked.bench.dut.xbar_in_valid[k])
+    `SRB_GATE_CHECK(OUT_BEAT, k, k, g_station[k].u_out_beat.u_clock_gate, locked.bench.dut.out_valid[k])
   end
 
   // EGRESS REGISTERS
   // The egress register loads a beat one edge after a claiming grant and clears one edge after
   // it. Claims are taken from the port pins.
+  // Claims here and the loaded flags below are updated at the clock edge itself, not at the
+  // strobe, because in test mode rst_n can move between the strobe and the edge.
   logic [3:0] claimed = '0;
   logic [3:0] egress_work;
 
   for (genvar p = 0; p < 4; p++) begin : g_egress
     assign egress_work[p] = top_reset || claimed[p] || locked.bench.egress_valid[p];
 
-    always @(posedge strobe)
-      if (!scan_en)
-        claimed[p] <= !top_reset && locked.bench.egress_request[p] && locked.bench.egress_grant[p];
+    always @(posedge clk)
+      claimed[p] <= !top_reset && locked.bench.egress_request[p] && locked.bench.egress_grant[p];
 
     `SRB_GATE_CHECK(EGRESS, p, p, g_egress[p].u_egress_port.u_output_gate, egress_work[p])
   end
@@ -124,6 +132,8 @@ module srb_gate_new_tb;
   // A read reaches staging register q with read_valid and read_port of a bank. Queue q moves on
   // an egress read of its head (take) or a completion for port q (arrive). The output register
   // follows select_port and a staging register loaded in the previous cycle.
+  // The loaded flags are set in reset, so the output register also loads in the first cycle after
+  // the window. A one-edge reset in test mode can load a staging register at its last edge.
   `define SRB_PARTITION_CHECK(P) \
     logic [3:0] staging_work_``P; \
     logic [3:0] queue_work_``P; \
@@ -152,9 +162,8 @@ module srb_gate_new_tb;
                              || locked.bench.dut.u_partition``P.select_port_pin != locked.bench.dut.u_partition``P.out_port \
                              || loaded_``P[locked.bench.dut.u_partition``P.select_port_pin]; \
     \
-    always @(posedge strobe) \
-      if (!scan_en) \
-        loaded_``P <= partition_reset ? '0 : staging_work_``P; \
+    always @(posedge clk) \
+      loaded_``P <= partition_reset ? '1 : staging_work_``P; \
     \
     `SRB_GATE_CHECK(INPUT, P, P, u_partition``P.u_input_gate, locked.bench.dut.u_partition``P.in_valid) \
     `SRB_GATE_CHECK(COUNT_CHECK, P, P, u_partition``P.u_beat_gate, locked.bench.dut.u_partition``P.input_valid) \
