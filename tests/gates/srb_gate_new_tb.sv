@@ -5,13 +5,14 @@ module srb_gate_new_check (
   input  int     cycle,
   input  logic   work,                          // expected enable
   input  logic   enable,
-  output longint open_cycles,                          // open cycles, for the power estimate
+  output longint open_cycles,                   // open cycles, for the power estimate
   output longint checked_cycles
 );
 
   parameter string NAME = "";
 
   string name = NAME;
+  int    mismatches = 0;
 
   // Macro arguments can bring a trailing space into the stringified path.
   initial begin
@@ -25,9 +26,14 @@ module srb_gate_new_check (
     if (!scan_en) begin
       checked_cycles++;
       open_cycles += longint'(enable === 1'b1);
-      if (enable !== work)
-        $error("clock gate %s %s at edge %0d: enable %b, expected %b", name,
-               enable === 1'b1 ? "open with no work" : "closed with work", cycle + 1, enable, work);
+      // Only the first few mismatches of a gate are reported, to keep a gate held open from
+      // filling the log.
+      if (enable !== work) begin
+        mismatches++;
+        if (mismatches <= 3)
+          $error("clock gate %s %s at edge %0d: enable %b, expected %b", name,
+                 enable === 1'b1 ? "open with no work" : "closed with work", cycle + 1, enable, work);
+      end
     end
 
 endmodule
