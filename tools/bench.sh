@@ -74,14 +74,19 @@ for entry in "${entries[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   log=$build_dir/$name.log
   start=$(date +%s.%N)
-  (cd "$root" && "$build_dir/obj/srb_tb" $entry +period_ns=$period) > "$log" 2>&1 || true
+  run_options=()
+  # A gate run goes on past a gate fault, so that the log also shows whether the bench saw it.
+  if [ $gates -eq 1 ]; then
+    run_options=(+verilator+error+limit+1000000)
+  fi
+  (cd "$root" && "$build_dir/obj/srb_tb" $entry +period_ns=$period "${run_options[@]}") > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " "$log" | tail -n 1)
   if [ $gates -eq 1 ]; then
-    # The gate summary follows the verdict, and a gate fault stops the run with %Error.
+    # The gate summary follows the verdict, and a gate fault is reported with %Error.
     last=$(grep -v -E "^- |^GATES " "$log" | tail -n 1)
     if grep -q "%Error" "$log"; then
-      last=$(grep -m 1 "%Error" "$log")
+      last="$(grep -m 1 "%Error" "$log") ($(grep -m 1 -E "^BENCH (PASS|FAIL)" "$log" || echo "no bench verdict"))"
     elif [ "$(grep -c "^GATES " "$log")" -ne $summaries ]; then
       last="no gate summary"
     fi
