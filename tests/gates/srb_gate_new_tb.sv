@@ -10,16 +10,18 @@ module srb_gate_new_check (
 );
 
   parameter string NAME = "";
+  parameter int    INDEX = 0;
 
   string name = NAME;
   int    mismatches = 0;
 
-  // Macro arguments can bring a trailing space into the stringified path.
+  // A path inside a generate loop names its index as [p] or [k], which is filled in here.
   initial begin
     open_cycles = 0;
     checked_cycles = 0;
-    while (name.len() > 0 && name[name.len() - 1] == " ")
-      name = name.substr(0, name.len() - 2);
+    for (int i = 1; i + 2 < name.len(); i++)
+      if (name[i] == "[" && name[i + 2] == "]" && (name[i + 1] == "p" || name[i + 1] == "k"))
+        name = {name.substr(0, i - 1), $sformatf("[%0d]", INDEX), name.substr(i + 3, name.len() - 1)};
   end
 
   always @(posedge strobe)
@@ -30,9 +32,12 @@ module srb_gate_new_check (
       // filling the log.
       if (enable !== work) begin
         mismatches++;
-        if (mismatches <= 3)
-          $error("clock gate %s %s at edge %0d: enable %b, expected %b", name,
-                 enable === 1'b1 ? "open with no work" : "closed with work", cycle + 1, enable, work);
+        if (mismatches <= 3 && enable === 1'b1)
+          $error("clock gate %s open with no work at edge %0d: enable %b, expected %b", name, cycle + 1,
+                 enable, work);
+        else if (mismatches <= 3)
+          $error("clock gate %s closed with work at edge %0d: enable %b, expected %b", name, cycle + 1,
+                 enable, work);
       end
     end
 
@@ -75,7 +80,7 @@ module srb_gate_new_tb;
   longint checked_cycles [KINDS][16] = '{default: '{default: 0}};
 
   `define SRB_GATE_CHECK(KIND, TAG, SLOT, PATH, WORK) \
-    srb_gate_new_check #(.NAME(`"PATH`")) u_check_``KIND``_``TAG ( \
+    srb_gate_new_check #(.NAME(`"PATH`"), .INDEX(SLOT)) u_check_``KIND``_``TAG ( \
       .strobe  (strobe), \
       .scan_en (scan_en), \
       .cycle   (cycle), \
