@@ -17,6 +17,8 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+mkdir -p "$build_dir"
+
 # FAULTS
 # Name, file, text of the enable, faulty text and the gate that must be reported, split at #.
 # Each text must occur exactly once in its file, or the fault is not applied and the run fails.
@@ -98,7 +100,8 @@ done
 
 for entry in "${pids[@]}"; do
   wait "${entry%%:*}" || true
-  cat "$build_dir/${entry#*:}.result"
-  grep -q " CAUGHT " "$build_dir/${entry#*:}.result" || status=1
+  result=$build_dir/${entry#*:}.result
+  cat "$result" 2>/dev/null || printf '%-22s NO RESULT\n' "${entry#*:}"
+  grep -q " CAUGHT " "$result" 2>/dev/null || status=1
 done
 exit $status
