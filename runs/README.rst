@@ -189,6 +189,16 @@ A blank field was not measured in that run.
      -
      -
      - 7211cd5
+   * - ``gate_checks_1_1.rst``
+     - both
+     - check of the clock gates of release 1.1 on the gated RTL, and 23 fault copies
+     -
+     -
+     -
+     -
+     -
+     -
+     - 0a7fae1
    * - ``view_check.rst``
      - both
      - timing views of SS, TT and FF against the netlists with the hand-off's parasitics; views rewritten on the existing layouts

@@ -50,7 +50,7 @@ Closed:
 - Both levels placed, clock tree, routed, ECO, GDS, abstracts and timing views at SS, TT and FF, and the hand-off (`make handoff`, read back by `make handoff-check`) with the Integration notes.
 - The timing views of both levels are written from the hand-off's parasitics, which sign-off reads too, and agree with the netlists at every port group, corner and level within +2 and -20 ps; the Integration notes give what each view contains and what the integrator adds (run record Timing views against their netlists). The top is built on the partition's new views.
 - The hand-off's constraints are one file per mode and corner and give sign-off's worst slack at SS, TT and FF in both modes, with the registers behind the clock gates timed in shift mode (run record Hand-off constraints at every corner and in shift mode).
-- Each clock gate is specified closed outside its conditions and scan shift, and `make check-gates` checks every gate's enable against the unit's work in every cycle of every test (run record Clock-gate checks).
+- Each clock gate is specified closed outside its conditions and scan shift, and `make check-gates` checks every gate's enable against the unit's work in every cycle of every test (run record Clock-gate checks). The 68 gates of release 1.1 on the ingress, spine and egress data registers are checked in the same runs, with the fault copies of the RTL in `tests/gates/gate_faults.sh` (run record Clock-gate checks for release 1.1). Until the gated RTL is in `rtl/`, `make check-gates` fails at the build; `GATES_RTL` points it at another RTL folder.
 - The memory models check each memory clock edge against `clk`, which catches the count table's inverted write clock, and the ready time after a core reset in test mode is specified (141st edge) and held by the bench (run record Memory clock check and test-mode ready time).
 - `make signoff` from a clean checkout, with both levels' release runs and every project check passing.
 - Floorplan checks of both levels in CI, with seven bad copies of the top's DEF that fail it (run record Top floorplan check).
@@ -92,7 +92,7 @@ Outputs go to `build/`.
 | `make eq` | the last netlist of each level proved equal to the RTL |
 | `make partition-final top-final` | also the GDS, abstract and timing views |
 | `make -j 4 handoff` | for each level in `build/handoff/LEVEL/`: the routed `.odb` and DEF, GDS (the top's with the four partitions merged), LEF abstract, Liberty at SS, TT and FF, the final netlist and `LEVEL_logic.v` without fill, taps and decap, SPEF at SS, TT and FF, and SDC of the modes `func` and `shift` at SS, TT and FF with the port budgets resolved for plain OpenSTA; `make handoff-check` reads the constraints back against the original ones, and times each corner's view against its netlist with the hand-off's parasitics, from an ideal edge and with the constraints' driving cell on the data inputs (`build/handoff_checks/driven_hold.rst`) |
-| `make xcheck vt-share check-floorplan check-gates` | the project's own checks (`check-gates` runs every test with each clock gate's enable checked in every cycle) |
+| `make xcheck vt-share check-floorplan check-gates` | the project's own checks (`check-gates` runs every test with each clock gate's enable checked in every cycle, those of release 1.1 included) |
 | `make signoff` | from an empty `build/`: both levels to GDS, views and hand-off, the whole sign-off run of the partition and then of the top, and the project's checks (scan shift at both levels, four-state reset, clock-gate enables, flat timing with the one-hop table, SLVT share, utilization and floorplans, port-register clocks, bus delays, the hand-off's read-back, summed IR drop), with one summary in `build/make_signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars |
 | `make notes-figures`, `make notes-check` | the current-release tables of the Integration notes (`doc/figures/`) written again from the build of a make signoff run, or compared with it |
 | `bash .ci/run` | what CI runs |
