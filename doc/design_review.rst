@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice by engineers who had no part in writing it and worked only from the requirements and the plan.
 Each finding came with a concrete failing case.
 The first review gave R1 to R14 and the second review, of the revised plan, gave S1 to S3.
-The plan carries every fix listed here.
+A third review, of the data register gates of release 1.1 (the changed plan, the Interface document's section Data register gates and the RTL change), gave T1 to T8.
+The plan carries every fix listed here. T2 to T7 name a check that was not run or is partial, as the row says.
 The testbench runs are named by their ``+test`` plusarg, and the other rows name the flow or sign-off run.
 
 .. list-table::
@@ -101,3 +102,43 @@ The testbench runs are named by their ``+test`` plusarg, and the other rows name
      - serious
      - ``srb_regs`` discards any command in progress and its response while its FIFO halves are in reset.
      - ``+test=apb_reset``, ``presetn`` at each core cycle of an access
+   * - T1
+     - Scan shift ends with ``grant_q`` and ``egress_valid`` at 0 and ``egress_data`` non-zero in an egress port's chain, then ``scan_en`` and ``test_mode`` fall with no ``rst_n`` pulse. The output gate stays closed and ``egress0_data`` shows the shifted value while ``egress0_valid`` is low, where release 1.0.1 clears it at the first edge. The partition's output register behaves alike when the shifted ``out_port`` equals the selected port.
+     - moderate
+     - The Interface document (section Scan and test) requires a core reset after every period with ``scan_en`` high, and the port rule holds from that reset.
+     - none: no test runs functional cycles after scan shift without a core reset, so the case stands as a rule of use.
+   * - T2
+     - Equality with release 1.0.1 at the ports is shown by a two-state lockstep run, in which both copies start every flop at 0. Equivalence proves each netlist equal to its RTL, not the new RTL equal to the old one. The release 1.0.1 gate check covers only the 20 earlier gates.
+     - moderate
+     - Each new gate's enable is held to its registers' work in every cycle of every test. For the two registers that drive compared outputs (the egress register and the partition's output register) the closed gate holds exactly the value a load would give, by induction from reset.
+     - ``make check-gates`` (all 88 gates), ``make lockstep`` (12 runs, every output of both levels), ``make xcheck``. No four-state lockstep and no sequential equivalence of old and new RTL.
+   * - T3
+     - Hold between gated clusters and the one-hop paths were not timed on the change, and chains now pass through 68 gated clusters. Margins seen on a trial layout: partition hold 31.4 ps at the input registers, shift hold 11.6 ps at ``u_egress.out_data``.
+     - moderate
+     - No change to the design. The layout is closed and signed off again.
+     - sign-off of both levels, flat timing at FF with the one-hop margin, scan shift at both levels (all in ``make signoff``)
+   * - T4
+     - The partition's ``in_valid`` now reaches the enable of ``u_input_gate``, whose clock pin is about 140 ps earlier than the registers. On a trial layout the path had 128 ps of setup slack at SS, against 239 ps to the ``input_valid`` register.
+     - none
+     - No fix needed, because the budget of 520 ps still holds. This pin is the first to fail if the input budget is tightened.
+     - sign-off timing at SS, and the hand-off check of the partition's views
+   * - T5
+     - At full offered load the 20 gates of the ingress path open in about 16 cycles of 17 and save little, while each adds a gate cell.
+     - minor
+     - Kept, because the power check's workload opens them in 19% of cycles and the idle case in none.
+     - power breakdown of the sign-off workload and of the idle run (run record Power breakdown)
+   * - T6
+     - ``input_header`` is never loaded before a partition's first beat, so ``head_wait`` is unknown for one cycle with ``head_valid`` low, where release 1.0.1 read a zero header.
+     - minor
+     - No fix needed, because an issue needs ``head_valid``. The Interface document states the case.
+     - ``make xcheck`` checks the ports only. No assertion on ``head_wait``.
+   * - T7
+     - The top's worst setup fell from +122.8 ps to +60.7 ps on a trial layout, at ``g_egress[2].u_egress_port.unclaimed[0]``, a path from the egress grant input, which reaches no new gate.
+     - minor
+     - The port budgets are timed from the mean arrival at the top's registers, which moves with the new gated clusters. The path is checked again on the release layout.
+     - sign-off timing at SS, and the top's clock report
+   * - T8
+     - R14's rule that every clock gate is open in reset no longer holds: 60 of the 68 new gates close in reset.
+     - minor
+     - The rule is restated: every gate in front of a register with a reset value is open while that reset is asserted. The 60 gates that close in reset feed data registers without a reset.
+     - ``make check-gates`` with its reset windows, ``+test=core_reset``

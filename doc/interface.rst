@@ -312,6 +312,7 @@ Scan and test
      - chains 0 to 7 on ``clk``, chain 8 on ``pclk``
 
 In functional use ``scan_en`` and ``test_mode`` are low.
+A core reset (``rst_n``) must follow every period with ``scan_en`` high before functional traffic, because shift leaves arbitrary values in the registers, and a closed data register gate keeps them (section Data register gates).
 The chains exist in the netlist only, and ``scan_out`` is low in the RTL.
 
 Resets
@@ -420,7 +421,7 @@ Data register gates
 
 These gates stop data registers from loading in cycles in which their new value would never be read.
 A gate's enable is exactly the condition in the tables below, with no other terms, and outside scan shift the gate is closed in every cycle in which the condition is false.
-Every port of ``srb_top`` and every output of ``srb_partition`` keeps the value it had in release 1.0.1 in every cycle from the first reset on, including ``egress*_cell`` and ``egress*_data``, which are zero while ``egress*_valid`` is low.
+Every port of ``srb_top`` and every output of ``srb_partition`` keeps the value it had in release 1.0.1 in every cycle from the first reset on, and from the first core reset after scan shift, including ``egress*_cell`` and ``egress*_data``, which are zero while ``egress*_valid`` is low.
 This is checked by a lockstep run of every test beside release 1.0.1, which compares every output of ``srb_top`` and of the four partitions at every falling edge of ``clk``.
 
 The top has 24 of these gates.
@@ -513,5 +514,6 @@ None of them is read in those cycles, and none drives a port of ``srb_top``.
      - the input registers
 
 As a result, the partition's ``in_header`` and ``in_data`` pins hold the last beat between beats, where they were zero before, and the partition does not read them then.
-The bank queue's awaiting-egress lookup reads ``input_header`` in every cycle, but its result is used only for a beat that follows in the next cycle.
+The bank queue's awaiting-egress lookup reads ``input_header`` in every cycle, and ``head_wait`` takes its result whenever the head is free and the queue is empty.
+Before a partition's first beat after power-on, ``input_header`` has never been loaded, so ``head_wait`` can be unknown for a cycle in simulation while ``head_valid`` is low. No issue depends on it, because an issue needs ``head_valid``.
 The staging registers and the completion queues load on the same edges as before, so their contents are unchanged.
