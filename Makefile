@@ -67,7 +67,7 @@ $(PARTITION)/3_2_stitch.odb: $(PARTITION)/3_2_stitch.sha1
 	$(PNR) flow/partition/stitch.tcl
 
 # CLOCK TREE
-$(PARTITION)/4_cts.sha1: $(PARTITION)/3_2_stitch.odb flow/partition/cts.tcl $(STAGE_COMMON)
+$(PARTITION)/4_cts.sha1: $(PARTITION)/3_2_stitch.odb flow/partition/cts.tcl scripts/scan_order.tcl $(STAGE_COMMON)
 $(PARTITION)/4_cts.odb: $(PARTITION)/4_cts.sha1
 	$(PNR) flow/partition/cts.tcl
 

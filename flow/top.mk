@@ -168,7 +168,7 @@ $(TOP)/3_2_stitch.odb: $(TOP)/3_2_stitch.sha1
 	$(PNR) flow/top/stitch.tcl
 
 # CLOCK TREE
-$(TOP)/4_cts.sha1: $(TOP)/3_2_stitch.odb flow/top/cts.tcl $(TOP_STAGE_COMMON)
+$(TOP)/4_cts.sha1: $(TOP)/3_2_stitch.odb flow/top/cts.tcl scripts/scan_order.tcl $(TOP_STAGE_COMMON)
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sha1
 	$(PNR) flow/top/cts.tcl
 

@@ -35,6 +35,19 @@ set tree_buffers [lmap size $::env(CTS_BUFFER_SIZES) {format BUFx%s_ASAP7_75t_%s
 clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
   -max_skew $::env(CTS_MAX_SKEW) -no_gate_clones
 
+# SCAN ORDER BY LEAF CLUSTER
+# The chains are stitched again on the built tree, before any repair, so that a link leaves its
+# leaf cluster only where the chain must and the hold repair sees the final order.
+set scan_outputs {}
+for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+  lappend scan_outputs "scan_out\[$index\]"
+}
+set scan_sync_pattern $::env(SCAN_SYNC_FIRST_STAGE)
+set scan_column_flops $::env(SCAN_COLUMN_FLOPS)
+set scan_start_north 1
+set scan_order_report $build/4_cts_scan.rpt
+source [file join [file dirname [info script]] ../../scripts/scan_order.tcl]
+
 # A leaf net descends from the gate or port net that it is traced back to through tree buffers.
 proc tree_source {net} {
   for {set depth 0} {$depth < 32} {incr depth} {

@@ -243,6 +243,19 @@ foreach group [dict keys $group_inputs] {
 }
 close $balance
 
+# SCAN ORDER BY LEAF CLUSTER
+# The chains are stitched again on the built tree, before any repair, so that a link leaves its
+# leaf cluster only where the chain must and the hold repair sees the final order.
+set scan_outputs {}
+for {set index 0} {$index <= $::env(TOP_SCAN_CORE_CHAINS)} {incr index} {
+  lappend scan_outputs "scan_out\[$index\]"
+}
+set scan_sync_pattern $::env(TOP_SCAN_SYNC_STAGES)
+set scan_column_flops $::env(TOP_SCAN_COLUMN_FLOPS)
+set scan_start_north 0
+set scan_order_report $results/4_cts_scan.rpt
+source [file dirname [info script]]/../../scripts/scan_order.tcl
+
 # CONSTRAINTS AGAINST THE BUILT TREE
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
