@@ -332,6 +332,7 @@ Chain ``c`` (0 to 7) enters at ``scan_in[c]``, passes through partitions 0, 1, 2
 Chain 8 holds every ``pclk`` register of the top.
 Chains never mix clocks, and no chain ends on a synchronizer's first stage.
 The chains are stitched in the netlist by location after a first global placement, and ``scan_out`` is tied low in the RTL.
+Once the clock tree is built, the flops are ordered again by leaf cluster, so that a chain leaves the flops of one leaf buffer or clock gate only where it must. Each chain keeps its length, head and end.
 ``scan_en`` drives the test enable of every clock gate, so gated registers shift, and it gets its own buffer tree.
 Chain lengths follow from the first synthesis and are balanced by the stitching.
 

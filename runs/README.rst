@@ -249,3 +249,23 @@ A blank field was not measured in that run.
      - 0, both levels
      - 22,049 (70%), 139,006 (77%)
      - aa7d058
+   * - ``power_layout.rst``
+     - srb_partition
+     - sign-off slack and electrical, chains stitched again by leaf cluster
+     - +32.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     -
+     - c8eca4a
+   * - ``power_layout.rst``
+     - srb_top
+     - sign-off slack and electrical, chains stitched again by leaf cluster
+     - +118.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     -
+     - c8eca4a
