@@ -208,10 +208,10 @@ The router's power recovery (``repair_timing -recover_power 100``) was tried in 
 
 SLVT shares are lower than in 1.0.1 at both levels (3.64% and 1.64%, limit 28%), as a side effect of the new builds and not of a recovery step.
 
-Clock tree trial
-----------------
+Clock tree trials
+-----------------
 
-A partition tree built with ``-sink_clustering_size 64 -sink_clustering_max_diameter 80`` was taken to global route in a side folder:
+Two partition trees with larger leaf clusters (``-sink_clustering_size 64 -sink_clustering_max_diameter 80``) were taken to global route in a side folder, the second also with ``-max_sink_slew 60``:
 
 .. list-table::
    :header-rows: 1
@@ -219,31 +219,40 @@ A partition tree built with ``-sink_clustering_size 64 -sink_clustering_max_diam
    * - figure
      - kept tree
      - larger clusters
+     - larger clusters, slew bound
    * - clock buffers
      - 360
      - 290
+     - 371
    * - clock levels, mean and most
      - 5.49, 6
      - 5.00, 5
+     - 5.37, 6
    * - latency and skew at the tree (ps)
      - 256.3 to 268.7, 12.5
      - 250.8 to 267.7, 16.9
+     - 242.2 to 261.3, 19.1
    * - largest register clock slew at the tree (ps)
      - 45.1
      - 64.0
+     - 48.8
    * - hold cells at global route
      - 3,077 (1,906 at macro pins)
      - 2,082 (1,091 at macro pins)
+     - 2,649 (1,601 at macro pins)
    * - setup, hold at global route (ps)
      - +20.7, +10.2
      - +20.2, +10.6
+     - +23.4, +10.2
    * - global route overflow
      - 0
      - 1
+     - 0
 
-It was not kept.
-Global route left one overflow, and a register clock slew of 64 ps at SS leaves the sign-off bound of 60 ps at TT unconfirmed.
-The fall in hold cells at the SRAM pins is worth another run with a bound on sink slew.
+Neither was kept.
+The first left one overflow, and its register clock slew of 64 ps at SS leaves the sign-off bound of 60 ps at TT unconfirmed.
+The second keeps the slew but has more clock buffers than the kept tree, and it was neither routed nor signed off.
+Both cut the hold cells at the SRAM pins, which is worth a routed run with the slew bound.
 
 Checks
 ------
