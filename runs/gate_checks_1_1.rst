@@ -381,3 +381,35 @@ Not checked
 - That each register group is really clocked by its gate. A register left on ``clk`` behind a correct enable passes this check, and only the netlist's clock report would show it.
 - ``BANKS`` = 1 and the netlists.
 - Power-up before the first reset edge, where the simulator starts registers at zero.
+
+Sign-off's mutants
+------------------
+
+Sign-off's mutants check ran on the RTL of ``b390a14`` (``signoff run signoff/LEVEL.toml --only mutants``, each level with its own ``--out``).
+The partition caught 27 of 30 (control 16 of 20), and the top 30 of 30 (control 17 of 20).
+The survivors that sit in a gate's enable were applied to a copy of the RTL, in every instance of the module, and run under ``make check-gates`` by ``tests/gates/gate_faults.sh`` (entries ``mutant_*``).
+Every one is caught in all 12 runs, while the bench itself passes all 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - fault
+     - gate check
+   * - partition 17
+     - ``align_valid`` inverted in the bank's ``active``
+     - ``u_bank_gate`` open with no work at edge 33
+   * - partition 20
+     - ``loaded[0]`` inverted
+     - ``u_egress.u_output_gate`` closed with work at edge 33
+   * - partition 90
+     - the bank's ``active`` stuck at 1
+     - ``u_bank_gate`` open with no work at edge 33
+   * - partition 94
+     - ``lead != '0`` stuck at 1 in the bank's ``active``
+     - ``u_bank_gate`` open with no work at edge 33
+   * - partition 110, top 94
+     - ``!reset_n`` stuck at 0 in the bank gate's enable
+     - ``u_bank_gate`` closed with work at edge 2, in reset
+
+The other survivors do not touch a gate and stay listed as weaknesses of the bench, which is locked for this release: partition 22 (bit 7 of a bank queue's stored row stuck at 1), partition 101 and top 90 (an SRAM pair enable held on in a write slot, which only costs power), and top 106 (the command FIFO's full flag, which cannot be reached).

@@ -46,6 +46,13 @@ faults=(
   "output_open#srb_egress_stage.sv#.enable    (!rst_n || select_port != out_port || loaded[select_port]),#.enable    (1'b1),#u_egress.u_output_gate"
   "output_closed#srb_egress_stage.sv#.enable    (!rst_n || select_port != out_port || loaded[select_port]),#.enable    (!rst_n || select_port != out_port),#u_egress.u_output_gate"
   "output_loaded_reset#srb_egress_stage.sv#loaded[q] <= 1'b1;#loaded[q] <= 1'b0;#u_egress.u_output_gate"
+
+  # Gate-enable survivors of sign-off's mutants on the release 1.1 RTL, applied to every instance
+  "mutant_partition_17#srb_bank.sv#assign active = read_a || read_b || align_valid ||#assign active = read_a || read_b || !align_valid ||#u_bank_gate"
+  "mutant_partition_20#srb_egress_stage.sv#|| loaded[select_port]),#|| !loaded[select_port]),#u_egress.u_output_gate"
+  "mutant_partition_90#srb_bank.sv#assign active = read_a || read_b#assign active = 1'b1 || read_a || read_b#u_bank_gate"
+  "mutant_partition_94#srb_bank.sv#|| lead != '0;#|| 1'b1;#u_bank_gate"
+  "mutant_partition_110_top_94#srb_partition.sv#.enable    (!reset_n || head_valid || candidate_valid[b] || bank_active),#.enable    (1'b0 || head_valid || candidate_valid[b] || bank_active),#u_bank_gate"
 )
 
 
