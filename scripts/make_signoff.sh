@@ -87,6 +87,7 @@ if part build-partition make partition-final THREADS="$threads"; then
   fi
   part xcheck make xcheck THREADS="$threads"
   part gates make check-gates THREADS="$threads"
+  part lockstep make lockstep THREADS="$threads"
 
   # HAND-OFF, BESIDE THE TOP'S SIGN-OFF
   # Its sessions take one core each and now check three corners, so they overlap the top's sign-off.
@@ -124,7 +125,7 @@ if part build-partition make partition-final THREADS="$threads"; then
   fi
 else
   for name in signoff-partition partition-clocks partition-scan build-top handoff handoff-check floorplan top-scan \
-      flat-timing top-clocks bus-delays vt-share xcheck gates signoff-top ir-sum; do
+      flat-timing top-clocks bus-delays vt-share xcheck gates lockstep signoff-top ir-sum; do
     skipped "$name" "the partition did not build"
   done
 fi
