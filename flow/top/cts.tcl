@@ -72,9 +72,11 @@ foreach sink $sinks {
   }
 }
 
-# REGISTER AND APB TREES
-# Nets behind the clock gates get trees of their own.
-set tree_nets [list [$register_net getName] pclk]
+# REGISTER, GATE AND APB TREES
+# The gates' clock pins get a tree of their own too, because the gates stand along the whole spine
+# and one unbuffered net to all of them arrived about 150 ps late at SS. Nets behind the clock gates
+# get trees of their own.
+set tree_nets [list [$register_net getName] [$gate_net getName] pclk]
 foreach gate $gates {
   lappend tree_nets [[[[$block findInst $gate] findITerm GCLK] getNet] getName]
 }
