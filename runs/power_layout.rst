@@ -26,12 +26,12 @@ The remaining crossings are few enough for hold cells, and a latch would bring a
 
 Cluster crossings (links between two leaf nets) fell as follows:
 
-========  =============  ============
-level     1.0.1          this change
-========  =============  ============
-partition 3,530          305
-top       5,396          640
-========  =============  ============
+==========  =============  ============
+level       1.0.1          this change
+==========  =============  ============
+partition   3,530          305
+top         5,396          640
+==========  =============  ============
 
 Results
 -------
@@ -196,6 +196,44 @@ The top's worst hold at FF is an ingress input (``ingress2_data[4]`` into ``g_in
 
 Both shift tests pass on the new netlists (``make check-scan``: 8 chains, ``make top-check-scan``: 9 chains).
 
+With the data register gates
+----------------------------
+
+The RTL commit of the data register gates (``aa7d058``, rtl/ and designs/ only) was taken onto this branch, and both levels were rebuilt from synthesis with the new order.
+Sign-off was not run on these layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - cluster crossings, stitched and ordered
+     - 4,450, 342
+     - 6,202, 677
+   * - hold cells: scan links, macro or partition pins, ports, registers, total
+     - 319, 2,123, 72, 977, 3,491
+     - 1,380, 2,525, 2,448, 4,226, 10,579
+   * - routed repair, setup and hold (ps)
+     - +20.3, +12.2
+     - +97.5, +10.1
+   * - clock buffers, levels mean and most
+     - 451, 6.68, 9
+     - 966, 11.79, 19
+   * - RVT, LVT, SLVT (%)
+     - 80.97, 14.01, 5.02
+     - 91.04, 6.49, 2.47
+   * - clock gates whose ``SE`` reaches ``scan_en`` through buffers and inverter pairs
+     - 15 of 15
+     - 28 of 28
+
+Scan-link hold cells stay under half of 1.0.1's at both levels (13% and 41%), and both shift tests pass.
+The top's other classes grew, because the balance of its gated trees holds at SS only.
+Every gate now has its own group of delay buffers ahead of its clock pin, and the groups meet within 22 ps at SS (673 to 695 ps) but spread from 415 to 457 ps at FF, with the ungated registers earliest.
+Paths from the ungated registers and the ingress ports into the gated ones therefore need hold cells at FF.
+Insertion at the top rose from about 535 ps to 690 ps at SS.
+The balance should weigh FF as well, or group gates of similar delay behind a shared tap, before this RTL is signed off.
+
 Threshold voltage and size
 --------------------------
 
@@ -265,5 +303,6 @@ Not checked
 
 - Power was not measured, since sign-off ran only its slack and electrical checks.
 - The full sign-off, the equivalence checks and the hand-off were not run on the new layouts.
-- The clock gates of the coming RTL were not in this run, because that branch had no RTL commits yet. Hold between gated clusters and the path of ``scan_en`` to the new gates' ``SE`` pins are therefore unchecked.
+- The gated layouts were not signed off, and their power was not measured.
+- The ``SE`` check on the gates was run by hand and is not part of the repository. Its first version stopped at the inverters of the ``scan_en`` tree and reported all 15 partition gates as unconnected.
 - The hold slack of 1.0.1 at SS was not read again.
