@@ -200,7 +200,7 @@ With the data register gates
 ----------------------------
 
 The RTL commit of the data register gates (``aa7d058``, rtl/ and designs/ only) was taken onto this branch, and both levels were rebuilt from synthesis with the new order.
-Sign-off was not run on these layouts.
+Sign-off ran with ``--only slack,electrical`` on both levels.
 
 .. list-table::
    :header-rows: 1
@@ -226,12 +226,20 @@ Sign-off was not run on these layouts.
    * - clock gates whose ``SE`` reaches ``scan_en`` through buffers and inverter pairs
      - 15 of 15
      - 28 of 28
+   * - sign-off setup at SS, hold (ps)
+     - +32.0, +11.7
+     - +82.8, +9.3
+   * - sign-off electrical
+     - pass
+     - fail, 2 pins
 
 Scan-link hold cells stay under half of 1.0.1's at both levels (13% and 41%), and both shift tests pass.
 The top's other classes grew, because the balance of its gated trees holds at SS only.
 Every gate now has its own group of delay buffers ahead of its clock pin, and the groups meet within 22 ps at SS (673 to 695 ps) but spread from 415 to 457 ps at FF, with the ungated registers earliest.
 Paths from the ungated registers and the ingress ports into the gated ones therefore need hold cells at FF.
 Insertion at the top rose from about 535 ps to 690 ps at SS.
+The top fails sign-off's electrical check on two delay buffers of the gate balance (``clk_delay10614/A`` at 331.6 ps and ``clk_delay10549/A`` at 329.3 ps against 320 ps, at SS).
+The routed repair had left one pin over its limit in 1.0.1 as well, but that pin passed sign-off.
 The balance should weigh FF as well, or group gates of similar delay behind a shared tap, before this RTL is signed off.
 
 Threshold voltage and size
@@ -303,6 +311,6 @@ Not checked
 
 - Power was not measured, since sign-off ran only its slack and electrical checks.
 - The full sign-off, the equivalence checks and the hand-off were not run on the new layouts.
-- The gated layouts were not signed off, and their power was not measured.
+- The power of the gated layouts was not measured, and the slew failure at the top is not mended.
 - The ``SE`` check on the gates was run by hand and is not part of the repository. Its first version stopped at the inverters of the ``scan_en`` tree and reported all 15 partition gates as unconnected.
 - The hold slack of 1.0.1 at SS was not read again.
