@@ -314,3 +314,59 @@ Not checked
 - The power of the gated layouts was not measured, and the slew failure at the top is not mended.
 - The ``SE`` check on the gates was run by hand and is not part of the repository. Its first version stopped at the inverters of the ``scan_en`` tree and reported all 15 partition gates as unconnected.
 - The hold slack of 1.0.1 at SS was not read again.
+
+The clock gates' own tree at the top
+------------------------------------
+
+With the 68 data register gates, the top has 28 clock gates along the whole spine, and their clock pins hung on one unbuffered net from the gates' tap at the spine's centre.
+That net reached the gates about 150 ps later than the register tree at SS (pass 0 of the balance: gated groups 479 to 685 ps, registers 426 ps, partitions 567 ps), so the balance delayed every other group to the latest gate, to about 690 ps, with up to 11 delay buffers in a row.
+The gated groups then spread 42 ps at FF, the top's hold cells doubled, and two delay buffers missed the 320 ps slew bound at SS, which failed sign-off's electrical check.
+
+The gates' clock pins now get a tree of their own from the tree builder, like the register tap and the nets behind the gates (``flow/top/cts.tcl``).
+The figures below are from the routed top of ``c2be40e`` (``make top-final``), with the hold cells counted by ``scripts/hold_cells.tcl`` and the cell mix by ``scripts/cell_mix.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 1.0.1
+     - gates on one net
+     - gates on their own tree
+   * - group arrivals after the balance, SS (ps)
+     -
+     - 673 to 695
+     - 584 to 606
+   * - group arrivals after the balance, FF (ps)
+     -
+     - 415 to 457
+     - 347 to 369
+   * - delay buffers
+     -
+     - 122
+     - 60
+   * - hold cells: scan links, ports, partition pins, other
+     - 3,361, 264, 542, 1,053
+     -
+     - 1,416, 2,166, 2,435, 3,068
+   * - hold cells in all
+     - 5,220
+     - 10,579
+     - 9,085
+   * - clock buffers, clock levels to a register (mean, most)
+     - 590, 10.2, 11
+     -
+     - 982, 13.0, 15
+   * - setup and hold after the routed repair (ps)
+     - +122.7, +10.1
+     - +97.6, +10.1
+     - +126.8, +16.5
+
+Scan-link hold cells stay at 42% of release 1.0.1's.
+The other classes grew, because every gated group is balanced to the others in steps of one delay buffer (24.1 ps at SS), so the 28 gated trees and the register tree land up to 22 ps apart at FF, where the single register tree of release 1.0.1 was held to 30 ps of skew inside by the tree builder.
+The ingress data inputs (1,120 bits into the head and skid registers) and the paths between the crossbar, the stations and the partitions each need a hold cell or two where their capture group lands late.
+
+A finer step was tried and not kept: ``BUFx2`` as the delay buffer (14.0 ps a step) left the groups 590 to 630 ps apart at SS after the three balance passes, with 8,829 hold cells, so the spread at SS grew while the hold cells fell by 3%.
+The next steps are a target per group (capture groups of the ingress inputs one step early) and a balance that weighs FF as well as SS; neither was tried.
+
+The clock network itself draws far less than in release 1.0.1, because most of it sits behind the gates (run record Power breakdown).
+The tree has more buffers and levels than before, so the aim of a smaller tree is not met at the top.
