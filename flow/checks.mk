@@ -65,3 +65,14 @@ notes-check:
 	@echo "notes-check: $(NOTES_FIGURES) matches the reports"
 
 .PHONY: notes-figures notes-check
+
+# POWER BREAKDOWN
+# Splits both levels' power on the sign-off workload and on an idle run. POWER_BUILD may name
+# another build folder, which is only read.
+POWER_BUILD ?= build
+POWER_OUT ?= build/power
+POWER_STEPS ?= signoff idle workload
+
+power-breakdown:
+	THREADS=$(THREADS) tests/power/breakdown.sh $(POWER_BUILD) $(POWER_OUT) $(POWER_STEPS)
+.PHONY: power-breakdown

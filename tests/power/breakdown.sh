@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Usage: tests/power/breakdown.sh BUILD [OUT] [STEP ...]
+# Steps: idle, workload (the self-check) and signoff (the sign-off tables); all three by default.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+if [ $# -lt 1 ]; then
+  echo "usage: tests/power/breakdown.sh BUILD [OUT] [STEP ...]"
+  exit 2
+fi
+build=$(cd "$1" && pwd)
+out=${2:-$root/build/power}
+mkdir -p "$out/tables"
+out=$(cd "$out" && pwd)
+shift $(( $# < 2 ? $# : 2 ))
+steps=("$@")
+[ ${#steps[@]} -gt 0 ] || steps=(idle workload signoff)
+
+classify() {
+  python3 "$root/scripts/power_breakdown.py" --build "$build" --limits "$root/signoff/srb_partition.limits.toml" "$@"
+}
+
+signoff_mw() {
+  python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"])' \
+    "$build/signoff/$1/report.json"
+}
+
+# Gate-level activity, then the per-instance power of it.
+activity_power() {
+  local level=$1 run=$2
+  local dir=$out/$level/$run
+  "$root/tests/power/gate_activity.sh" --build "$build" --level "$level" --run "$run" --out "$dir"
+  python3 "$root/scripts/vcd_pins.py" --netlist "$build/$level/6_final.v" --vcd "$dir/activity.vcd" \
+    --scope "$(cat "$dir/scope.txt")" --out "$dir/pins.vcd"
+  POWER_BUILD=$build POWER_LEVEL=$level POWER_VCD=$dir/pins.vcd POWER_SCOPE=power \
+    POWER_OUT=$dir sta -no_init -no_splash -exit "$root/scripts/power_instances.tcl" > "$dir/power.log" 2>&1 || {
+    grep -E 'POWER|Error' "$dir/power.log" | tail -5
+    echo "breakdown: power of the $run run of $level failed, see $dir/power.log"
+    exit 1
+  }
+  grep -E '^POWER (SPEF|UNANNOTATED)' "$dir/power.log"
+}
+
+for step in "${steps[@]}"; do
+  case $step in
+    signoff)
+      # The register clock pins are taken from the own workload run, or else from the idle run,
+      # which clocks every register that no gate stops just as the workload does.
+      for level in srb_partition srb_top; do
+        pins=()
+        for run in workload idle; do
+          if [ -s "$out/$level/$run/clock_pins.tsv" ]; then
+            pins=(--clock-pins "$out/$level/$run/clock_pins.tsv")
+            echo "breakdown: $level register clock pins from the $run run"
+            break
+          fi
+        done
+        partition=()
+        [ $level = srb_top ] && partition=(--partition "$out/tables/srb_partition_workload.json")
+        classify --level $level --table "$build/signoff/$level/power/instances.tsv" "${pins[@]}" "${partition[@]}" \
+          --label "workload, sign-off table" --reference-mw "$(signoff_mw $level)" \
+          --out "$out/tables/${level}_workload"
+      done
+      ;;
+    idle)
+      activity_power srb_partition idle
+      classify --level srb_partition --table "$out/srb_partition/idle/instances.tsv" \
+        --clock-pins "$out/srb_partition/idle/clock_pins.tsv" --label idle --out "$out/tables/srb_partition_idle"
+      activity_power srb_top idle
+      classify --level srb_top --table "$out/srb_top/idle/instances.tsv" \
+        --clock-pins "$out/srb_top/idle/clock_pins.tsv" --partition "$out/tables/srb_partition_idle.json" \
+        --label idle --out "$out/tables/srb_top_idle"
+      ;;
+    workload)
+      # The same script on a workload run must land within 2 % of the sign-off check's total.
+      activity_power srb_partition workload
+      classify --level srb_partition --table "$out/srb_partition/workload/instances.tsv" \
+        --clock-pins "$out/srb_partition/workload/clock_pins.tsv" --label "workload, own run" \
+        --reference-mw "$(signoff_mw srb_partition)" --out "$out/tables/srb_partition_workload_own"
+      ;;
+    *) echo "breakdown: unknown step $step"; exit 2 ;;
+  esac
+done
