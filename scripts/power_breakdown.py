@@ -225,7 +225,8 @@ def classify(table, netlist, clock_pins, macro_mw, partition_figure):
             sram += watts
             add("SRAMs", cell, watts)
         elif cell == "srb_partition":
-            add("partitions", "srb_partition", partition_figure / 1000.0)
+            if partition_figure is not None:
+                add("partitions", "srb_partition", partition_figure / 1000.0)
         elif FILL.match(cell):
             if total:
                 add("other", "fill and tap cells", total)
@@ -299,6 +300,8 @@ def main():
     parser.add_argument("--clock-pins", help="registers' clock-pin internal power (TSV)")
     parser.add_argument("--limits", default="signoff/srb_partition.limits.toml")
     parser.add_argument("--partition", help="summary JSON of the partition's run of the same kind")
+    parser.add_argument("--own-only", action="store_true",
+                        help="top only: leave the partitions out where their run of the same kind is missing")
     parser.add_argument("--label", default="")
     parser.add_argument("--reference-mw", type=float, help="total to compare with")
     parser.add_argument("--tolerance", type=float, default=2.0, help="per cent allowed from --reference-mw")
@@ -332,18 +335,18 @@ def main():
             fail(f"{args.clock_pins} has no rows")
 
     partition_mw = partition_sram_mw = 0.0
-    if args.level == "srb_top":
+    if args.level == "srb_top" and not args.own_only:
         if not args.partition:
-            fail("the top needs --partition, the summary of the partition's run")
+            fail("the top needs --partition, the summary of the partition's run, or --own-only")
         summary = json.loads(Path(args.partition).read_text())
         partition_mw, partition_sram_mw = summary["total_mw"], summary["sram_mw"]
 
-    result = classify(table, netlist, clock_pins, macro_mw, partition_mw)
+    result = classify(table, netlist, clock_pins, macro_mw, None if args.own_only else partition_mw)
     if result["missing"]:
         fail(f"{result['missing']} instances of the table are not in {netlist_path}")
 
     groups = result["groups"]
-    partitions = sum(1 for row in table if row["cell"] == "srb_partition")
+    partitions = 0 if args.own_only else sum(1 for row in table if row["cell"] == "srb_partition")
     total_w = result["table_w"] + (result["sram_w"] - sum(float(row["total_w"]) for row in table
                                                          if row["cell"] in MACROS))
     total_w += partitions * partition_mw / 1000.0

@@ -1,13 +1,17 @@
 # Per-instance power of a routed level at TT from a gate-level activity dump.
 # Environment: POWER_BUILD, POWER_LEVEL, POWER_VCD, POWER_SCOPE, POWER_OUT, and optionally
-# POWER_SPEF and POWER_MAX_UNANNOTATED (per cent of pins, 5 by default).
+# POWER_SPEF and POWER_MAX_UNANNOTATED (per cent of pins, 5 by default). With POWER_CLOCKS_ONLY
+# set, no dump is read and only the register clock-pin table is written.
 
 proc fail {message} {
   puts "POWER FAIL $message"
   exit 1
 }
 
-foreach name {POWER_BUILD POWER_LEVEL POWER_VCD POWER_SCOPE POWER_OUT} {
+set clocks_only [info exists ::env(POWER_CLOCKS_ONLY)]
+set required {POWER_BUILD POWER_LEVEL POWER_OUT}
+if {!$clocks_only} { lappend required POWER_VCD POWER_SCOPE }
+foreach name $required {
   if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 set build $::env(POWER_BUILD)
@@ -59,6 +63,39 @@ set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# REGISTER CLOCK PINS
+# The clock pin's share is estimated as the registers' internal power with every data,
+# scan and output pin held still, so that only the clock pin's own tables remain.
+proc write_clock_pins {path registers scene} {
+  set still {}
+  foreach inst $registers {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin lib_pin_name] ne "CLK"} { lappend still $pin }
+    }
+  }
+  set_power_activity -pins $still -density 0 -duty 0
+  set table [open $path w]
+  puts $table "instance\tcell\tclock_pin_internal_w"
+  foreach inst $registers {
+    puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] \
+                       [lindex [sta::instance_power $inst $scene] 0]] \t]
+  }
+  close $table
+}
+
+# Without a dump every clock pin toggles at its clock's rate, so gated registers count as
+# always enabled.
+if {$clocks_only} {
+  set registers {}
+  foreach inst [sta::network_leaf_instances] {
+    if {[regexp {^(SDF|DFF)} [get_property $inst ref_name]]} { lappend registers $inst }
+  }
+  set_power_activity -global -density 0 -duty 0.5
+  write_clock_pins $out/clock_pins.tsv $registers [sta::cmd_scene]
+  puts "POWER DONE $out"
+  exit 0
+}
+
 # ACTIVITY
 if {![file exists $::env(POWER_VCD)]} { fail "no activity dump $::env(POWER_VCD)" }
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
@@ -98,21 +135,5 @@ set share [expr {100.0 * ($pins - $annotated) / $pins}]
 puts [format "POWER UNANNOTATED %.2f %% of %d pins (at most %.1f)" $share $pins $max_unannotated]
 if {$share > $max_unannotated} { fail [format "%.2f %% of the pins have no activity from the dump" $share] }
 
-# REGISTER CLOCK PINS
-# The clock pin's share is estimated as the registers' internal power with every data,
-# scan and output pin held still, so that only the clock pin's own tables remain.
-set still {}
-foreach inst $registers {
-  foreach pin [get_pins -of_objects $inst] {
-    if {[get_property $pin lib_pin_name] ne "CLK"} { lappend still $pin }
-  }
-}
-set_power_activity -pins $still -density 0 -duty 0
-set table [open $out/clock_pins.tsv w]
-puts $table "instance\tcell\tclock_pin_internal_w"
-foreach inst $registers {
-  puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [get_property $inst ref_name] \
-                     [lindex [sta::instance_power $inst $scene] 0]] \t]
-}
-close $table
+write_clock_pins $out/clock_pins.tsv $registers $scene
 puts "POWER DONE $out"

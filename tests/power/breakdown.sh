@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: tests/power/breakdown.sh BUILD [OUT] [STEP ...]
-# Steps: idle, workload (the self-check) and signoff (the sign-off tables); all three by default.
+# Steps: clocks (register clock pins with every clock running), idle, workload (the self-check)
+# and signoff (the sign-off tables); all four by default.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,7 +15,7 @@ mkdir -p "$out/tables"
 out=$(cd "$out" && pwd)
 shift $(( $# < 2 ? $# : 2 ))
 steps=("$@")
-[ ${#steps[@]} -gt 0 ] || steps=(idle workload signoff)
+[ ${#steps[@]} -gt 0 ] || steps=(clocks idle workload signoff)
 
 classify() {
   python3 "$root/scripts/power_breakdown.py" --build "$build" --limits "$root/signoff/srb_partition.limits.toml" "$@"
@@ -44,11 +45,11 @@ activity_power() {
 for step in "${steps[@]}"; do
   case $step in
     signoff)
-      # The register clock pins are taken from the own workload run, or else from the idle run,
-      # which clocks every register that no gate stops just as the workload does.
+      # The register clock pins are taken from the own workload run, or else from the run with
+      # every clock pin toggling, which counts the gated registers as always enabled.
       for level in srb_partition srb_top; do
         pins=()
-        for run in workload idle; do
+        for run in workload clocks; do
           if [ -s "$out/$level/$run/clock_pins.tsv" ]; then
             pins=(--clock-pins "$out/$level/$run/clock_pins.tsv")
             echo "breakdown: $level register clock pins from the $run run"
@@ -60,6 +61,17 @@ for step in "${steps[@]}"; do
         classify --level $level --table "$build/signoff/$level/power/instances.tsv" "${pins[@]}" "${partition[@]}" \
           --label "workload, sign-off table" --reference-mw "$(signoff_mw $level)" \
           --out "$out/tables/${level}_workload"
+      done
+      ;;
+    clocks)
+      for level in srb_partition srb_top; do
+        mkdir -p "$out/$level/clocks"
+        POWER_CLOCKS_ONLY=1 POWER_BUILD=$build POWER_LEVEL=$level POWER_OUT=$out/$level/clocks \
+          sta -no_init -no_splash -exit "$root/scripts/power_instances.tcl" > "$out/$level/clocks/power.log" 2>&1 || {
+          grep -E 'POWER|Error' "$out/$level/clocks/power.log" | tail -5
+          echo "breakdown: clock-pin run of $level failed"
+          exit 1
+        }
       done
       ;;
     idle)
