@@ -232,6 +232,9 @@ A blank field was not measured in that run.
    * - ``driven_hold.rst``
      - both
      - hold to add at a driven pin, measured by the hand-off check on the layouts of release 1.0.1 and written into the Integration notes
+   * - ``power_breakdown.rst``
+     - both
+     - power at TT split into SRAMs, clock network, registers and logic by unit, buffers and leakage class, on the workload and idle; savings of the release 1.1 changes
      -
      -
      -
