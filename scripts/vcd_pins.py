@@ -79,7 +79,11 @@ def main():
             if not words:
                 continue
             if words[0] == "$timescale":
-                sink.write(line if "$end" in line else line + next(source))
+                # Icarus puts the unit on a line of its own.
+                block = line
+                while "$end" not in block:
+                    block += next(source)
+                sink.write(" ".join(block.split()) + "\n")
             elif words[0] == "$scope":
                 scope.append(words[2])
             elif words[0] == "$upscope":

@@ -26,13 +26,18 @@ signoff_mw() {
     "$build/signoff/$1/report.json"
 }
 
-# Gate-level activity, then the per-instance power of it.
-activity_power() {
-  local level=$1 run=$2
+# The top's own cells on the sign-off workload: its total less four partitions.
+own_mw() {
+  python3 -c 'import sys; print(float(sys.argv[1]) - 4 * float(sys.argv[2]))' "$(signoff_mw srb_top)" "$(signoff_mw srb_partition)"
+}
+
+# Per-instance power of one level from a dump of the given scope.
+dump_power() {
+  local level=$1 run=$2 vcd=$3 scope=$4
   local dir=$out/$level/$run
-  "$root/tests/power/gate_activity.sh" --build "$build" --level "$level" --run "$run" --out "$dir"
-  python3 "$root/scripts/vcd_pins.py" --netlist "$build/$level/6_final.v" --vcd "$dir/activity.vcd" \
-    --scope "$(cat "$dir/scope.txt")" --out "$dir/pins.vcd"
+  mkdir -p "$dir"
+  python3 "$root/scripts/vcd_pins.py" --netlist "$build/$level/6_final.v" --vcd "$vcd" \
+    --scope "$scope" --out "$dir/pins.vcd"
   POWER_BUILD=$build POWER_LEVEL=$level POWER_VCD=$dir/pins.vcd POWER_SCOPE=power \
     POWER_OUT=$dir sta -no_init -no_splash -exit "$root/scripts/power_instances.tcl" > "$dir/power.log" 2>&1 || {
     grep -E 'POWER|Error' "$dir/power.log" | tail -5
@@ -40,6 +45,14 @@ activity_power() {
     exit 1
   }
   grep -E '^POWER (SPEF|UNANNOTATED)' "$dir/power.log"
+}
+
+# Gate-level activity, then the per-instance power of it.
+activity_power() {
+  local level=$1 run=$2
+  local dir=$out/$level/$run
+  "$root/tests/power/gate_activity.sh" --build "$build" --level "$level" --run "$run" --out "$dir"
+  dump_power "$level" "$run" "$dir/activity.vcd" "$(cat "$dir/scope.txt")"
 }
 
 for step in "${steps[@]}"; do
@@ -75,20 +88,23 @@ for step in "${steps[@]}"; do
       done
       ;;
     idle)
-      activity_power srb_partition idle
+      # One gate-level run of the whole chip carries both levels' nets.
+      "$root/tests/power/gate_activity.sh" --build "$build" --level srb_top --run idle --out "$out/idle"
+      dump_power srb_partition idle "$out/idle/activity.vcd" srb_power_idle_tb.dut.u_partition0
       classify --level srb_partition --table "$out/srb_partition/idle/instances.tsv" \
         --clock-pins "$out/srb_partition/idle/clock_pins.tsv" --label idle --out "$out/tables/srb_partition_idle"
-      activity_power srb_top idle
+      dump_power srb_top idle "$out/idle/activity.vcd" srb_power_idle_tb.dut
       classify --level srb_top --table "$out/srb_top/idle/instances.tsv" \
         --clock-pins "$out/srb_top/idle/clock_pins.tsv" --partition "$out/tables/srb_partition_idle.json" \
         --label idle --out "$out/tables/srb_top_idle"
       ;;
     workload)
-      # The same script on a workload run must land within 2 % of the sign-off check's total.
-      activity_power srb_partition workload
-      classify --level srb_partition --table "$out/srb_partition/workload/instances.tsv" \
-        --clock-pins "$out/srb_partition/workload/clock_pins.tsv" --label "workload, own run" \
-        --reference-mw "$(signoff_mw srb_partition)" --out "$out/tables/srb_partition_workload_own"
+      # The same script on a workload run of the top's netlist around RTL partitions must land
+      # within 2 % of the sign-off check's figure for the top's own cells.
+      activity_power srb_top workload
+      classify --level srb_top --table "$out/srb_top/workload/instances.tsv" \
+        --clock-pins "$out/srb_top/workload/clock_pins.tsv" --label "workload, own run" \
+        --own-only --reference-mw "$(own_mw)" --out "$out/tables/srb_top_workload_own"
       ;;
     *) echo "breakdown: unknown step $step"; exit 2 ;;
   esac

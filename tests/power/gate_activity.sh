@@ -9,7 +9,7 @@ level=
 run=
 out=
 cycles=
-settle=64
+settle=0
 start=
 
 while [ $# -gt 0 ]; do
@@ -51,6 +51,46 @@ fi
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 models=$out/models
 mkdir -p "$models"
+
+# IDLE RUN IN ICARUS
+# Every level is simulated from its routed netlist, so one run carries both levels' nets.
+# Icarus keeps every net of a netlist scope, which Verilator folds into the inlined cells.
+if [ "$run" = idle ]; then
+  for flavour in R L SL; do
+    model=$models/icarus_$flavour.v
+    # Registers, latches and memories start at 0, because an X that nothing overwrites
+    # in an idle run leaves its nets without activity.
+    for file in "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v; do
+      sed -E -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" -e 's/^(\s*)table\s*$/\1initial q = 1'"'"'b0;\n\1table/' "$file"
+    done > "$model"
+  done
+  partition_netlist=$build/srb_partition/6_final.v
+  top_netlist=$build/srb_top/6_final.v
+  for file in "$partition_netlist" "$top_netlist"; do
+    [ -s "$file" ] || { echo "gate_activity: no routed netlist $file"; exit 1; }
+  done
+  printf '`timescale 1ns/1ps\n' > "$models/timescale.v"
+  iverilog -g2012 -s $bench_top -o "$out/bench.vvp" \
+    -DPOWER_SCOPES="$bench_top.dut,$bench_top.dut.u_partition0" \
+    "$models"/icarus_{R,L,SL}.v "$models/timescale.v" "$root/tests/power/sram_models.v" \
+    "$partition_netlist" "$top_netlist" "$root/tests/power/window.sv" "$root/tests/power/idle_tb.sv" \
+    > "$out/build.log" 2>&1 || {
+    grep -v 'sorry: ifnone' "$out/build.log" | head -20
+    echo "gate_activity: build failed, see $out/build.log"
+    exit 1
+  }
+  vvp -n "$out/bench.vvp" +period_ns=0.952 +power_vcd="$out/activity.vcd" +power_start=$start \
+    +power_cycles=$cycles +power_settle=$settle > "$out/run.log" 2>&1 || true
+  if ! grep -qx "IDLE PASS" "$out/run.log" || [ ! -s "$out/activity.vcd" ]; then
+    grep -E 'FAIL|ERROR|error' "$out/run.log" | head -20 || true
+    echo "gate_activity: idle run failed, see $out/run.log"
+    exit 1
+  fi
+  echo "$scope" > "$out/scope.txt"
+  grep -E '^(POWER WINDOW|IDLE READY)' "$out/run.log"
+  echo "gate_activity: $out/activity.vcd, scope $scope"
+  exit 0
+fi
 
 # CELL MODELS
 # The kit ships RVT models only. The LVT and SLVT cells share their function, so the models
@@ -94,8 +134,8 @@ else
   files+=("$root/tb/srb_tb.sv" "$root/tests/power/bind_workload.sv")
 fi
 
-# The netlist and its cells' ports are traced, not the RTL around it. Nets that a flop or a
-# complex gate drives are folded into the cell models and leave no trace of their own.
+# The netlist and its cells' ports are traced, not the RTL around it. The netlist's own nets
+# are mostly named _N_, which Verilator leaves out of the trace without --trace-underscore.
 cat > "$out/trace.vlt.new" <<CONFIG
 \`verilator_config
 tracing_off -scope "$bench_top.*"
@@ -108,7 +148,7 @@ if cmp -s "$out/trace.vlt.new" "$out/trace.vlt"; then rm "$out/trace.vlt.new"; e
 if [ -x "$out/obj/bench" ] && [ -z "$(find "$out/trace.vlt" "${files[@]}" -newer "$out/obj/bench")" ]; then
   echo "gate_activity: bench up to date"
 else
-  verilator --binary --timing --trace --x-initial unique --x-assign unique -j "${THREADS:-4}" \
+  verilator --binary --timing --trace --trace-underscore --x-initial unique --x-assign unique -j "${THREADS:-4}" \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-UNOPTFLAT --timescale 1ns/1ps \
     --top-module $bench_top -Mdir "$out/obj" -o bench "$out/trace.vlt" "${files[@]}" > "$out/build.log" 2>&1 || {
     grep -E '%Error' "$out/build.log" | head -20

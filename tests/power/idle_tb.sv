@@ -87,9 +87,12 @@ module srb_power_idle_tb;
     .scan_out        (scan_out)
   );
 
+  // The ports may read ready as the registers power up, so only a ready after the release counts.
+  bit released = 0;
+
   srb_power_window u_power_window (
     .clk   (clk),
-    .ready (&ingress_ready)
+    .ready (released && &ingress_ready)
   );
 
   // RESET AS THE TESTBENCH DRIVES IT
@@ -108,6 +111,7 @@ module srb_power_idle_tb;
     presetn = 1'b1;
     rst_n = 1'b1;
     release_cycle = cycle;
+    released = 1;
     while (ingress_ready !== 4'hf) begin
       @(negedge clk);
       if (cycle - release_cycle > 1000) begin

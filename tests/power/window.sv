@@ -22,7 +22,12 @@ module srb_power_window (
     end
     start_time = $realtime;
     $dumpfile(vcd_file);
+`ifdef POWER_SCOPES
+    // Only the nets of the netlists' own scopes, so that the cell models' insides stay out.
+    $dumpvars(1, `POWER_SCOPES);
+`else
     $dumpvars(0);
+`endif
     dumping = 1;
     $display("POWER WINDOW START %0.3f ns", start_time);
     if (cycles > 0) begin
