@@ -127,37 +127,75 @@ Of the 5,220 hold cells, 3,361 (0.015 mW) reach only scan inputs.
 Idle runs
 ---------
 
-The idle bench (``tests/power/idle_tb.sv``) drives the resets as the testbench does, holds every ingress valid, egress grant and APB input low with ``scan_en`` and ``test_mode`` at 0, and dumps 4,000 ``clk`` cycles from 64 cycles after the ready edge.
-It fails if a credit, completion or egress beat appears in the window.
-The top's routed netlist ran around RTL partitions in Verilator with the kit's cell models and the SRAM models of ``tb/``.
-The ports were ready 142 cycles after ``rst_n`` rose, and the last initial credit left the partition 138 cycles after it.
+The idle bench (``tests/power/idle_tb.sv``) drives the resets as the testbench does, holds every ingress valid, egress grant and APB input low with ``scan_en`` and ``test_mode`` at 0, and dumps 4,000 ``clk`` cycles from the first edge after every ingress port is ready.
+Only a ready after the release of ``rst_n`` opens the window, because the ports can read ready as the registers power up.
+The bench fails if a credit, completion or egress beat appears in the window.
 
-The dump did not carry every pin.
-Verilator folds the outputs of flops and complex gates into the inlined cell models, so only 49 % of the top's 267,547 pins took their activity from the dump, and the power script stopped at its 5 % bar, as it must.
-With the bar lifted, OpenSTA propagates activity to the other half from the annotated pins, and the top's own cells draw the figures below.
-They are estimates, not the engine's figures from a full dump.
+The whole chip runs from its routed netlists (top and four partitions) in Icarus Verilog with the kit's cell models, and one run serves both levels.
+The dump holds every net of the top's scope and of ``u_partition0``, and the power script reads each level with the same TT Liberty, parasitics and SRAM figures as the workload tables.
+Registers, latches and SRAM words start at 0 in this run, since an X that nothing overwrites leaves its nets without activity.
+The clock is 0.952 ns with 1 ps resolution (the cell models would otherwise set 10 ps and round the half period).
+In both builds the ports were ready 145 cycles after ``rst_n`` rose and the last initial credit left the partition 140 cycles after it, as the Interface document (section Resets) gives for functional use.
+The 142 cycles of the earlier Verilator run most likely came from that simulator's run of the netlist rather than from the bench, whose reset drive is unchanged (see the self-check).
 
-==============================  ==============  ==================
-Group                           Idle (mW)       Workload (mW)
-==============================  ==============  ==================
-Clock buffers and inverters     4.370           4.534
-Register clock pins (estimate)  7.657           8.853
-Registers, data and leakage     1.756           1.333
-Combinational logic             0.008           0.642
-Repair, port and hold buffers   0.023           1.564
-Clock gates and scan wiring     0.003           0.011
-Total of the top's own cells    13.818          16.936
-==============================  ==============  ==================
+The run takes about 1 minute to compile and 4 minutes to simulate.
 
-The idle top keeps 82 % of its workload power, because the clock network and the registers' clock pins do not depend on traffic.
-The idle register data power is above the workload's because the flop outputs' activity is propagated rather than dumped, so that row is not reliable.
-The register clock pins in the idle column come from the idle run itself, so the gated ``g_egress`` registers count with their gates closed (1.425 mW of register power against 1.838 on the workload).
+Command, for each build folder::
 
-The partition's idle run and the self-check (the same script on a gate-level workload run of the partition, to be compared with 58.09 mW) were not finished.
-Verilator took over 35 minutes to compile the RTL top with four netlist partitions, and the build was stopped.
+  make power-breakdown THREADS=4 POWER_BUILD=/var/cache/srb/build POWER_OUT=build/power/new POWER_STEPS=idle
+
+The new build has no top-level TT parasitics in its hand-off yet, so its top was read with the sign-off run's extraction::
+
+  POWER_SPEF=/var/cache/srb/scratch/so/top/parasitics/TT.spef POWER_BUILD=/var/cache/srb/build POWER_LEVEL=srb_top \
+    POWER_VCD=build/power/new/srb_top/idle/pins.vcd POWER_SCOPE=power POWER_OUT=build/power/new/srb_top/idle \
+    sta -no_init -no_splash -exit scripts/power_instances.tcl
+
+The partition of the new build was read with the hand-off's TT parasitics.
+
+New build (68 new clock gates), idle
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+============================  ==================  ===========
+Group                         Partition (mW)      Top's own
+                                                  cells (mW)
+============================  ==================  ===========
+Clock buffers and inverters   0.559               1.068
+Clock gates                   0.005               0.010
+Register clock pins (est.)    0.681               0.889
+Registers, data and leakage   0.173               0.210
+Combinational logic           0.048               0.014
+Repair, port and hold buffers 0.014               0.025
+Scan wiring                   0.000               0.004
+Logic power                   1.480               2.220
+============================  ==================  ===========
+
+Pins without activity from the dump: 4.79 % of 299,117 in the partition and 3.55 % of 268,591 at the top, both under the 5 % bar.
+The partition totals 42.29 mW with its SRAMs (40.81 mW as counted), and ``u_egress`` holds 0.79 of the 0.85 mW of register power.
+The top's logic power with four partitions is 2.220 + 4 x 1.480 = 8.140 mW, against 65.79 mW on the workload for release 1.0.1.
+
+Release 1.0.1, idle
+^^^^^^^^^^^^^^^^^^^
+
+The same run on release 1.0.1 passed its bench, but the power script stopped at its bar on both levels: 5.36 % of 309,151 partition pins (13,526 without activity, 3,038 with the clock's own) and 5.36 % of 267,547 top pins.
+No idle figure of release 1.0.1 is given here.
+The estimate of the earlier Verilator run (13.82 mW for the top's own cells, with half the pins propagated) is withdrawn, because that simulation of the netlist was wrong (see the self-check).
+
+Self-check on the workload
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The self-check runs the testbench (``+test=workload``) on the top's routed netlist around RTL partitions, which Icarus cannot compile (structure patterns in the RTL, classes in the testbench package), so it runs in Verilator.
+Verilator left the netlist's ``_N_`` nets out of the dump until ``--trace-underscore`` was given, which is why only half the pins were annotated before.
+The run itself failed: ports ready 143 cycles after ``rst_n`` rose (before the 145 allowed), wrong egress data from cycle 235 and cells not delivered.
+The likely cause is the order in which Verilator evaluates the netlist's zero-delay clock tree against the RTL partitions' clock, which was not confirmed. The run cannot be trusted, and no self-check figure was obtained.
+The command was::
+
+  make power-breakdown THREADS=2 POWER_BUILD=/var/cache/srb/relbuild/REL POWER_OUT=build/power/rel POWER_STEPS=workload
 
 Checks seen to fail
 -------------------
+
+- The first whole-chip idle run opened its window at 0.952 ns, because the ports read ready before the reset, and the bench stopped with ``IDLE FAIL traffic at cycle 2 inside the window`` on both builds.
+- The same run with registers left at X stopped at the 5 % bar (5.36 % at both levels of release 1.0.1).
 
 - The power script was given a SPEF that does not exist and stopped with ``POWER FAIL no TT parasitics ...`` and exit 1.
 - The top's first idle dump traced only the netlist's nets.
@@ -196,9 +234,7 @@ They overlap where gating removes leaf buffers that a smaller tree would also re
 Not checked
 -----------
 
-- The partition's idle figures and the self-check against the sign-off check's 58.09 mW.
-- A dump that carries every pin of the top.
-  A build with module inlining turned off, so that the cells' ports stay in the trace, was started but not run to the end.
-- The enable duty of the registers to be gated, which the gating estimate assumes from the bank gates.
-- The top's ready edge at 142 cycles in the gate-level idle bench, where the testbench expects 145 or 146.
-  The bench does not stop on it, and it was not looked into.
+- Idle figures of release 1.0.1, which miss the 5 % bar by 0.36 points.
+  The 13,526 partition pins without activity were not traced to their cause, and starting the registers at 0 did not change their number.
+- The self-check against the sign-off check's 16.94 mW for the top's own cells.
+- The sign-off power tables of the new build, which had not appeared when this record was written.
