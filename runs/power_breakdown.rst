@@ -236,5 +236,6 @@ Not checked
 
 - Idle figures of release 1.0.1, which miss the 5 % bar by 0.36 points.
   The 13,526 partition pins without activity were not traced to their cause, and starting the registers at 0 did not change their number.
+  Some of them are in the dump with a value that never changes (``_066196_/Y`` holds 1 through the window), so the gap may be in how the power engine takes a constant dumped net rather than in the dump.
 - The self-check against the sign-off check's 16.94 mW for the top's own cells.
 - The sign-off power tables of the new build, which had not appeared when this record was written.
