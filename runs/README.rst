@@ -198,7 +198,7 @@ A blank field was not measured in that run.
      -
      -
      -
-     - 0a7fae1
+     - 84b6cd0
    * - ``view_check.rst``
      - both
      - timing views of SS, TT and FF against the netlists with the hand-off's parasitics; views rewritten on the existing layouts
@@ -232,6 +232,13 @@ A blank field was not measured in that run.
    * - ``driven_hold.rst``
      - both
      - hold to add at a driven pin, measured by the hand-off check on the layouts of release 1.0.1 and written into the Integration notes
+     -
+     -
+     -
+     -
+     -
+     -
+     - d6bdbb8
    * - ``power_breakdown.rst``
      - both
      - power at TT split into SRAMs, clock network, registers and logic by unit, buffers and leakage class, on the workload and idle; savings of the release 1.1 changes
@@ -251,7 +258,7 @@ A blank field was not measured in that run.
      -
      - 0, both levels
      - 22,049 (70%), 139,006 (77%)
-     - aa7d058
+     - b390a14
    * - ``power_layout.rst``
      - srb_partition
      - sign-off slack and electrical, chains stitched again by leaf cluster
@@ -261,7 +268,7 @@ A blank field was not measured in that run.
      - 0
      - 0
      -
-     - c8eca4a
+     - 2f81435
    * - ``power_layout.rst``
      - srb_top
      - sign-off slack and electrical, chains stitched again by leaf cluster
@@ -271,4 +278,4 @@ A blank field was not measured in that run.
      - 0
      - 0
      -
-     - c8eca4a
+     - 2f81435

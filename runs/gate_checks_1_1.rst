@@ -67,7 +67,7 @@ A kind with no checked cycle prints an error instead of its line, so a check tha
 Result on the gated RTL
 -----------------------
 
-The RTL of branch ``rtlgates`` at ``aa7d058`` passes all twelve runs with both checks (``make check-gates GATES_RTL=<rtlgates>/rtl``, about 75 s, almost all of it the build).
+The gated RTL of ``b390a14`` passes all twelve runs with both checks (``make check-gates``, about 75 s, almost all of it the build).
 The open shares per kind, all gates of a kind together, in percent of gate cycles:
 
 .. list-table::
@@ -236,7 +236,7 @@ Before release 1.1 these registers were clocked in every cycle, so each share is
 Seen to fail
 ------------
 
-``tests/gates/gate_faults.sh --rtl <rtlgates>/rtl --jobs 4`` copies the RTL into ``build/gate_faults/NAME/rtl``, changes one enable text, builds with one thread and runs all twelve runs, four faults at a time (10 min for 23 faults).
+``tests/gates/gate_faults.sh --jobs 4`` copies the RTL into ``build/gate_faults/NAME/rtl``, changes one enable text, builds with one thread and runs all twelve runs, four faults at a time (10 min for 23 faults).
 A fault passes the script only if the check reports the intended gate.
 The runner lets a gate run go on past a gate fault, so each run also gives the bench's own port verdict.
 
@@ -350,7 +350,7 @@ The closed head fault is missed by ``single_cell_egress``, ``workload`` and ``er
   %Error: .../tests/gates/srb_gate_new_tb.sv:108:62: Can't find definition of 'u_head_gate' in dotted
   scope/variable: 'locked.bench.dut.g_ingress__BRA__??__KET__.u_ingress_port.u_head_gate'
 
-The target therefore fails on this branch until the gated RTL is merged.
+The target therefore fails on any RTL without the new gates.
 
 What the bench alone cannot see
 -------------------------------

@@ -199,7 +199,7 @@ Both shift tests pass on the new netlists (``make check-scan``: 8 chains, ``make
 With the data register gates
 ----------------------------
 
-The RTL commit of the data register gates (``aa7d058``, rtl/ and designs/ only) was taken onto this branch, and both levels were rebuilt from synthesis with the new order.
+The RTL of the data register gates (``b390a14``) was taken, and both levels were rebuilt from synthesis with the new order.
 Sign-off ran with ``--only slack,electrical`` on both levels.
 
 .. list-table::

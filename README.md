@@ -50,7 +50,7 @@ Closed:
 - Both levels placed, clock tree, routed, ECO, GDS, abstracts and timing views at SS, TT and FF, and the hand-off (`make handoff`, read back by `make handoff-check`) with the Integration notes.
 - The timing views of both levels are written from the hand-off's parasitics, which sign-off reads too, and agree with the netlists at every port group, corner and level within +2 and -20 ps; the Integration notes give what each view contains and what the integrator adds (run record Timing views against their netlists). The top is built on the partition's new views.
 - The hand-off's constraints are one file per mode and corner and give sign-off's worst slack at SS, TT and FF in both modes, with the registers behind the clock gates timed in shift mode (run record Hand-off constraints at every corner and in shift mode).
-- Each clock gate is specified closed outside its conditions and scan shift, and `make check-gates` checks every gate's enable against the unit's work in every cycle of every test (run record Clock-gate checks). The 68 gates of release 1.1 on the ingress, spine and egress data registers are checked in the same runs, with the fault copies of the RTL in `tests/gates/gate_faults.sh` (run record Clock-gate checks for release 1.1). Until the gated RTL is in `rtl/`, `make check-gates` fails at the build; `GATES_RTL` points it at another RTL folder.
+- Each clock gate is specified closed outside its conditions and scan shift, and `make check-gates` checks every gate's enable against the unit's work in every cycle of every test (run record Clock-gate checks). The 68 gates of release 1.1 on the ingress, spine and egress data registers are checked in the same runs, with the fault copies of the RTL in `tests/gates/gate_faults.sh` (run record Clock-gate checks for release 1.1). `GATES_RTL` points `make check-gates` at another RTL folder.
 - The memory models check each memory clock edge against `clk`, which catches the count table's inverted write clock, and the ready time after a core reset in test mode is specified (141st edge) and held by the bench (run record Memory clock check and test-mode ready time).
 - `make signoff` from a clean checkout, with both levels' release runs and every project check passing.
 - Floorplan checks of both levels in CI, with seven bad copies of the top's DEF that fail it (run record Top floorplan check).
