@@ -1,7 +1,8 @@
 # Per-instance power of a routed level at TT from a gate-level activity dump.
 # Environment: POWER_BUILD, POWER_LEVEL, POWER_VCD, POWER_SCOPE, POWER_OUT, and optionally
-# POWER_SPEF and POWER_MAX_UNANNOTATED (per cent of pins, 5 by default). With POWER_CLOCKS_ONLY
-# set, no dump is read and only the register clock-pin table is written.
+# POWER_SPEF, POWER_HELD (pins the dump holds still) and POWER_MAX_UNANNOTATED (per cent of
+# pins, 5 by default). With POWER_CLOCKS_ONLY set, no dump is read and only the register
+# clock-pin table is written.
 
 proc fail {message} {
   puts "POWER FAIL $message"
@@ -99,6 +100,38 @@ if {$clocks_only} {
 # ACTIVITY
 if {![file exists $::env(POWER_VCD)]} { fail "no activity dump $::env(POWER_VCD)" }
 read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
+
+# MACRO OUTPUTS
+# The power engine carries dumped activity only from ports and register outputs, never from a
+# macro's clocked outputs (SRAM read data, the partitions' outputs at the top), so the pins they
+# feed would keep none. Outputs that the dump holds at one value are disconnected, which makes
+# their loads start points that take the dump's values. A held output has no switching power to
+# lose, and the cut pins leave the pin count.
+if {[info exists ::env(POWER_HELD)]} {
+  if {![file exists $::env(POWER_HELD)]} { fail "no list of held pins $::env(POWER_HELD)" }
+  set held [dict create]
+  set file [open $::env(POWER_HELD)]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)\t[01]$} $line -> pin]} { fail "unparsed line in $::env(POWER_HELD): $line" }
+    dict set held [string map {\\ {}} $pin] 1
+  }
+  close $file
+  set outputs 0
+  set cut 0
+  foreach inst [sta::network_leaf_instances] {
+    if {[string match *_ASAP7_75t_* [get_property $inst ref_name]]} continue
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      set net [$pin net]
+      if {$net eq "NULL"} continue
+      incr outputs
+      if {[dict exists $held [string map {\\ {}} [get_full_name $pin]]]} {
+        disconnect_pin $net $pin
+        incr cut
+      }
+    }
+  }
+  puts "POWER HELD $cut of $outputs connected macro outputs disconnected"
+}
 
 set scene [sta::cmd_scene]
 set registers {}

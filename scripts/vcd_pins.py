@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--scope", required=True, help="scope of the netlist, dot separated")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--held", help="list of the pins that hold one value through the dump")
     args = parser.parse_args()
 
     pins, cell_pins = net_pins(args.netlist)
@@ -127,17 +128,20 @@ def main():
         # A pin that a cell's port gives is not named again through its net.
         from_cells = {key[1] for key in declared if key[0] == "pin"}
         written = 0
+        pins_of = {}          # new id -> pin names
         sink.write("$scope module power $end\n")
         for key in declared:
             for pin in ([key[1]] if key[0] == "pin" else pins[key[1]]):
                 if key[0] == "net" and pin in from_cells:
                     continue
                 sink.write(f"$var wire 1 {new_ids[key]} {pin} $end\n")
+                pins_of.setdefault(new_ids[key], []).append(pin)
                 written += 1
         sink.write("$upscope $end\n$enddefinitions $end\n")
 
         # VALUE CHANGES
         last = {}
+        changed = set()
         for line in source:
             if not line.strip() or line.startswith("$"):
                 continue
@@ -153,15 +157,32 @@ def main():
                 for offset, new in bits_of[code]:
                     bit = value[offset]
                     if last.get(new) != bit:
+                        if new in last:
+                            changed.add(new)
                         last[new] = bit
                         sink.write(f"{bit}{new}\n")
             elif first in "01xXzZ":
                 code = line[1:].strip()
                 for _offset, new in bits_of.get(code, ()):
                     if last.get(new) != first:
+                        if new in last:
+                            changed.add(new)
                         last[new] = first
                         sink.write(f"{first}{new}\n")
     print(f"vcd_pins: {written} pins from {len(declared)} dumped bits, {unmatched} dumped bits not in the netlist")
+
+    # HELD PINS
+    # A bit counts as held when its first value is 0 or 1 and never changes in the window.
+    if args.held:
+        held = 0
+        with open(args.held, "w") as sink:
+            for new, names in pins_of.items():
+                if new in changed or last.get(new) not in ("0", "1"):
+                    continue
+                for pin in names:
+                    sink.write(f"{pin}\t{last[new]}\n")
+                    held += 1
+        print(f"vcd_pins: {held} pins held at one value")
 
 
 if __name__ == "__main__":

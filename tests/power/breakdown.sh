@@ -37,14 +37,14 @@ dump_power() {
   local dir=$out/$level/$run
   mkdir -p "$dir"
   python3 "$root/scripts/vcd_pins.py" --netlist "$build/$level/6_final.v" --vcd "$vcd" \
-    --scope "$scope" --out "$dir/pins.vcd"
-  POWER_BUILD=$build POWER_LEVEL=$level POWER_VCD=$dir/pins.vcd POWER_SCOPE=power \
+    --scope "$scope" --out "$dir/pins.vcd" --held "$dir/held.tsv"
+  POWER_BUILD=$build POWER_LEVEL=$level POWER_VCD=$dir/pins.vcd POWER_HELD=$dir/held.tsv POWER_SCOPE=power \
     POWER_OUT=$dir sta -no_init -no_splash -exit "$root/scripts/power_instances.tcl" > "$dir/power.log" 2>&1 || {
     grep -E 'POWER|Error' "$dir/power.log" | tail -5
     echo "breakdown: power of the $run run of $level failed, see $dir/power.log"
     exit 1
   }
-  grep -E '^POWER (SPEF|UNANNOTATED)' "$dir/power.log"
+  grep -E '^POWER (SPEF|HELD|UNANNOTATED)' "$dir/power.log"
 }
 
 # Gate-level activity, then the per-instance power of it.
