@@ -138,47 +138,97 @@ The clock is 0.952 ns with 1 ps resolution (the cell models would otherwise set 
 In both builds the ports were ready 145 cycles after ``rst_n`` rose and the last initial credit left the partition 140 cycles after it, as the Interface document (section Resets) gives for functional use.
 The 142 cycles of the earlier Verilator run most likely came from that simulator's run of the netlist rather than from the bench, whose reset drive is unchanged (see the self-check).
 
-The run takes about 1 minute to compile and 4 minutes to simulate.
+The power engine passes activity on only from ports and register outputs.
+It never starts at a macro's clocked outputs, so the SRAMs' read data (and the partitions' outputs at the top) and every pin that only they reach were left without activity, although the dump holds them.
+The conversion script therefore lists the pins that hold one value through the window, and the power script disconnects every macro output in that list before it computes the power.
+Their loads then become start points and take the dump's values.
+A held output switches no charge, so no power is lost with it, and the cut pins leave the pin count.
+A macro output that changes in the window stays connected and counts as without activity.
+The pins still without activity from the dump are those of the free-running clock network, which the engine drives with its own clock activity.
 
-Command, for each build folder::
+The run takes about 1 minute to compile and 4 minutes to simulate, and each level about 3 minutes in the power script.
 
-  make power-breakdown THREADS=4 POWER_BUILD=/var/cache/srb/build POWER_OUT=build/power/new POWER_STEPS=idle
+Commands, for each build folder::
 
-The new build has no top-level TT parasitics in its hand-off yet, so its top was read with the sign-off run's extraction::
+  make power-breakdown THREADS=3 POWER_BUILD=/var/cache/srb/relbuild/REL POWER_OUT=build/power/rel POWER_STEPS=idle
+  make power-breakdown THREADS=3 POWER_BUILD=/var/cache/srb/build POWER_OUT=build/power/new POWER_STEPS=idle
 
-  POWER_SPEF=/var/cache/srb/scratch/so/top/parasitics/TT.spef POWER_BUILD=/var/cache/srb/build POWER_LEVEL=srb_top \
-    POWER_VCD=build/power/new/srb_top/idle/pins.vcd POWER_SCOPE=power POWER_OUT=build/power/new/srb_top/idle \
-    sta -no_init -no_splash -exit scripts/power_instances.tcl
-
-The partition of the new build was read with the hand-off's TT parasitics.
+Both levels of both builds were read with the sign-off runs' own TT extraction.
+For the new build it appeared during these runs, and its top extraction differs from the one the earlier run of this record had read.
 
 New build (68 new clock gates), idle
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-============================  ==================  ===========
+============================= ==================  ===========
 Group                         Partition (mW)      Top's own
                                                   cells (mW)
-============================  ==================  ===========
-Clock buffers and inverters   0.559               1.068
+============================= ==================  ===========
+Clock buffers and inverters   0.559               1.074
 Clock gates                   0.005               0.010
-Register clock pins (est.)    0.681               0.889
-Registers, data and leakage   0.173               0.210
-Combinational logic           0.048               0.014
+Register clock pins (est.)    0.681               0.888
+Registers, data and leakage   0.173               0.209
+Combinational logic           0.049               0.014
 Repair, port and hold buffers 0.014               0.025
-Scan wiring                   0.000               0.004
-Logic power                   1.480               2.220
-============================  ==================  ===========
+Scan wiring                   0.001               0.004
+Logic power                   1.481               2.224
+============================= ==================  ===========
 
-Pins without activity from the dump: 4.79 % of 299,117 in the partition and 3.55 % of 268,591 at the top, both under the 5 % bar.
+Pins without activity from the dump: 0.27 % of 298,029 in the partition and 0.57 % of 267,464 at the top.
+At the top, 13 partition outputs change in the window and stay connected, which leaves 98 pins without activity besides the 1,433 of the clock network.
 The partition totals 42.29 mW with its SRAMs (40.81 mW as counted), and ``u_egress`` holds 0.79 of the 0.85 mW of register power.
-The top's logic power with four partitions is 2.220 + 4 x 1.480 = 8.140 mW, against 65.79 mW on the workload for release 1.0.1.
+The top's logic power with four partitions is 2.224 + 4 x 1.481 = 8.150 mW, against 34.51 mW idle and 65.79 mW on the workload for release 1.0.1.
+
+The cut macro outputs change the new build's figures only where pins gained the dump's activity.
+We compared the per-instance tables of the same dump before and after, with the top read from the earlier extraction in both cases.
+Every instance whose power changed has a pin that gained activity, and internal and switching power are unchanged to 1e-6 mW:
+
+===========================  ===========  ===========  ===========  ===========
+Figure                       Partition,   Partition,   Top,         Top,
+                             before       after        before       after
+===========================  ===========  ===========  ===========  ===========
+Pins counted                 299,117      298,029      268,591      267,464
+Pins without activity        4.79 %       0.27 %       3.55 %       0.57 %
+Instances whose power moved               2,231                     3,165
+Leakage, all cells (mW)      1.2351       1.2368       0.05329      0.05330
+Logic power (mW)             1.4798       1.4814       2.2207       2.2207
+===========================  ===========  ===========  ===========  ===========
+
+The top's own cells come to 2.224 mW with the sign-off extraction of the new build, against 2.221 mW with the earlier one.
 
 Release 1.0.1, idle
 ^^^^^^^^^^^^^^^^^^^
 
-The same run on release 1.0.1 passed its bench, but the power script stopped at its bar on both levels: 5.36 % of 309,151 partition pins (13,526 without activity, 3,038 with the clock's own) and 5.36 % of 267,547 top pins.
-No idle figure of release 1.0.1 is given here.
+============================= ==================  ===========
+Group                         Partition (mW)      Top's own
+                                                  cells (mW)
+============================= ==================  ===========
+Clock buffers and inverters   1.567               4.370
+Clock gates                   0.001               0.001
+Register clock pins (est.)    2.931               7.657
+Registers, data and leakage   0.675               1.507
+Combinational logic           0.049               0.009
+Repair, port and hold buffers 0.011               0.023
+Scan wiring                   0.000               0.002
+Logic power                   5.234               13.570
+============================= ==================  ===========
+
+Pins without activity from the dump: 0.99 % of 308,063 in the partition and 3.07 % of 266,407 at the top, all of them on the free-running clock network (3,038 and 8,179 pins).
+The partition totals 46.05 mW with its SRAMs (40.81 mW as counted).
+The top's logic power with four partitions is 13.570 + 4 x 5.234 = 34.506 mW, against 65.79 mW on the workload.
+Idle, release 1.0.1 thus draws 43 % of its partition logic power and 80 % of its top's own power on the workload, almost all of it in the clock tree and the registers' clock pins.
+
+Before the macro outputs were cut, the power script stopped at its bar on both levels of release 1.0.1: 5.36 % of 309,151 partition pins (13,526 without activity and 3,038 with the clock's own) and 5.36 % of 267,547 top pins.
+The same script now gives every one of those 13,526 partition pins the dump's activity.
 The estimate of the earlier Verilator run (13.82 mW for the top's own cells, with half the pins propagated) is withdrawn, because that simulation of the netlist was wrong (see the self-check).
+
+Estimates
+^^^^^^^^^
+
+Two kinds of idle figure are estimates.
+The register clock-pin share is the estimate described under Method.
+The top's logic power with four partitions, and the partitions' row of the top's table, count every partition with the figures of ``u_partition0``, the only partition in the dump.
+The bench holds the four partitions' inputs alike, but the other three were not measured.
+Every other idle figure is the power script's own result from the dump.
 
 Self-check on the workload
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -196,6 +246,8 @@ Checks seen to fail
 
 - The first whole-chip idle run opened its window at 0.952 ns, because the ports read ready before the reset, and the bench stopped with ``IDLE FAIL traffic at cycle 2 inside the window`` on both builds.
 - The same run with registers left at X stopped at the 5 % bar (5.36 % at both levels of release 1.0.1).
+- The power script was given a list of held pins with a line separated by a space instead of a tab.
+  It stopped with ``POWER FAIL unparsed line in .../held_bad.tsv`` and exit 1.
 
 - The power script was given a SPEF that does not exist and stopped with ``POWER FAIL no TT parasitics ...`` and exit 1.
 - The top's first idle dump traced only the netlist's nets.
@@ -234,8 +286,7 @@ They overlap where gating removes leaf buffers that a smaller tree would also re
 Not checked
 -----------
 
-- Idle figures of release 1.0.1, which miss the 5 % bar by 0.36 points.
-  The 13,526 partition pins without activity were not traced to their cause, and starting the registers at 0 did not change their number.
-  Some of them are in the dump with a value that never changes (``_066196_/Y`` holds 1 through the window), so the gap may be in how the power engine takes a constant dumped net rather than in the dump.
+- The idle power of the three partitions that are not in the dump.
+- The activity of the free-running clock network, which the engine sets from the clock period rather than from the dump.
 - The self-check against the sign-off check's 16.94 mW for the top's own cells.
 - The sign-off power tables of the new build, which had not appeared when this record was written.
