@@ -1,5 +1,5 @@
-Power breakdown of release 1.0.1
-================================
+Power breakdown
+===============
 
 Release 1.0.1 (commit ``d6bdbb8``, clean-checkout ``make signoff`` build) signs off at 58.09 mW for the partition and 249.31 mW for the top, at TT on the workload test.
 The SRAMs take 45.88 mW of each partition as the sign-off power check counts them, so the logic power is 12.21 mW in a partition and 65.79 mW at the top, of which 16.94 mW are the top's own cells.
@@ -124,6 +124,164 @@ Logic that feeds the partitions' inputs directly draws 0.056 mW and logic that f
 Cell leakage is 0.038 mW (SLVT 0.022, RVT 0.009, LVT 0.007).
 Of the 5,220 hold cells, 3,361 (0.015 mW) reach only scan inputs.
 
+Release 1.1 on the workload
+---------------------------
+
+These tables classify the sign-off power check's tables of release 1.1's layout (the whole ``--record`` runs of both levels on a build of the flow of commit ``c2be40e``, whose DEF files the release run rebuilt byte for byte), by the same command::
+
+  make power-breakdown THREADS=2 POWER_BUILD=build POWER_OUT=build/power/new11 POWER_STEPS="clocks signoff"
+
+The totals match the check's figures (54.737 and 226.303 mW).
+A partition's logic power falls from 12.214 to 8.856 mW, the top's own cells from 16.936 to 7.354 mW, and the top's logic power with four partitions from 65.794 to 42.777 mW.
+The register clock pins and the clock tree take most of the fall, as the data register gates stay closed in more than four cycles out of five on the workload (run record Clock-gate checks for release 1.1).
+The top's hold cells rise from 0.056 to 0.222 mW (run record Power recovery in the layout).
+
+Partition:
+
+===================  ===============================  =====  ======  =====
+Group                Detail                           Cells  mW      %    
+===================  ===============================  =====  ======  =====
+SRAMs                fakeram_256x128                  8      38.100  69.6 
+SRAMs                fakeregfile_128x64               1      7.781   14.2 
+clock network        clock buffers and inverters      451    1.745   3.2  
+clock network        clock gates                      15     0.008   0.0  
+clock network        register clock pins (estimate)   12102  3.841   7.0  
+registers            data, output and leakage         12102  0.361   0.7  
+combinational logic                                   48670  1.747   3.2  
+hold cells           hold*                            3491   0.201   0.4  
+scan wiring          scan-only buffers                71     0.004   0.0  
+scan wiring          scan_en buffer tree              550    0.000   0.0  
+port buffers         input*, output*                  554    0.078   0.1  
+repair buffers       load_slew*                       12     0.003   0.0  
+repair buffers       rebuffer*                        3316   0.803   1.5  
+repair buffers       remap*                           981    0.066   0.1  
+total                                                        54.737  100.0
+logic power          total less the SRAMs as counted         8.856   16.2 
+===================  ===============================  =====  ======  =====
+
+================================  =====
+Register unit                     mW   
+================================  =====
+gen_bank[*]                       3.030
+u_egress                          0.856
+srb_partition (beat_data)         0.133
+srb_partition (input_data)        0.110
+u_count_table                     0.032
+gen_credit[*]                     0.010
+srb_partition (input_header)      0.005
+srb_partition (beat_header)       0.005
+srb_partition (initial_credits)   0.005
+srb_partition (credit_return)     0.004
+srb_partition (event_error)       0.003
+srb_partition (select_port_pin)   0.003
+srb_partition (reset_pin)         0.001
+srb_partition (select_valid_pin)  0.001
+srb_partition (input_valid)       0.001
+srb_partition (beat_valid)        0.001
+================================  =====
+
+================================  =====
+Logic unit (cone)                 mW   
+================================  =====
+gen_bank[*]                       1.623
+u_egress                          0.102
+srb_partition (beat_data)         0.009
+output ports                      0.005
+u_count_table                     0.004
+srb_partition (credit_return)     0.002
+gen_credit[*]                     0.002
+srb_partition (event_error)       0.001
+srb_partition (beat_header)       0.000
+srb_partition (select_valid_pin)  0.000
+u_beat_gate                       0.000
+srb_partition (beat_valid)        0.000
+srb_partition (input_valid)       0.000
+srb_partition (initial_credits)   0.000
+================================  =====
+
+=============  =====
+Leakage class  mW   
+=============  =====
+LVT            0.011
+RVT            0.008
+SLVT           0.043
+SRAM macros    1.160
+=============  =====
+
+Hold cells that reach scan inputs only: 322, 0.006 mW.
+Total 54.737 mW against 54.737 mW: -0.00 % (within 2.0 %).
+
+Top:
+
+===================  ===============================  =====  =======  =====
+Group                Detail                           Cells  mW       %    
+===================  ===============================  =====  =======  =====
+partitions           srb_partition                    4      218.949  96.8 
+clock network        clock buffers and inverters      982    1.799    0.8  
+clock network        clock gates                      28     0.016    0.0  
+clock network        register clock pins (estimate)   16177  2.809    1.2  
+registers            data, output and leakage         16177  0.328    0.1  
+combinational logic                                   26955  0.618    0.3  
+hold cells           hold*                            9085   0.222    0.1  
+scan wiring          scan-only buffers                173    0.009    0.0  
+scan wiring          scan_en buffer tree              1079   0.004    0.0  
+port buffers         input*, output*                  2055   0.170    0.1  
+repair buffers       load_slew*                       7718   0.800    0.4  
+repair buffers       rebuffer*                        5708   0.579    0.3  
+repair buffers       remap*                           117    0.002    0.0  
+total                                                        226.303  100.0
+logic power          total less the SRAMs as counted         42.777   18.9 
+===================  ===============================  =====  =======  =====
+
+==============  =====
+Register unit   mW   
+==============  =====
+g_station[*]    0.602
+u_ingress_xbar  0.584
+g_egress[*]     0.564
+g_ingress[*]    0.542
+u_regs          0.418
+u_response_wr   0.188
+u_egress_xbar   0.186
+u_command_wr    0.023
+u_command_rd    0.019
+u_apb_bridge    0.006
+u_reset_core    0.004
+u_response_rd   0.002
+u_reset_apb     0.000
+==============  =====
+
+=====================  =====
+Logic unit (cone)      mW   
+=====================  =====
+u_ingress_xbar         0.261
+g_egress[*]            0.115
+g_station[*]           0.088
+g_ingress[*]           0.068
+u_partition[*] inputs  0.064
+output ports           0.012
+u_egress_xbar          0.007
+u_regs                 0.001
+u_apb_bridge           0.001
+u_response_wr          0.000
+u_command_wr           0.000
+u_command_rd           0.000
+u_response_rd          0.000
+u_reset_core           0.000
+u_reset_apb            0.000
+=====================  =====
+
+=============  =====
+Leakage class  mW   
+=============  =====
+LVT            0.008
+RVT            0.009
+SLVT           0.030
+=============  =====
+
+Hold cells that reach scan inputs only: 1423, 0.009 mW.
+Total 226.303 mW against 226.303 mW: +0.00 % (within 2.0 %).
+
 Idle runs
 ---------
 
@@ -179,7 +337,7 @@ The partition totals 42.29 mW with its SRAMs (40.81 mW as counted), and ``u_egre
 The top's logic power with four partitions is 2.224 + 4 x 1.481 = 8.150 mW, against 34.51 mW idle and 65.79 mW on the workload for release 1.0.1.
 
 The cut macro outputs change the new build's figures only where pins gained the dump's activity.
-We compared the per-instance tables of the same dump before and after, with the top read from the earlier extraction in both cases.
+The per-instance tables of the same dump were compared before and after, with the top read from the earlier extraction in both cases.
 Every instance whose power changed has a pin that gained activity, and internal and switching power are unchanged to 1e-6 mW:
 
 ===========================  ===========  ===========  ===========  ===========

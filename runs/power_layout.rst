@@ -370,3 +370,14 @@ The next steps are a target per group (capture groups of the ingress inputs one 
 
 The clock network itself draws far less than in release 1.0.1, because most of it sits behind the gates (run record Power breakdown).
 The tree has more buffers and levels than before, so the aim of a smaller tree is not met at the top.
+
+The top's port-register clock report
+------------------------------------
+
+The first release run of the gated design failed its ``top-clocks`` part: ``scripts/top_clock_report.tcl`` counted the clock pins of every cell that a data port reaches, and the head and skid gates of the ingress ports take ``ingressN_valid`` on their enables.
+Their clock pins sit ahead of the gated trees, so the input group reached down to 345.6 ps against a mean of 519.3 ps at SS (173.8 ps off, window 47.6 ps)::
+
+  clk    SS       inputs      2260     345.6     519.3     530.6     173.8      47.6
+
+A gate captures no port data, and its enable is timed by the gating check at the gate's own clock pin, so the report now leaves clock gates out of both groups.
+On the same layout the input group then lies within 15.1 ps at SS and 8.8 ps at FF (2,252 pins), and with ``CLOCK_WINDOW_PS=10`` the report still fails (``3 port register groups lie outside their window``, exit 1).

@@ -35,10 +35,12 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Clock gates are left out: a gate's enable from a port is timed as a gating check at the gate's own
+# early clock pin, and the gate launches and captures no port data.
 proc clock_pins {cells} {
   set found [dict create]
   foreach cell $cells {
-    if {[get_property $cell is_macro]} {
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
       continue
     }
     foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
