@@ -179,6 +179,16 @@ A blank field was not measured in that run.
      - 0, both levels pass
      -
      - d6bdbb8
+   * - ``closure.rst``
+     - both
+     - release 1.1: data register gates, scan order on the built tree, the gates' own tree at the top; release runs of both, every project check with lockstep and the hand-off's read-back
+     - partition +32.0, top +134.5 (sign-off), flat +20.4
+     - 0
+     - partition +11.7, top +16.0 (sign-off), flat +12.2, one-hop 50.9
+     -
+     - 0, both levels pass
+     -
+     - a170ab5
    * - ``gate_checks.rst``
      - both
      - clock-gate check of every test; bench, coverage and mutants of both levels

@@ -205,6 +205,74 @@ At the top, runs of the checks slack, placement, routing, size and bench with ``
 A first power run without the partition's own run beside it counted each partition only from its Liberty (16.94 mW for the whole top) and was run again with the partition's run in place (249.31 mW).
 The top's timed endpoints, exceptions and excepted endpoints come from the constraint audit of a whole run and stay from the whole run of the build of ``cb781e1``.
 
+Release 1.1, commit a170ab5
+---------------------------
+
+Release 1.1 adds the data register gates, the scan order on the built clock tree and the gates' own tree at the top.
+``runs/signoff.csv`` was renewed first, in runs of its own, because sign-off refuses ``--record`` together with ``--release`` (a first release attempt on ``121704f`` stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``).
+A whole run of each level with ``--record`` on the build of the flow of ``c2be40e`` wrote every figure: SIGNOFF PASS for ``srb_partition`` (28 checks) and ``srb_top`` (29 checks).
+No figure in the record comes from an older build.
+
+A second release attempt on ``3a5eca7`` failed its ``top-clocks`` part, because the project's port-register clock report counted the ingress gates' clock pins as port registers (run record Power recovery in the layout, section The top's port-register clock report).
+That run was stopped, and the report now leaves clock gates out.
+The run on ``a170ab5`` (``SIGNOFF_ARGS=--release``) then passed every part in 69 minutes::
+
+  build-partition      PASS     161 s
+  build-top            PASS     180 s
+  gates                PASS      65 s
+  lockstep             PASS      65 s
+  handoff              PASS     295 s
+  signoff-partition    PASS     735 s  SIGNOFF PASS srb_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  handoff-check        PASS     950 s
+  signoff-top          PASS    3250 s  SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  ir-sum               PASS      12 s
+  make signoff: 18 of 18 parts passed in 69 minutes
+  MAKE SIGNOFF PASS
+
+The other nine parts (partition clocks and scan shift, both floorplan checks, the top's scan shift, flat timing, clocks, bus delays, SLVT share, four-state reset) passed in 1 to 35 s each.
+
+Its layouts are the record runs' DEF files byte for byte, so the record check compared the release with its own figures.
+
+From the top's report::
+
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... synth_cells=43258 ... cell_area_um2=11218 wire_length_um=8.7654e+05 power_mw=226.3 period_ns=0.952 setup_slack_ns=0.13452 hold_slack_ns=0.01603 ...
+  SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``srb_partition``
+     - ``srb_top``
+   * - setup slack at SS, func (ps)
+     - +32.0
+     - +134.5
+   * - hold slack at FF, func (ps)
+     - +11.7
+     - +16.0
+   * - setup slack at SS, shift (ps)
+     - +8,774
+     - +5,334
+   * - port-register skew (ps)
+     - 14.9
+     - 21.0 (``clk``), 0.7 (``pclk``)
+   * - worst clock slew at TT (ps)
+     - 31.6
+     - 27.1
+   * - static drop on ``VDD`` (%)
+     - 0.21
+     - 1.58, summed 1.72
+   * - power on the workload at TT (mW)
+     - 54.74
+     - 226.30
+   * - mutants, all and control
+     - 27 of 30, 16 of 20
+     - 30 of 30, 17 of 20
+   * - lines and branches covered (%)
+     - 99.5, 99.5
+     - 98.9, 98.7
+
 Review findings
 ---------------
 
