@@ -35,7 +35,8 @@ fi
 mkdir -p "$build_dir"
 
 # The standard-cell clock gate is modelled here because the kit ships it only as a
-# gate-level model with a UDP latch. The reset bypass gate comes along with it.
+# gate-level model with a UDP latch. The reset bypass gate and the revision's tie cells come
+# along with it.
 cat > "$build_dir/icg_model.sv" <<'MODEL'
 module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
   logic enable_latch;
@@ -47,6 +48,14 @@ endmodule
 
 module AND2x2_ASAP7_75t_R (output logic Y, input logic A, input logic B);
   assign Y = A & B;
+endmodule
+
+module TIEHIx1_ASAP7_75t_R (output logic H);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_R (output logic L);
+  assign L = 1'b0;
 endmodule
 MODEL
 

@@ -41,6 +41,13 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $::env(DESIGN_NAME) {*}$boxes {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Tie cells written in the RTL are revision bits. Each pair keeps both cells, the one with the
+# open output too, so that a later revision can move the bit's wire in metal alone.
+set ties [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*"]
+if {[llength $ties] > 0} {
+  set_dont_touch $ties
+}
+
 synthesize
 write_netlist -flat $::env(SYNTH_NETLIST)
 
