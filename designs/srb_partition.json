@@ -39,6 +39,7 @@
       "rtl/srb_ingress_xbar.sv",
       "rtl/srb_regs.sv",
       "rtl/srb_reset_sync.sv",
+      "rtl/srb_revision.sv",
       "rtl/srb_station.sv",
       "rtl/srb_sync.sv",
       "rtl/srb_top.sv",

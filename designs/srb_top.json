@@ -20,6 +20,7 @@
     "rtl/srb_partition.sv",
     "rtl/srb_regs.sv",
     "rtl/srb_reset_sync.sv",
+    "rtl/srb_revision.sv",
     "rtl/srb_sram_128x64.sv",
     "rtl/srb_sram_256x128.sv",
     "rtl/srb_station.sv",

@@ -254,7 +254,7 @@ The registers live in the core clock domain, so every access crosses twice and t
      - ``ID``
      - read
      - 0x53524201
-     - block identifier
+     - bits [31:8] 0x535242 (``SRB``), bits [7:0] the revision, set in metal
    * - 0x004
      - ``CONFIG``
      - read
@@ -288,6 +288,8 @@ The registers live in the core clock domain, so every access crosses twice and t
 
 The counters are 32 bits wide and saturate at 0xFFFFFFFF.
 A write to a counter sets it to the number of its events in that same cycle, so no event is lost.
+The revision in ``ID`` is 1 in release 1.2.
+It comes from tie cells rather than from a register, so it reads the same in and out of reset.
 A write to ``ID`` or ``CONFIG`` changes nothing and ends with ``apb_pslverr`` high.
 A read or a write at any other address ends with ``apb_pslverr`` high and read data 0.
 Accesses are carried out one at a time, in the order in which they end.

@@ -79,6 +79,8 @@ Top units, in data-flow order:
      - The registers on ``clk``, and the counters fed by the partitions' event pulses.
    * - ``srb_reset_sync``, ``srb_sync``, ``srb_clock_gate``
      - Wrappers around the reset synchronizer, the data synchronizer and the kit's ICG.
+   * - ``srb_revision``
+     - The revision in ``ID[7:0]``, from eight pairs of kit tie cells.
 
 Partition units:
 
@@ -320,6 +322,15 @@ While its FIFO halves are in reset, ``srb_regs`` discards any command in progres
 
 The reset synchronizers are not scanned.
 No port accepts a transfer while the logic behind it is in reset, and a grant then gets no beat.
+
+Revision
+--------
+
+Bits [7:0] of ``ID`` come from ``srb_revision``, which holds a TIEHI and a TIELO cell for every bit, placed side by side.
+Each bit is wired to one cell of its pair, and the other cell's output is left open.
+A new revision therefore moves only the bit's wire from one cell to its neighbour, which changes metal and leaves every cell and mask below it as it was.
+Synthesis and the layout keep all sixteen cells under dont_touch, and the layout places the pairs in one row next to the register file, FIRM, so that no later stage moves them.
+In the RTL the revision is the ``REVISION`` value of ``srb_revision``, so a change there is the same change of connections.
 
 Scan
 ----

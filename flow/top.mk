@@ -158,7 +158,7 @@ $(TOP)/2_2_scan.odb: $(TOP)/2_2_scan.sha1
 	$(PNR) flow/top/scan.tcl
 
 # PLACEMENT
-$(TOP)/3_place.sha1: $(TOP)/2_2_scan.odb flow/top/place.tcl $(TOP_STAGE_COMMON)
+$(TOP)/3_place.sha1: $(TOP)/2_2_scan.odb flow/top/place.tcl flow/top/revision.tcl $(TOP_STAGE_COMMON)
 $(TOP)/3_place.odb: $(TOP)/3_place.sha1
 	$(PNR) flow/top/place.tcl
 

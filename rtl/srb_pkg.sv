@@ -88,6 +88,6 @@ package srb_pkg;
   localparam logic [11:0] REG_ERR_MISMATCH   = 12'h014;
   localparam logic [11:0] REG_ERR_RANGE      = 12'h018;
   localparam logic [11:0] REG_CELLS_DONE     = 12'h020;
-  localparam logic [31:0] ID_VALUE           = 32'h5352_4201;
+  localparam logic [23:0] ID_NAME            = 24'h53_5242;   // "SRB", above the revision
 
 endpackage

@@ -33,6 +33,7 @@ module srb_regs (
   logic [9:0] held_address;
   logic [31:0] held_data;
   logic execute;
+  logic [7:0] revision;
   logic [31:0] scratch;
   logic [31:0] counter [COUNTERS];
   logic [3:0] counter_events [COUNTERS];
@@ -97,6 +98,11 @@ module srb_regs (
   // A command caught by a crossing reset is dropped before it reaches a register.
   assign execute = held && response_ready && !crossing_stop;
 
+  // REVISION
+  srb_revision u_revision (
+    .revision (revision)
+  );
+
   // DECODE AND READ
   assign counter_events[0] = event_count_zero;
   assign counter_events[1] = event_mismatch;
@@ -109,7 +115,7 @@ module srb_regs (
     counter_hit = '0;
     case (held_address)
       REG_ID[11:2]: begin
-        read_data = ID_VALUE;
+        read_data = {ID_NAME, revision};
         error = held_write;
       end
       REG_CONFIG[11:2]: begin

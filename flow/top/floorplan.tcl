@@ -5,6 +5,11 @@ link_design srb_top
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 
+# REVISION CELLS
+# The revision's tie pairs are kept as synthesized, open outputs included, so that a later
+# revision moves only a wire. No repair or clean-up may remove, resize or buffer them.
+set_dont_touch [get_cells {u_regs.u_revision.*}]
+
 # DIE AND ROWS
 set die_width 460.0
 set die_height 394.0

@@ -45,6 +45,7 @@ global_placement -timing_driven -density 0.6
 foreach cap $caps {
   odb::dbBlockage_destroy $cap
 }
+source [file dirname [info script]]/revision.tcl
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -212,8 +212,9 @@ close $report
 close $listing
 
 # UNLOADED TIE CELLS
+# The revision's pairs are dont_touch and stay, open outputs included.
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} {
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set output_net ""
