@@ -57,7 +57,7 @@ $(PARTITION)/2_2_scan.odb: $(PARTITION)/2_2_scan.sha1
 	$(PNR) flow/partition/scan.tcl
 
 # PLACEMENT
-$(PARTITION)/3_place.sha1: $(PARTITION)/2_2_scan.odb flow/partition/place.tcl $(STAGE_COMMON)
+$(PARTITION)/3_place.sha1: $(PARTITION)/2_2_scan.odb flow/partition/place.tcl scripts/spares.tcl $(STAGE_COMMON)
 $(PARTITION)/3_place.odb: $(PARTITION)/3_place.sha1
 	$(PNR) flow/partition/place.tcl
 

@@ -37,6 +37,16 @@ export TABLE_STRAP_PITCH = 1.08
 export PLACE_DENSITY = 0.70
 export PLACE_UTIL_MAX = 75
 
+# SPARE CELLS
+# MASTER:COUNT of one group, in the threshold flavor below. Units that take extra groups are
+# PATTERN:GROUPS by instance name. The reach bar is derived in the plan's section on spare cells.
+export SPARE_MIX = NAND2x1:2 NOR2x1:2 INVx1:3 AOI22x1:2 OAI22x1:1 XOR2x1:1 BUFx2:1 HB1xp67:1 SDFHx1:1 TIEHIx1:1 TIELOx1:1
+export SPARE_FLAVOR = R
+export SPARE_PITCH = 30
+export SPARE_CLOCK = clk
+export SPARE_UNITS = u_count_table*:2 gen_bank*u_queue*:4
+export SPARE_REACH = 24
+
 # CLOCK TREE AND REPAIR
 export CTS_BUFFER_SIZES = 4 8 12
 export CTS_FLAVOR = L

@@ -8,6 +8,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# SPARE CELLS
+# The settings are read from SPARE_MIX, _FLAVOR, _PITCH, _CLOCK and _UNITS.
+set spare_settings SPARE
+set spare_report $build/3_place_spares.rpt
+source [file join [file dirname [info script]] .. .. scripts spares.tcl]
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports
