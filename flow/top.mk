@@ -44,6 +44,16 @@ TOP_SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 TOP_CROWDED_REGIONS = 0,142,70,177 0,217,70,252 40,177,70,217
 TOP_CROWDED_DENSITY = 35
 
+# SPARE CELLS
+# As in the partition's config. The APB side (registers, bridge and both FIFOs) and the crossbars'
+# arbitration take extra groups.
+TOP_SPARE_MIX = NAND2x1:2 NOR2x1:1 INVx1:2 AOI22x1:1 OAI22x1:2 XOR2x1:1 BUFx2:2 HB1xp67:1 SDFHx1:1 TIEHIx1:1 TIELOx1:1
+TOP_SPARE_FLAVOR = R
+TOP_SPARE_PITCH = 40
+TOP_SPARE_CLOCK = clk
+TOP_SPARE_UNITS = u_regs*:3 u_apb_bridge*:1 u_command_*:1 u_response_*:1 u_ingress_xbar*:3 u_egress_xbar*:2
+TOP_SPARE_REACH = 30
+
 # CLOCK TREE
 # The trunk joins the spine axis just east of the keep-out and meets both partition columns from
 # the spine's center, so that the west and east taps see the same wire.
@@ -112,6 +122,11 @@ $(TOP)/%: export TOP_ECO_ROUNDS := $(TOP_ECO_ROUNDS)
 $(TOP)/%: export TOP_ECO_SETUP_MARGIN := $(TOP_ECO_SETUP_MARGIN)
 $(TOP)/%: export TOP_ECO_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
 $(TOP)/%: export TOP_FILL_CELLS := $(TOP_FILL_CELLS)
+$(TOP)/%: export TOP_SPARE_MIX := $(TOP_SPARE_MIX)
+$(TOP)/%: export TOP_SPARE_FLAVOR := $(TOP_SPARE_FLAVOR)
+$(TOP)/%: export TOP_SPARE_PITCH := $(TOP_SPARE_PITCH)
+$(TOP)/%: export TOP_SPARE_CLOCK := $(TOP_SPARE_CLOCK)
+$(TOP)/%: export TOP_SPARE_UNITS := $(TOP_SPARE_UNITS)
 
 .PHONY: top-synth top-floorplan top-scan top-place top-stitch top-cts top-groute top-route top-eco top-final \
 	top-gds top-views top-abstract top-early top-flat-timing top-check-scan top-bus-delays top-clock-report \
@@ -123,7 +138,8 @@ TOP_STAMP_VARS = TOP_DONT_USE TOP_HOLD_CELLS TOP_SCAN_FLOP_MAP TOP_SCAN_EXCLUDE 
 	TOP_CROWDED_DENSITY TOP_SPINE_AXIS TOP_SPINE_TOP TOP_CLOCK_TRUNK_X TOP_CLOCK_TAPS TOP_CLOCK_BUFFER \
 	TOP_CLOCK_DELAY_BUFFER TOP_CTS_BUFFER_SIZES TOP_CTS_MAX_SKEW TOP_SETUP_MARGIN TOP_HOLD_MARGIN \
 	TOP_ONE_HOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_DROUTE_END_ITER TOP_DROUTE_TIME_LIMIT TOP_ECO_ROUNDS \
-	TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_FILL_CELLS THREADS
+	TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_FILL_CELLS TOP_SPARE_MIX TOP_SPARE_FLAVOR TOP_SPARE_PITCH \
+	TOP_SPARE_CLOCK TOP_SPARE_UNITS THREADS
 
 $(TOP)/%.sha1: FORCE
 	@mkdir -p $(@D)
@@ -158,7 +174,7 @@ $(TOP)/2_2_scan.odb: $(TOP)/2_2_scan.sha1
 	$(PNR) flow/top/scan.tcl
 
 # PLACEMENT
-$(TOP)/3_place.sha1: $(TOP)/2_2_scan.odb flow/top/place.tcl flow/top/revision.tcl $(TOP_STAGE_COMMON)
+$(TOP)/3_place.sha1: $(TOP)/2_2_scan.odb flow/top/place.tcl flow/top/revision.tcl scripts/spares.tcl $(TOP_STAGE_COMMON)
 $(TOP)/3_place.odb: $(TOP)/3_place.sha1
 	$(PNR) flow/top/place.tcl
 

@@ -47,6 +47,12 @@ foreach cap $caps {
 }
 source [file dirname [info script]]/revision.tcl
 
+# SPARE CELLS
+# The settings are read from TOP_SPARE_MIX, _FLAVOR, _PITCH, _CLOCK and _UNITS.
+set spare_settings TOP_SPARE
+set spare_report $results/3_place_spares.rpt
+source [file join [file dirname [info script]] .. .. scripts spares.tcl]
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
