@@ -22,7 +22,7 @@ LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: all partition-synth partition-floorplan partition-scan partition-place partition-stitch partition-cts \
 	partition-groute partition-route partition-eco partition-final check-scan partition-early check-floorplan \
-	ci-flow print-early flow-gate partition-clock-report signoff check-gates FORCE
+	ci-flow print-early flow-gate partition-clock-report signoff check-gates check-spares spare-faults FORCE
 
 all: partition-final
 
@@ -129,6 +129,16 @@ partition-clock-report: $(PARTITION)/6_final_clock.rpt
 check-floorplan: $(PARTITION)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(PARTITION)/3_place.def --config flow/partition/config.mk \
 	  --limits signoff/srb_partition.limits.toml
+
+# Spares by type and the distance from every standard cell to the nearest complete group.
+SPARE_CHECK = python3 scripts/spare_reach.py --level srb_partition --mix "$(SPARE_MIX)" --reach $(SPARE_REACH)
+
+check-spares: $(PARTITION)/6_final.odb
+	$(SPARE_CHECK) --def $(PARTITION)/6_final.def --report $(PARTITION)/6_final_spares.rpt
+
+# Copies of the final DEF with spare groups taken out, each of which the check must fail.
+spare-faults: $(PARTITION)/6_final.odb tests/spare_faults.sh
+	SPARE_CHECK='$(SPARE_CHECK)' tests/spare_faults.sh $(PARTITION)/6_final.def $(PARTITION)/spare_faults
 
 check-scan: $(PARTITION)/6_final.odb
 	$(SCAN_SHIFT) $(PARTITION)/6_final.v $(PARTITION)/scan_chains.txt $(PARTITION)/scan_shift

@@ -130,7 +130,7 @@ $(TOP)/%: export TOP_SPARE_UNITS := $(TOP_SPARE_UNITS)
 
 .PHONY: top-synth top-floorplan top-scan top-place top-stitch top-cts top-groute top-route top-eco top-final \
 	top-gds top-views top-abstract top-early top-flat-timing top-check-scan top-bus-delays top-clock-report \
-	top-check-floorplan top-floorplan-faults
+	top-check-floorplan top-floorplan-faults top-check-spares top-spare-faults
 
 # A stage reruns when the content of its inputs or one of the settings above changed.
 TOP_STAMP_VARS = TOP_DONT_USE TOP_HOLD_CELLS TOP_SCAN_FLOP_MAP TOP_SCAN_EXCLUDE TOP_SCAN_SYNC_STAGES \
@@ -287,6 +287,17 @@ check-floorplan: top-check-floorplan
 # Bad copies of the routed DEF, each of which the check must fail.
 top-floorplan-faults: $(TOP)/6_final.odb tests/floorplan_faults.sh
 	FLOORPLAN_CHECK="$(TOP_FLOORPLAN_CHECK)" tests/floorplan_faults.sh $(TOP)/6_final.def $(TOP)/floorplan_faults
+
+# SPARE REACH
+TOP_SPARE_CHECK = python3 scripts/spare_reach.py --level srb_top --mix "$(TOP_SPARE_MIX)" --reach $(TOP_SPARE_REACH)
+
+top-check-spares: $(TOP)/6_final.odb
+	$(TOP_SPARE_CHECK) --def $(TOP)/6_final.def --report $(TOP)/6_final_spares.rpt
+
+check-spares: top-check-spares
+
+top-spare-faults: $(TOP)/6_final.odb tests/spare_faults.sh
+	SPARE_CHECK='$(TOP_SPARE_CHECK)' tests/spare_faults.sh $(TOP)/6_final.def $(TOP)/spare_faults
 
 $(TOP)/6_final_clock.rpt: $(TOP)/6_final.odb scripts/top_clock_report.tcl
 	PLATFORM_DIR=$(ASAP7) CLOCK_DB=$(TOP)/6_final.odb CLOCK_SPEF=$(TOP)/6_final.spef CLOCK_REPORT=$@ \
