@@ -514,6 +514,128 @@ They are filled in from the routed top, against the 922 ps budget.
 Every partition input is registered at its pin and every output comes from a flop.
 The partition's side of each port budget is then one short wire to or from a flop at the edge, and one set of budgets holds in all four placements.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change of function can be made in the metal layers alone.
+The spares stand in groups, and each group holds what a small fix needs: simple gates, an AND-OR and an OR-AND cell, an XOR, a buffer, a hold delay cell, a scan flop and its own tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - partition group
+     - top group
+   * - ``NAND2x1``
+     - 2
+     - 2
+   * - ``NOR2x1``
+     - 2
+     - 1
+   * - ``INVx1``
+     - 3
+     - 2
+   * - ``AOI22x1``
+     - 2
+     - 1
+   * - ``OAI22x1``
+     - 1
+     - 2
+   * - ``XOR2x1``
+     - 1
+     - 1
+   * - ``BUFx2``
+     - 1
+     - 2
+   * - ``HB1xp67``
+     - 1
+     - 1
+   * - ``SDFHx1``
+     - 1
+     - 1
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 1 each
+   * - cells in a group
+     - 16
+     - 15
+
+The mix follows what each level's own logic uses most, as counted in the synthesized netlists.
+The partition is mostly inverters and AND-OR cells (13,478 inverters and 10,808 ``AO32`` of 61,853 cells), so its group has a third inverter and a second ``AOI22``.
+The top's logic is led by ``OAI22`` (8,601 of 43,258 cells), and its placed netlist by buffers and hold cells, so its group has a second ``OAI22`` and a second buffer.
+The library has no two-input mux, so the XOR2 takes that place.
+Every spare is RVT, the flavor of most of the logic at both levels, because a metal-only change cannot change a threshold and RVT leaks least while the spare is idle.
+
+Placement
+^^^^^^^^^
+
+The spares are placed after global placement and before repair and legalization, by one script that both place stages source.
+It finds the rows, the placement blockages (the top's PLL keep-out among them) and every macro or partition with its halo in the database, and it takes no coordinates.
+A grid covers the rows with the fewest columns and lines that keep both pitches within a set pitch, 30 um in the partition and 40 um at the top.
+Each grid point is moved to the nearest free place within half a pitch, or dropped where none is free (in an SRAM or in the keep-out).
+The top's rows stand only in the spine, so nothing is placed in the channels or the keep-out.
+A group whose centre falls in one of the top's station regions joins that region, since the legalizer keeps other cells out of it.
+
+The units where a late change is likeliest get extra groups, set by instance-name prefix.
+A unit's placed cells are cut into slices along their longer side, and a group goes to the median of each slice.
+
+Each level gets 46 groups, 40 and 35 of them on the grid.
+That is 736 spare cells in the partition and 690 at the top, about 1% of the 70,181 and 66,375 other standard cells of the final layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - extra groups
+   * - partition
+     - count table (``u_count_table``)
+     - 2
+   * - partition
+     - bank queues (``gen_bank[*].u_queue``)
+     - 4
+   * - top
+     - APB registers (``u_regs``)
+     - 3
+   * - top
+     - APB bridge (``u_apb_bridge``)
+     - 1
+   * - top
+     - command and response FIFOs (``u_command_*``, ``u_response_*``)
+     - 1 each
+   * - top
+     - ingress and egress crossbars (``u_ingress_xbar``, ``u_egress_xbar``)
+     - 3 and 2
+
+Reach
+^^^^^
+
+For a grid of pitches ``px`` by ``py``, no point is farther from a grid point than half the diagonal.
+The partition's grid is 8 by 5 at 28.0 by 28.2 um, which gives 19.9 um, and the top's is 12 by 3 at 38.3 by 36.6 um, which gives 26.5 um.
+Points moved around the SRAMs and the legalizer's moves add a few microns, so the bar is 24 um in the partition and 30 um at the top.
+The bar holds for every standard cell of the level, measured to the nearest complete group, and ``make check-spares`` checks both levels on the final DEF.
+
+Spare flops
+^^^^^^^^^^^
+
+Spare flops sit on the clock tree and on the scan chains.
+Each flop's D is tied low, its SE is on the scan enable, and its SI and QN are stitched with the other flops by the stitch stage.
+Its clock pin is on the functional clock net before the tree is built: ``pclk`` where most of the unit's flops use it, and ``clk`` everywhere else.
+A spare flop that is used later therefore keeps full scan and needs no change to the tree.
+Using one costs a cut at its D and new wiring to D and from QN, and its QN already drives the next flop's SI, so the new load shares that net.
+Until then, each spare flop adds one ungated clock pin, which is under 0.5% of either level's flops.
+The flops carry no dont_touch, because a dont_touch flop stops the tree builder.
+Every other spare has dont_touch, so repair never sizes or removes it.
+
+Finding a group
+^^^^^^^^^^^^^^^
+
+A spare is named ``spare_<group>_<type>_<n>`` (``spare_12_nand2_0``), and its group's tie nets are ``spare_<group>_high`` and ``spare_<group>_low``.
+NOR and OAI inputs are tied to the group's TIEHI and all other inputs to its TIELO, so both ties keep loads through the stitch stage.
+Outputs are left open.
+The place stage lists each group's centre and clock in ``3_place_spares.rpt``, and the reach check lists the final centres in ``6_final_spares.rpt`` at each level.
+The layout picture marks every group with a grey square.
+
 Power
 -----
 
