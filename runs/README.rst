@@ -289,3 +289,23 @@ A blank field was not measured in that run.
      - 0
      -
      - 2f81435
+   * - ``spare_cells.rst``
+     - srb_partition
+     - spare cell groups, final
+     - +17.5
+     - 0
+     - +12.3
+     -
+     - 0
+     - 21,819 (69%)
+     - 71bb6bd
+   * - ``spare_cells.rst``
+     - srb_top
+     - spare cell groups, final
+     - +119.4
+     - 0
+     - +10.1
+     -
+     - 0
+     - 138,435 (76%)
+     - c286a14
