@@ -76,7 +76,8 @@
       "+test=error_counts",
       "+test=register_access",
       "+test=core_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=scan_shift_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -318,9 +318,32 @@ module srb_tb;
       for (int p = 0; p < PORTS; p++)
         if (port_queue[p].size() < 3 && random_percent(offer_percent))
           new_random_job(p);
-    drive_ingress();
-    drive_egress();
+    if (scan_shift)
+      drive_scan_shift();
+    else begin
+      drive_ingress();
+      drive_egress();
+    end
   end
+
+  // SCAN SHIFT
+  // Every input except the clocks, the resets and test_mode takes a random value in every
+  // cycle, so that the RTL's open gates and the netlist's chains both load arbitrary state.
+  // Half the headers carry a count of 1 and grants are rare, so that the RTL also ends the
+  // shift with finished cells in every unit.
+  bit scan_shift = 0;
+
+  function automatic void drive_scan_shift();
+    scan_in = 9'(random32());
+    for (int p = 0; p < PORTS; p++) begin
+      ingress_valid[p] = random_percent(50);
+      ingress_header[p] = 24'(random32());
+      if (random_percent(50))
+        ingress_header[p][18:11] = 8'd1;
+      ingress_data[p] = {8{random32()}};
+      egress_grant[p] = random_percent(10);
+    end
+  endfunction
 
   function automatic void drain_writes();
     while (sram_writes.size() > 0) begin
@@ -1012,6 +1035,26 @@ module srb_tb;
     group_end();
   endtask
 
+  // Twelve cells in the other bank fill the FIFO and staging register of egress 1 and leave
+  // three waiting, so a cell held for egress 1 stays in its bank.
+  task automatic fill_egress_one(int partition, int bank);
+    grant_percent[1] = 0;
+    beats_on_port[1] = 0;
+    for (int k = 0; k < 12; k++)
+      push_round(3, make_cell(partition, BANKS - 1 - bank, 40 + k), 1, 1, 0);
+    wait_taken(200);
+    wait_cycles(40);
+  endtask
+
+  task automatic release_egress_one();
+    if (beats_on_port[1] != 0)
+      fail("egress 1 delivered while its grants were held");
+    grant_percent[1] = 100;
+    wait_delivered(300);
+    if (beats_on_port[1] != 14)
+      fail($sformatf("egress 1 delivered %0d cells, expected 14", beats_on_port[1]));
+  endtask
+
   task automatic test_queued_rounds();
     group_begin("second round two cycles behind the first, egress held (R2)");
     for (int gap = 1; gap <= 4; gap++) begin
@@ -1097,22 +1140,16 @@ module srb_tb;
     group_end();
 
     group_begin("later round of a held cell entering at egress reads of other rows");
-    // Twelve cells in the other bank fill the FIFO and staging register of egress 1 and leave
-    // three waiting, so the held cell stays in its bank. Sixteen cells of the same bank back
-    // up behind egress 0 with the bank queue empty. Egress 0 is then released and the later round of the held
-    // cell enters the empty queue at each offset, so its lookup meets the bank's egress
-    // reads of other rows.
+    // The held cell stays in its bank behind a full egress 1. Sixteen cells of the same bank
+    // back up behind egress 0 with the bank queue empty. Egress 0 is then released and the
+    // later round of the held cell enters the empty queue at each offset, so its lookup meets
+    // the bank's egress reads of other rows.
     for (int partition = 0; partition < 4; partition++)
       for (int bank = 0; bank < BANKS; bank++)
         for (int offset = 0; offset <= 15; offset++) begin
           logic [10:0] held = make_cell(partition, bank, 10 + offset);
           grant_percent[0] = 0;
-          grant_percent[1] = 0;
-          beats_on_port[1] = 0;
-          for (int k = 0; k < 12; k++)
-            push_round(3, make_cell(partition, BANKS - 1 - bank, 40 + k), 1, 1, 0);
-          wait_taken(200);
-          wait_cycles(40);
+          fill_egress_one(partition, bank);
           push_round(1, held, 1, 1, 0);
           for (int k = 0; k < 16; k++)
             push_round(0, make_cell(partition, bank, 70 + k), 1, 0, 0);
@@ -1123,12 +1160,30 @@ module srb_tb;
           grant_percent[0] = 100;
           wait_taken(100);
           wait_cycles(30);
-          if (beats_on_port[1] != 0)
-            fail("egress 1 delivered while its grants were held");
-          grant_percent[1] = 100;
-          wait_delivered(300);
-          if (beats_on_port[1] != 14)
-            fail($sformatf("egress 1 delivered %0d cells, expected 14", beats_on_port[1]));
+          release_egress_one();
+        end
+    group_end();
+
+    group_begin("held cell and a row 128 apart, the later beat refilled from the queue's slots");
+    // Six single cells go ahead of the later beat, so it reaches the head from the slots after
+    // the row copies have shifted. In the first case the later round belongs to the held cell,
+    // in the second the held cell is the row 128 above the later beat's.
+    for (int partition = 0; partition < 4; partition++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int upper = 0; upper < 2; upper++) begin
+          int row = 24 + 8 * partition + 2 * bank + upper;
+          logic [10:0] held = make_cell(partition, bank, row + 128 * upper);
+          logic [10:0] later = make_cell(partition, bank, row);
+          fill_egress_one(partition, bank);
+          push_round(1, held, 1, 1, 0);
+          wait_taken(100);
+          wait_cycles(40);
+          for (int k = 0; k < 6; k++)
+            push_round(2, make_cell(partition, bank, 100 + k), 1, 0, 0);
+          push_round(2, later, 1, 1, 0);
+          wait_taken(100);
+          wait_cycles(40);
+          release_egress_one();
         end
     group_end();
   endtask
@@ -1762,6 +1817,92 @@ module srb_tb;
     group_end();
   endtask
 
+  task automatic test_scan_shift_reset();
+    int shift_cycles [3] = '{300, 450, 700};
+
+    group_begin("replay after the power-on reset");
+    replay_and_compare("after the power-on reset");
+    group_end();
+
+    for (int round = 0; round < 3; round++) begin
+      group_begin($sformatf("core reset after %0d cycles of scan shift, test_mode %0d, cells held before",
+                            shift_cycles[round], round != 1));
+
+      // Leave cells, sums and a register value behind, which the shift then scrambles.
+      apb_write(ADDR_SCRATCH, 32'h5CA0_0000 + round);
+      for (int p = 0; p < PORTS; p++)
+        grant_percent[p] = 0;
+      for (int k = 0; k < 64; k++)
+        push_round(k % 4, make_cell(k % 4, (k / 4) % BANKS, 180 + k / 8), 1 + k % 3, (k + round) % 4, 0);
+      wait_cycles(200);
+
+      // Shift. The monitors rest until the core reset has acted, and the APB port stays idle.
+      @(negedge clk);
+      armed = 0;
+      core_in_reset = 1;
+      for (int p = 0; p < PORTS; p++)
+        port_queue[p].delete();
+      test_mode = round != 1;
+      scan_en = 1'b1;
+      scan_shift = 1;
+      wait_cycles(shift_cycles[round]);
+      scan_shift = 0;
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      scan_in = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        ingress_valid[p] = 1'b0;
+        egress_grant[p] = 1'b0;
+      end
+      wait_cycles(3);
+
+      // Core reset in functional mode, as after any other power-up.
+      #(period_ns * 0.3);
+      assert_core_reset();
+      beats_before_reset = beats;
+      @(negedge clk);
+      armed = 1;
+      wait_cycles(4);
+      release_core_reset();
+      wait_core_ready();
+      expect_nothing_left(40);
+      repeat (10) @(posedge pclk);
+      apb_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after scan shift and core reset");
+      apb_expect(ADDR_ID, ID_VALUE, "ID after scan shift and core reset");
+      check_config("after scan shift and core reset");
+      check_counters("after scan shift and core reset");
+      replay_and_compare("after scan shift and core reset");
+      group_end();
+
+      // Chain 8 runs on pclk, so shift also scrambles the APB half of the crossing, which
+      // rst_n does not reset.
+      group_begin($sformatf("APB registers after scan shift %0d and an APB reset as well", round));
+      at_pclk_offset(3.0);
+      assert_apb_reset();
+      repeat (3) @(posedge pclk);
+      #2.0;
+      presetn = 1'b1;
+      repeat (20) @(posedge pclk);
+      apb_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after scan shift and both resets");
+      apb_expect(ADDR_ID, ID_VALUE, "ID after scan shift and both resets");
+      check_config("after scan shift and both resets");
+      check_counters("after scan shift and both resets");
+      group_end();
+
+      group_begin($sformatf("random traffic after scan shift %0d", round));
+      random_traffic = 1;
+      for (int phase = 0; phase < 4; phase++) begin
+        offer_percent = random_range(20, 60);
+        for (int p = 0; p < PORTS; p++)
+          grant_percent[p] = random_range(30, 100);
+        wait_cycles(600);
+      end
+      drain_all();
+      check_counters($sformatf("after traffic following scan shift %0d", round));
+      group_end();
+    end
+  endtask
+
   // TEST SELECTION
   initial begin
     int seed = 1;
@@ -1795,6 +1936,7 @@ module srb_tb;
       "register_access":     test_register_access();
       "core_reset":          test_core_reset();
       "apb_reset":           test_apb_reset();
+      "scan_shift_reset":    test_scan_shift_reset();
       default:               fail($sformatf("unknown test %s", test_name));
     endcase
 
