@@ -309,3 +309,13 @@ A blank field was not measured in that run.
      - 0
      - 138,435 (76%)
      - c286a14
+   * - ``bench_1_2.rst``
+     - both
+     - bench for release 1.2: partition mutant 22 shown equivalent, scan shift followed by a core reset at RTL and in gate-level simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ce7b5c1
