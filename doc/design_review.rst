@@ -106,7 +106,7 @@ The testbench runs are named by their ``+test`` plusarg, and the other rows name
      - Scan shift ends with ``grant_q`` and ``egress_valid`` at 0 and ``egress_data`` non-zero in an egress port's chain, then ``scan_en`` and ``test_mode`` fall with no ``rst_n`` pulse. The output gate stays closed and ``egress0_data`` shows the shifted value while ``egress0_valid`` is low, where release 1.0.1 clears it at the first edge. The partition's output register behaves alike when the shifted ``out_port`` equals the selected port.
      - moderate
      - The Interface document (section Scan and test) requires a core reset after every period with ``scan_en`` high, and the port rule holds from that reset.
-     - ``+test=scan_shift_reset``: shift, core reset, replay and traffic. Passes on the RTL and the synthesized top. On the final top netlist APB accesses can hang after the core reset alone, and work after ``presetn``.
+     - ``+test=scan_shift_reset``: shift, core reset, replay and traffic. Passes on the RTL and the synthesized top. On the final top netlist APB accesses can hang after the core reset alone, and work after ``presetn``, so the rule of use now names ``presetn`` as well; the run reads the registers after both resets, and ``+apb_before_apb_reset`` keeps the failing order as a listed miss.
    * - T2
      - Equality with release 1.0.1 at the ports is shown by a two-state lockstep run, in which both copies start every flop at 0. Equivalence proves each netlist equal to its RTL, not the new RTL equal to the old one. The release 1.0.1 gate check covers only the 20 earlier gates.
      - moderate

@@ -315,6 +315,7 @@ Scan and test
 
 In functional use ``scan_en`` and ``test_mode`` are low.
 A core reset (``rst_n``) must follow every period with ``scan_en`` high before functional traffic, because shift leaves arbitrary values in the registers, and a closed data register gate keeps them (section Data register gates).
+An APB reset (``presetn``) must follow it as well before the first APB access, because one chain runs on ``pclk`` and leaves arbitrary values in the APB half of the register crossing, which ``rst_n`` does not reset.
 The chains exist in the netlist only, and ``scan_out`` is low in the RTL.
 
 Resets

@@ -100,7 +100,10 @@ Chain 8 runs on ``pclk`` and passes through the APB half of the crossing (the br
 After a shift that leaves those registers in a state the crossing cannot leave, no access ends, and all of them end after a ``presetn`` pulse.
 The synthesized netlist has no chains and passes.
 The rule of use in the Interface document therefore does not cover the register port.
-The run is kept as written, with the core reset alone before the register checks, and stands as a listed miss until the rule names ``presetn`` too or the crossing is reset from ``rst_n``.
+The rule of use was then extended: the Interface document (section Scan and test) now requires ``presetn`` as well before the first APB access after scan shift.
+The run follows the extended rule and reads the registers only after both resets.
+The first order, with register reads after the core reset alone, is kept in the bench as ``+test=scan_shift_reset +apb_before_apb_reset``, outside the sign-off lists.
+It passes on the RTL and fails on the final top netlist as shown above, and it stands as a listed miss of the design: the APB half of the crossing is not reset from ``rst_n``.
 
 The run was seen to fail on a bad input.
 In a copy of the RTL whose egress port does not reset its count of unclaimed cells, it fails with ``egress 0 requests with no finished cell waiting`` right after the ports become ready.

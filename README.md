@@ -90,7 +90,7 @@ Open: nothing in `signoff/pending`.
 
 Weaknesses that stand:
 - Surviving mutants. Partition 17, 20, 90, 94 and 110 and top 94 sit in a clock gate's enable, and `make check-gates` fails on each of them applied to a copy of the RTL, but sign-off's bench sees only the ports, where a gate that opens too often changes nothing. Partition 101 and top 90 hold an SRAM pair's enable on in a write slot, which only costs power and which neither the ports nor the gate check show. Partition 22 holds bit 7 of a bank queue's row copy at 1. It is equivalent at the ports: the copy is read only at a refill of the head after an issue, and the wrong wait bit it gives stands for the one cycle in which the bank cannot issue anyway. `+test=queued_rounds` now makes the copy's lookup differ in every bank queue, and the mutant still changes no port (run record Testbench for release 1.2). Top 106, the command FIFO's full flag, cannot be reached, because the APB bridge holds one command in flight and both pointers cross through synchronizers of equal depth.
-- A core reset must follow scan shift before functional traffic, because a closed data register gate keeps what the shift left (Design review, T1). `+test=scan_shift_reset` follows this rule and passes on the RTL and the synthesized top. On the final top netlist the core side is restored by `rst_n` alone, but APB accesses may never end until `presetn` is pulsed too, because chain 8 runs on `pclk` and scrambles the APB half of the crossing. The run fails in sign-off's gate-level simulation of the final netlist and is kept as a listed miss until the rule of use names `presetn` as well.
+- A core reset must follow scan shift before functional traffic, because a closed data register gate keeps what the shift left (Design review, T1). `+test=scan_shift_reset` follows this rule and passes on the RTL and the synthesized top. On the final top netlist the core side is restored by `rst_n` alone, but APB accesses may never end until `presetn` is pulsed too, because chain 8 runs on `pclk` and scrambles the APB half of the crossing. The Interface document (section Scan and test) now requires `presetn` as well before the first APB access after scan shift, and the run follows it. The first order, register reads after the core reset alone, is kept as `+test=scan_shift_reset +apb_before_apb_reset`, outside the sign-off lists: it fails on the final top netlist and stands as a listed miss (the APB half of the crossing is not reset from `rst_n`).
 - The new RTL is shown equal to release 1.0.1 at every port by a two-state lockstep run of every test and, for the two registers that drive ports, by an induction argument; there is no four-state lockstep and no sequential equivalence proof between the two RTL versions.
 - The top's 28 gated clock trees are balanced to the register tree and the partitions at SS in steps of one delay buffer (24 ps), so they land up to 22 ps apart at FF. The top therefore holds 9,085 hold cells against 5,220 in release 1.0.1, although its scan-link hold cells fell to 42%, and its clock tree has more buffers and levels (982 buffers, 13.0 levels on average, against 590 and 10.2). The aim of a smaller clock tree is not met at the top; its clock network power fell with the gates all the same (run record Power recovery in the layout).
 - Threshold voltage and size recovery on positive slack was tried four times on the partition and nothing was kept: the setup repair that follows undoes it (run record Power recovery in the layout).
