@@ -143,7 +143,7 @@ proc mean {values} {
 }
 
 # Mean arrival at the registers of a group: the partitions' through their view, the others sampled.
-proc group_arrival {group corner view} {
+proc group_arrival {group corner view {samples 200}} {
   if {$group eq "partitions"} {
     set arrivals {}
     foreach pin [get_pins u_partition*/clk] {
@@ -153,7 +153,7 @@ proc group_arrival {group corner view} {
     return [mean $arrivals]
   }
   set registers [dict get $::group_registers $group]
-  set step [expr {max(1, [llength $registers] / 200)}]
+  set step [expr {max(1, [llength $registers] / $samples)}]
   set arrivals {}
   for {set i 0} {$i < [llength $registers]} {incr i $step} {
     lappend arrivals [rise_arrival [lindex $registers $i] $corner]
@@ -236,12 +236,94 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 
+# TRIM
+# A whole delay buffer moves a group by about 24 ps, so the groups land up to half of that apart,
+# and hold at FF pays for it. The delay buffers of each group then take another size or threshold
+# voltage, one at a time, where that brings the group closer to the mean of all groups at both SS
+# and FF. The cost is the larger of the two gaps, because setup is closed at SS and hold at FF.
+set fast_view $::env(TOP_PARTITION_FAST_VIEW)
+proc delay_chains {group} {
+  set chains {}
+  foreach pin [dict get $::group_inputs $group] {
+    set chain {}
+    set inst [$::block findInst [lindex [split $pin /] 0]]
+    set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+    while {1} {
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "" || ![string match clk_delay* [$driver getName]]} {
+        break
+      }
+      lappend chain [$driver getName]
+      set net [[$driver findITerm A] getNet]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc trim_cost {group targets} {
+  set slow [expr {[group_arrival $group SS $::view 25] - [dict get $targets SS]}]
+  set fast [expr {[group_arrival $group FF $::fast_view 25] - [dict get $targets FF]}]
+  return [list [expr {max(abs($slow), abs($fast))}] $slow $fast]
+}
+
+set targets [dict create]
+foreach {corner group_view} [list SS $view FF $fast_view] {
+  dict set targets $corner [mean [lmap group [dict keys $group_inputs] {group_arrival $group $corner $group_view}]]
+}
+set trim_cells {}
+foreach size {2 3 4 4f 5 6f} {
+  foreach flavor {R L SL} {
+    lappend trim_cells BUFx${size}_ASAP7_75t_$flavor
+  }
+}
+set trimmed [dict create]
+foreach group [dict keys $group_inputs] {
+  set chains [delay_chains $group]
+  lassign [trim_cost $group $targets] cost
+  for {set position 0} {$position < [llength [lindex $chains 0]]} {incr position} {
+    set instances [lmap chain $chains {lindex $chain $position}]
+    set kept [[[$block findInst [lindex $instances 0]] getMaster] getName]
+    set best $kept
+    foreach cell $trim_cells {
+      if {$cell eq $kept} {
+        continue
+      }
+      foreach name $instances {
+        replace_cell $name $cell
+      }
+      set trial [lindex [trim_cost $group $targets] 0]
+      if {$trial < $cost - 0.5} {
+        set cost $trial
+        set best $cell
+      }
+    }
+    foreach name $instances {
+      replace_cell $name $best
+    }
+    if {$best ne $kept} {
+      dict lappend trimmed $group $best
+    }
+    if {$cost < 2.0} {
+      break
+    }
+  }
+}
+estimate_parasitics -placement
+
 set balance [open $results/4_cts_balance.rpt w]
-puts $balance [format "%-40s %8s %10s %10s" group buffers SS_ps FF_ps]
+puts $balance [format "target %.1f ps at SS, %.1f ps at FF" [dict get $targets SS] [dict get $targets FF]]
+puts $balance [format "%-50s %8s %10s %10s  %s" group buffers SS_ps FF_ps trimmed]
 foreach group [dict keys $group_inputs] {
   set count [expr {[dict exists $added $group] ? [dict get $added $group] : 0}]
-  puts $balance [format "%-40s %8d %10.1f %10.1f" $group $count [group_arrival $group SS $view] \
-    [group_arrival $group FF $::env(TOP_PARTITION_FAST_VIEW)]]
+  set cells [expr {[dict exists $trimmed $group] ? [join [dict get $trimmed $group] ,] : "-"}]
+  puts $balance [format "%-50s %8d %10.1f %10.1f  %s" $group $count [group_arrival $group SS $view] \
+    [group_arrival $group FF $fast_view] $cells]
 }
 close $balance
 
@@ -279,7 +361,10 @@ set capture [get_pins -of_objects [get_cells -of_objects $endpoints] -filter "na
 set_clock_uncertainty -hold $hold_uncertainty [concat [get_pins u_partition*/clk] $capture]
 # The kit's hold buffers are barred with the other weak cells, but serve here.
 unset_dont_use $::env(TOP_HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+# Ends that meet the margin get no padding beyond it: the routed repair pads them again on
+# extracted wires, and the padding here was most of the hold cells.
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) \
+  -hold_missed_only
 set_dont_use $::env(TOP_HOLD_CELLS)
 set_clock_uncertainty -hold 8 [concat [get_pins u_partition*/clk] $capture]
 detailed_placement
