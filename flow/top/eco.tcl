@@ -50,7 +50,9 @@ if {[llength $nets]} {
 # ROUTED REPAIR
 # Each round repairs on extracted wires, reroutes the touched nets and is taken back if it made
 # timing or the route worse. The one-hop paths keep the clock stage's larger hold margin here too,
-# carried as clock uncertainty on their capture pins.
+# carried as clock uncertainty on their capture pins. Hold repair mends only the ends that miss
+# the margin, because padding every end that met it narrowly added about 4,000 hold cells for a
+# few hundred misses.
 set extra [expr {$::env(TOP_ONE_HOP_HOLD_MARGIN) - $::env(TOP_ECO_HOLD_MARGIN)}]
 set outputs [get_pins -filter "direction == output" u_partition*/*]
 set endpoints [get_fanout -from $outputs -endpoints_only]
@@ -60,7 +62,7 @@ set_clock_uncertainty -hold [expr {8 + $extra}] $capture
 repair_routed_timing -rounds $::env(TOP_ECO_ROUNDS) \
   -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -hold_args [list -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)] \
+  -hold_args [list -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -hold_missed_only] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit $::env(TOP_DROUTE_TIME_LIMIT)]
 
 set_clock_uncertainty -hold 8 $capture
