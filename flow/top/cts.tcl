@@ -361,8 +361,8 @@ set capture [get_pins -of_objects [get_cells -of_objects $endpoints] -filter "na
 set_clock_uncertainty -hold $hold_uncertainty [concat [get_pins u_partition*/clk] $capture]
 # The kit's hold buffers are barred with the other weak cells, but serve here.
 unset_dont_use $::env(TOP_HOLD_CELLS)
-# Ends that meet the margin get no padding beyond it: the routed repair pads them again on
-# extracted wires, and the padding here was most of the hold cells.
+# Only ends that miss the margin are repaired. The routed repair mends those that extraction
+# moves below it, so slack kept in hand here only adds hold cells.
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) \
   -hold_missed_only
 set_dont_use $::env(TOP_HOLD_CELLS)
