@@ -397,7 +397,7 @@ unset_dont_use $::env(TOP_HOLD_CELLS)
 # Only ends that miss the margin are repaired. The routed repair mends those that extraction
 # moves below it, so slack kept in hand here only adds hold cells.
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) \
-  -hold_missed_only
+  {*}$::env(HOLD_REPAIR_OPTIONS)
 set_dont_use $::env(TOP_HOLD_CELLS)
 set_clock_uncertainty -hold 8 [concat [get_pins u_partition*/clk] $capture]
 detailed_placement

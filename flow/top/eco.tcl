@@ -62,7 +62,7 @@ set_clock_uncertainty -hold [expr {8 + $extra}] $capture
 repair_routed_timing -rounds $::env(TOP_ECO_ROUNDS) \
   -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -hold_args [list -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) -hold_missed_only] \
+  -hold_args [list -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) {*}$::env(HOLD_REPAIR_OPTIONS)] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit $::env(TOP_DROUTE_TIME_LIMIT)]
 
 set_clock_uncertainty -hold 8 $capture
