@@ -289,7 +289,6 @@ A blank field was not measured in that run.
      - 0
      -
      - 2f81435
-<<<<<<< HEAD
    * - ``spare_cells.rst``
      - srb_partition
      - spare cell groups, final
@@ -320,7 +319,6 @@ A blank field was not measured in that run.
      -
      -
      - ce7b5c1
-=======
    * - ``top_hold_cells.rst``
      - srb_top
      - final database and flat timing, balance trimmed at SS and FF, hold repair without padding
@@ -331,4 +329,3 @@ A blank field was not measured in that run.
      - 0
      - 138,321 (76%)
      - 5cfafc5
->>>>>>> f11dc8e (Run record: the top's hold cells, 9,085 in release 1.1, mostly padding by the routed repair for a few hundred misses; with the trimmed balance and unpadded repairs 4,649, one-hop hold at FF 35.8 ps, power 7.27 mW)
