@@ -195,20 +195,6 @@ foreach gate $gates {
 set delay_buffer $::env(TOP_CLOCK_DELAY_BUFFER)
 set view $::env(TOP_PARTITION_VIEW)
 set step_delay 0.0
-
-# The head and skid registers of the ingress ports are held one delay buffer early. Their data
-# comes from ports whose hold is counted from the mean clock arrival, and balanced with the other
-# groups they took about 2,800 hold cells against the derated latency.
-set early_groups {*u_ingress_port.u_head_gate* *u_ingress_port.u_skid_gate*}
-proc is_early {group} {
-  foreach pattern $::early_groups {
-    if {[string match $pattern $group]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set added [dict create]
 set target ""
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -223,9 +209,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set changed 0
   dict for {group time} $arrivals {
     set gap [expr {$target - $time}]
-    if {[is_early $group] && $step_delay > 0.0} {
-      set gap [expr {$gap - $step_delay}]
-    }
     if {$step_delay == 0.0} {
       set count [expr {$gap > 8.0 ? 1 : 0}]
     } else {
@@ -256,9 +239,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # TRIM
 # A whole delay buffer moves a group by about 24 ps, so the groups land up to half of that apart,
 # and hold at FF pays for it. The delay buffers of each group then take another size or threshold
-# voltage, one at a time, where that brings the group closer to the mean of the other groups at
-# both SS and FF. The cost is the larger of the two gaps, because setup is closed at SS and hold
-# at FF. The early groups aim one buffer step below the mean, scaled to FF by the mean arrivals.
+# voltage, one at a time, where that brings the group closer to the mean of all groups at both SS
+# and FF. The cost is the larger of the two gaps, because setup is closed at SS and hold at FF.
 set fast_view $::env(TOP_PARTITION_FAST_VIEW)
 proc delay_chains {group} {
   set chains {}
@@ -285,28 +267,14 @@ proc delay_chains {group} {
 }
 
 proc trim_cost {group targets} {
-  set slow [expr {[group_arrival $group SS $::view 25] - [dict get $targets $group SS]}]
-  set fast [expr {[group_arrival $group FF $::fast_view 25] - [dict get $targets $group FF]}]
+  set slow [expr {[group_arrival $group SS $::view 25] - [dict get $targets SS]}]
+  set fast [expr {[group_arrival $group FF $::fast_view 25] - [dict get $targets FF]}]
   return [list [expr {max(abs($slow), abs($fast))}] $slow $fast]
 }
 
-set means [dict create]
-set common_groups {}
-foreach group [dict keys $group_inputs] {
-  if {![is_early $group]} {
-    lappend common_groups $group
-  }
-}
-foreach {corner group_view} [list SS $view FF $fast_view] {
-  dict set means $corner [mean [lmap group $common_groups {group_arrival $group $corner $group_view}]]
-}
-set early_offset [dict create SS $step_delay FF [expr {$step_delay * [dict get $means FF] / [dict get $means SS]}]]
 set targets [dict create]
-foreach group [dict keys $group_inputs] {
-  foreach corner {SS FF} {
-    set offset [expr {[is_early $group] ? [dict get $early_offset $corner] : 0.0}]
-    dict set targets $group $corner [expr {[dict get $means $corner] - $offset}]
-  }
+foreach {corner group_view} [list SS $view FF $fast_view] {
+  dict set targets $corner [mean [lmap group [dict keys $group_inputs] {group_arrival $group $corner $group_view}]]
 }
 set trim_cells {}
 foreach size {2 3 4 4f 5 6f} {
@@ -349,8 +317,7 @@ foreach group [dict keys $group_inputs] {
 estimate_parasitics -placement
 
 set balance [open $results/4_cts_balance.rpt w]
-puts $balance [format "target %.1f ps at SS, %.1f ps at FF, ingress head and skid groups %.1f and %.1f ps early" \
-  [dict get $means SS] [dict get $means FF] [dict get $early_offset SS] [dict get $early_offset FF]]
+puts $balance [format "target %.1f ps at SS, %.1f ps at FF" [dict get $targets SS] [dict get $targets FF]]
 puts $balance [format "%-50s %8s %10s %10s  %s" group buffers SS_ps FF_ps trimmed]
 foreach group [dict keys $group_inputs] {
   set count [expr {[dict exists $added $group] ? [dict get $added $group] : 0}]
