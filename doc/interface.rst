@@ -424,7 +424,9 @@ Data register gates
 
 These gates stop data registers from loading in cycles in which their new value would never be read.
 A gate's enable is exactly the condition in the tables below, with no other terms, and outside scan shift the gate is closed in every cycle in which the condition is false.
-Every port of ``srb_top`` and every output of ``srb_partition`` keeps the value it had in release 1.0.1 in every cycle from the first reset on, and from the first core reset after scan shift, including ``egress*_cell`` and ``egress*_data``, which are zero while ``egress*_valid`` is low.
+Every port of ``srb_top`` and every output of ``srb_partition`` keeps the value it had in release 1.0.1 in every cycle from the first reset on, including ``egress*_cell`` and ``egress*_data``, which are zero while ``egress*_valid`` is low.
+From the first core reset after scan shift the same holds, except that a partition's ``out_cell`` and ``out_data`` can differ while its ``out_valid`` is low, because data registers without a reset keep what the shift left and a closed gate does not replace it.
+The top reads them only with ``out_valid``, so no port of ``srb_top`` differs.
 This is checked by a lockstep run of every test beside release 1.0.1, which compares every output of ``srb_top`` and of the four partitions at every falling edge of ``clk``.
 
 The top has 24 of these gates.

@@ -82,18 +82,60 @@ connections = [f"    .{name} ({'old_' if direction == 'output' else ''}{name})"
 lines.append(",\n".join(connections))
 lines += ["  );", "",
           "  longint cycles = 0;",
-          "  longint mismatches = 0;", "",
+          "  longint mismatches = 0;",
+          "  longint skipped = 0;", "",
+          "  // Ports are held to the reference from the first reset on, and again from the first",
+          "  // core reset after scan shift, so the cycles from scan_en high to the end of that",
+          "  // reset are skipped.",
+          "  // After that reset a partition's out_cell and out_data may differ while its out_valid is",
+          "  // low, because unreset data registers keep what the shift left (Interface, section Scan",
+          "  // and test). Those differences are counted apart and shown.",
+          "  bit stale [4] = '{0, 0, 0, 0};",
+          "  longint stale_mismatches = 0;",
+          "  bit after_shift = 0;",
+          "  bit reset_seen = 0;",
           "  always @(negedge clk) begin",
+          "    if (scan_en) begin",
+          "      if (!after_shift)",
+          "        $display(\"- lockstep: scan shift from %0t\", $time);",
+          "      after_shift = 1;",
+          "    end",
+          "    else if (after_shift && !rst_n)",
+          "      reset_seen = 1;",
+          "    else if (after_shift && reset_seen) begin",
+          "      $display(\"- lockstep: compared again from %0t\", $time);",
+          "      stale = '{1, 1, 1, 1};",
+          "      after_shift = 0;",
+          "      reset_seen = 0;",
+          "    end",
+          "    if (after_shift)",
+          "      skipped++;",
+          "    else begin",
           "    cycles++;"]
-for new, old in compared:
+lines.insert(lines.index("  longint skipped = 0;"), f"  longint signal_mismatches [{len(compared)}];")
+for index, (new, old) in enumerate(compared):
+    held = re.match(r"u_new\.u_partition(\d)\.out_(cell|data)$", new)
+    if held:
+        lines += [f"    if (stale[{held.group(1)}] && !u_new.u_partition{held.group(1)}.out_valid) begin",
+                  f"      if ({new} !== {old})",
+                  "        stale_mismatches++;",
+                  "    end else"]
     lines += [f"    if ({new} !== {old}) begin",
               "      mismatches++;",
+              f"      signal_mismatches[{index}]++;",
               "      if (mismatches <= 20)",
               f"        $display(\"LOCKSTEP MISMATCH {new} at %0t: %h, reference %h\", $time, {new}, {old});",
               "    end"]
-lines += ["  end", "",
-          "  final",
+lines += ["    end", "  end", "",
+          "  final begin",
+          *[f"    if (signal_mismatches[{index}] > 0) $display(\"- lockstep: {new}: %0d mismatches\", signal_mismatches[{index}]);"
+            for index, (new, old) in enumerate(compared)],
+          "    if (stale_mismatches > 0)",
+          "      $display(\"- lockstep: %0d differences on out_cell and out_data of partitions with out_valid low after scan shift\", stale_mismatches);",
+          "    if (skipped > 0)",
+          "      $display(\"- lockstep: %0d cycles skipped from scan shift to the end of the next core reset\", skipped);",
           f"    $display(\"- lockstep: %0d cycles, {len(compared)} signals, %0d mismatches\", cycles, mismatches);",
+          "  end",
           "", "endmodule", ""]
 open(sys.argv[3], "w").write("\n".join(lines))
 GENERATOR
@@ -113,7 +155,7 @@ for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
 failed=0
 for entry in "${entries[@]}"; do
   log=$build/$(echo "$entry" | sed 's/^+//; s/ +/,/g').log
-  summary=$(grep -m 1 "^- lockstep: " "$log" 2>/dev/null || true)
+  summary=$(grep -m 1 -E "^- lockstep: [0-9]+ cycles, " "$log" 2>/dev/null || true)
   if ! echo "$summary" | grep -Eq '^- lockstep: [1-9][0-9]* cycles, [0-9]+ signals, 0 mismatches$'; then
     echo "lockstep: $entry failed: ${summary:-no summary}"
     grep -m 3 "LOCKSTEP MISMATCH" "$log" 2>/dev/null || true
