@@ -62,7 +62,10 @@ def main():
     if errors:
         sys.exit(f"error: {errors} cells without layout, no GDS written")
 
-    merged.write(args.out)
+    # Without timestamps, so that the same layout always gives the same file.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    merged.write(args.out, save)
     print(f"wrote {args.out} with {sum(1 for _ in merged.each_cell())} cells")
 
 
