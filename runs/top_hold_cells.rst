@@ -148,3 +148,40 @@ Not checked
 - Sign-off's slack check was not run on this layout, so the sign-off hold at FF (release 1.1: +16.0 ps) is not known, and the flat result suggests it will be lower.
 - The scan shift test, the equivalence check and the hand-off were not rerun.
 - The capture groups of the ingress inputs were not moved earlier than the others, and no finer delay cell was tried, because the trim left the groups within 11 ps at FF.
+
+Ingress groups one step early, not kept
+---------------------------------------
+
+A third change balanced the head and skid groups of the four ingress ports one delay buffer early (24.1 ps at SS, 14.6 ps at FF), because their data comes from ports whose zero minimum input delay counts from the mean clock arrival.
+On the release 1.1 build it took the top to 3,439 hold cells (partition pins 724, ports 1,388, registers 495, scan links 832), with setup +134.1 ps and hold +10.2 ps after the routed repair and +6.0 ps of hold in sign-off's slack check.
+
+It was not kept.
+In the build with spare cells, flat timing at SS failed by 1.0 ps of hold::
+
+  Startpoint: egress0_grant (input port clocked by clk)
+  Endpoint: g_egress[0].u_egress_port.unclaimed[2]$_DFF_P_
+    448.0 ^ g_ingress[1].u_ingress_port.head_data[103]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+    ...
+    -1.0   slack (VIOLATED)
+
+Flat timing takes its input reference at the register nearest the mean arrival of both levels, and that register now sat in an early ingress group, 24 ps ahead of where it stood before.
+Every input of the top then counted from an earlier edge, so the egress grant inputs, which are repaired against the top's own mean in the flow, lost their margin in flat timing.
+Without the early groups the same build passes flat timing at both corners.
+
+With spare cells
+----------------
+
+The top of commit ``95a8bdf`` (spare cells, the revision tie cells, the trim and the unpadded repairs) routes with 4,721 hold cells:
+
+==========================  ===========  ======================
+class                       release 1.1  ``95a8bdf``
+==========================  ===========  ======================
+macro and partition pins    2,435        706
+ports                       2,166        1,638
+registers, other            3,068        1,302
+scan links                  1,416        1,075
+total                       9,085        4,721
+==========================  ===========  ======================
+
+Its flow reports give setup +105.6 ps and hold +10.1 ps after the routed repair.
+Flat timing passes with +17.5 ps of setup at SS and +10.1 ps of hold at FF, and the one-hop hold at FF is at least 36.2 ps into a partition and 36.4 ps out of one.
