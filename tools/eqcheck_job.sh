@@ -63,6 +63,27 @@ awk -v ports="${scan_outputs[*]}" '
   { print }
 ' "$netlist" > "$work/in/net.v"
 
+# NETLIST WITHOUT SPARE FLOPS
+# A spare flop loads a tie cell and drives only the next flop's scan input, so with scan_en at 0
+# it has no function. It has no partner in the RTL, and with 46 of them the search ran out of
+# its budget, so in the copy each becomes a wire from its tie to that scan input.
+python3 - "$work/in/net.v" <<'FILTER'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+spare_flop = re.compile(r"^\s*SDF\w+\s+spare_\w+\s*\((.*?)\);\n", re.S | re.M)
+
+def as_wire(match):
+    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(1)))
+    if "QN" not in pins or "D" not in pins:
+        sys.exit(f"eqcheck_job: a spare flop without QN or D: {match.group(0).strip()}")
+    return f"  assign {pins['QN'].strip()} = {pins['D'].strip()};\n"
+
+text, count = spare_flop.subn(as_wire, text)
+open(path, "w").write(text)
+print(f"eqcheck_job: {count} spare flops left out of the netlist copy")
+FILTER
+
 # JOB
 quote_list() { local out="" item; for item in "$@"; do out+="${out:+, }'$item'"; done; echo "[$out]"; }
 constants=""
