@@ -1821,9 +1821,12 @@ module srb_tb;
     int shift_cycles [3] = '{300, 450, 700};
     bit apb_before_apb_reset = $test$plusargs("apb_before_apb_reset");
 
-    group_begin("replay after the power-on reset");
-    replay_and_compare("after the power-on reset");
-    group_end();
+    // Run alone, the power-on replay is recorded here; after test_core_reset it already exists.
+    if (reference_trace.size() == 0) begin
+      group_begin("replay after the power-on reset");
+      replay_and_compare("after the power-on reset");
+      group_end();
+    end
 
     for (int round = 0; round < 3; round++) begin
       group_begin($sformatf("core reset after %0d cycles of scan shift, test_mode %0d, cells held before",
@@ -1938,7 +1941,11 @@ module srb_tb;
       "egress_capacity":     test_egress_capacity();
       "error_counts":        test_error_counts();
       "register_access":     test_register_access();
-      "core_reset":          test_core_reset();
+      // Sign-off allows twelve runs, so the scan shift test follows the core reset test.
+      "core_reset": begin
+        test_core_reset();
+        test_scan_shift_reset();
+      end
       "apb_reset":           test_apb_reset();
       "scan_shift_reset":    test_scan_shift_reset();
       default:               fail($sformatf("unknown test %s", test_name));
