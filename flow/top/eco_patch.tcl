@@ -1,0 +1,421 @@
+source [file dirname [info script]]/setup.tcl
+read_db $::env(TOP_ECO_BASE_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+
+# PATCH
+set cells {}
+set registers {}
+set drives {}
+set file [open $::env(TOP_ECO_PATCH)]
+foreach line [split [read $file] "\n"] {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} {
+    continue
+  }
+  switch [lindex $fields 0] {
+    cell {
+      lassign $fields - name type output
+      set inputs {}
+      foreach pair [lrange $fields 4 end] {
+        regexp {^([^=]+)=(.+)$} $pair -> pin source
+        lappend inputs $pin $source
+      }
+      lappend cells [list $name $type $output $inputs]
+    }
+    register {
+      lassign $fields - name reason data
+      regexp {^D=(.+)$} $data -> source
+      lappend registers [list $name $reason $source]
+    }
+    drive {
+      lassign $fields - pin source
+      lappend drives [list $pin $source]
+    }
+    default {
+      error "patch: unparsed line: $line"
+    }
+  }
+}
+close $file
+puts "patch: [llength $cells] cells, [llength $registers] new registers, [llength $drives] pins driven anew"
+
+# BASE SIGNALS
+proc base_pin {source} {
+  set block [ord::get_db_block]
+  if {[string match port:* $source]} {
+    set bterm [$block findBTerm [string range $source 5 end]]
+    if {$bterm eq "NULL"} {
+      error "patch: no port [string range $source 5 end]"
+    }
+    return $bterm
+  }
+  set split [string last / $source]
+  set inst [$block findInst [string range $source 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "patch: no instance for $source in the base"
+  }
+  set iterm [$inst findITerm [string range $source [expr {$split + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "patch: no pin for $source in the base"
+  }
+  return $iterm
+}
+
+proc pin_location {pin} {
+  if {[string match *dbBTerm* $pin]} {
+    set box [$pin getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [$pin getAvgXY]
+}
+
+# SPARES
+# A spare is free while its output drives nothing. A spare flop is free while its data input
+# hangs on a tie cell, and only one on the ungated clock tree can take a new register.
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {![string match $::env(TOP_ECO_SPARE_PATTERN) [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  dict lappend spares $master $inst
+}
+
+# BLOCKED PINS
+# The base was routed while spare outputs drove nothing, so its M2 wires may run over them. A spare
+# with a signal pin under other nets' M2 wires on every track is passed over, since the router
+# finds no access point there.
+set spare_pins {}
+foreach inst [concat {*}[dict values $spares]] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      lappend spare_pins [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set buckets [dict create]
+set bucket_size [expr {2 * $micron}]
+foreach pin $spare_pins {
+  lassign $pin inst x0 y0 x1 y1
+  dict lappend buckets "[expr {$x0 / $bucket_size}],[expr {$y0 / $bucket_size}]" $pin
+}
+set blocked [dict create]
+set covers [dict create]
+set shape [odb::dbShape]
+set itr [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M2"} {
+      continue
+    }
+    set sx0 [$shape xMin]
+    set sy0 [$shape yMin]
+    set sx1 [$shape xMax]
+    set sy1 [$shape yMax]
+    for {set bx [expr {$sx0 / $bucket_size - 1}]} {$bx <= $sx1 / $bucket_size} {incr bx} {
+      for {set by [expr {$sy0 / $bucket_size - 1}]} {$by <= $sy1 / $bucket_size} {incr by} {
+        if {![dict exists $buckets "$bx,$by"]} {
+          continue
+        }
+        foreach pin [dict get $buckets "$bx,$by"] {
+          lassign $pin inst x0 y0 x1 y1
+          if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} {
+            dict lappend covers $pin [list [expr {max($sy0, $y0)}] [expr {min($sy1, $y1)}]]
+          }
+        }
+      }
+    }
+  }
+}
+set pitch [[[$db getTech] findLayer M2] getPitch]
+dict for {pin spans} $covers {
+  lassign $pin inst x0 y0 x1 y1
+  set tracks [expr {max(1, int(round(double($y1 - $y0) / $pitch)))}]
+  set taken [llength [lsort -unique [lmap span $spans {lindex $span 0}]]]
+  if {$taken >= $tracks} {
+    dict set blocked $inst 1
+  }
+}
+puts "spares with a signal pin under other nets' M2 wires on every track: [dict size $blocked]"
+
+proc is_free {inst} {
+  if {[dict exists $::blocked $inst]} {
+    return 0
+  }
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL"} {
+      return 1
+    }
+    foreach iterm [$data getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc on_free_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq $::env(TOP_ECO_CLOCK_PORT)}]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set used {}
+proc nearest_spare {type x y} {
+  global spares used
+  if {![dict exists $spares $type]} {
+    error "patch: no spare of type $type"
+  }
+  set best NULL
+  set best_distance 0
+  foreach inst [dict get $spares $type] {
+    if {[lsearch -exact $used $inst] >= 0 || ![is_free $inst]} {
+      continue
+    }
+    if {[string match SDF* $type] && ![on_free_clock $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "patch: no free spare of type $type"
+  }
+  lappend used $best
+  return [list $best $best_distance]
+}
+
+# PLACES
+# Cells are taken in order from the cone's inputs. Each goes to the free spare nearest to the mean
+# of the base pins it touches, the spares already chosen for its inputs, and the middle of the
+# cone, so that the patch stays compact and its own wires short.
+set new_registers {}
+set sinks [dict create]
+foreach register $registers {
+  lappend new_registers [lindex $register 0]
+}
+foreach drive $drives {
+  lassign $drive pin source
+  dict lappend sinks $source [pin_location [base_pin $pin]]
+}
+proc owner {source} {
+  return [string range $source 0 [expr {[string last / $source] - 1}]]
+}
+set base_points [dict create]
+set all_points {}
+foreach cell $cells {
+  lassign $cell name type output inputs
+  set points {}
+  foreach {pin source} $inputs {
+    if {([string match */* $source] || [string match port:* $source]) && [owner $source] ni $new_registers} {
+      lappend points [pin_location [base_pin $source]]
+    }
+  }
+  if {[dict exists $sinks $name]} {
+    lappend points {*}[dict get $sinks $name]
+  }
+  dict set base_points $name $points
+  lappend all_points {*}$points
+}
+proc mean {points} {
+  set count [llength $points]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]]
+}
+set middle [mean $all_points]
+
+# ASSIGNMENT
+set report [open $::env(TOP_ECO_RESULTS)/6_1_patch.rpt w]
+puts $report [format "%-40s %-22s %-28s %s" "patch cell" type spare "distance from its target (um)"]
+set spare_of [dict create]
+foreach name $new_registers {
+  lassign [nearest_spare $::env(TOP_ECO_SPARE_FLOP) {*}$middle] inst distance
+  dict set spare_of $name $inst
+  puts $report [format "%-40s %-22s %-28s %8.2f" $name $::env(TOP_ECO_SPARE_FLOP) [$inst getName] \
+    [expr {double($distance) / $micron}]]
+}
+set waiting $cells
+while {[llength $waiting]} {
+  set next {}
+  set progress 0
+  foreach cell $waiting {
+    lassign $cell name type output inputs
+    set points [concat [dict get $base_points $name] [list $middle]]
+    set ready 1
+    foreach {pin source} $inputs {
+      if {[string match eco_* $source]} {
+        if {![dict exists $spare_of $source]} {
+          set ready 0
+        } else {
+          lappend points [[dict get $spare_of $source] getLocation]
+        }
+      }
+    }
+    if {!$ready} {
+      lappend next $cell
+      continue
+    }
+    lassign [nearest_spare $type {*}[mean $points]] inst distance
+    dict set spare_of $name $inst
+    puts $report [format "%-40s %-22s %-28s %8.2f" $name $type [$inst getName] [expr {double($distance) / $micron}]]
+    set progress 1
+  }
+  if {!$progress} {
+    error "patch: the cells form a loop"
+  }
+  set waiting $next
+}
+
+# CONNECTIONS
+# Every net whose pins change is listed for routing: new nets, nets that gain a load and keep
+# their wires, and nets that lose a pin, whose wires are taken off.
+set changed [dict create]
+set added [dict create]
+proc note_net {net kind} {
+  global changed
+  set name [$net getName]
+  if {![dict exists $changed $name] || $kind eq "lost"} {
+    dict set changed $name $kind
+  }
+}
+
+proc signal_net {source} {
+  global spare_of block
+  if {[dict exists $spare_of $source]} {
+    set inst [dict get $spare_of $source]
+    set iterm [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block eco_$source]
+      $inst setDoNotTouch 0
+      $iterm connect $net
+      note_net $net new
+    }
+    return $net
+  }
+  set split [string last / $source]
+  set owner [string range $source 0 [expr {$split - 1}]]
+  if {[dict exists $spare_of $owner]} {
+    set inst [dict get $spare_of $owner]
+    set iterm [$inst findITerm QN]
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect [odb::dbNet_create $block eco_[$inst getName]]
+      note_net [$iterm getNet] new
+    }
+    return [$iterm getNet]
+  }
+  set pin [base_pin $source]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "patch: $source drives no net"
+  }
+  return $net
+}
+
+# A used spare is ordinary logic from here on, so its dont_touch is cleared.
+proc move_pin {iterm net} {
+  [$iterm getInst] setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    note_net $old lost
+    $iterm disconnect
+  }
+  $iterm connect $net
+  note_net $net gained
+  dict lappend ::added [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+foreach cell $cells {
+  lassign $cell name type output inputs
+  signal_net $name
+}
+foreach cell $cells {
+  lassign $cell name type output inputs
+  set inst [dict get $spare_of $name]
+  foreach {pin source} $inputs {
+    move_pin [$inst findITerm $pin] [signal_net $source]
+  }
+}
+foreach register $registers {
+  lassign $register name reason source
+  set inst [dict get $spare_of $name]
+  move_pin [$inst findITerm D] [signal_net $source]
+}
+foreach drive $drives {
+  lassign $drive pin source
+  move_pin [base_pin $pin] [signal_net $source]
+}
+
+# A new net starts with no wire; one that lost a pin loses its wire, which still reaches that pin.
+set listing [open $::env(TOP_ECO_RESULTS)/6_1_patch_nets.txt w]
+set upper 0
+dict for {name kind} $changed {
+  set net [$block findNet $name]
+  if {$kind ne "gained" && [$net getWire] ne "NULL"} {
+    set wire [$net getWire]
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      set layer [expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}]
+      if {$layer ne "" && [lsearch -exact $::env(TOP_ECO_HELD_LAYERS) $layer] >= 0} {
+        puts "patch: net $name loses wire on $layer"
+        incr upper
+        break
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  set pins [expr {[dict exists $added $name] ? [dict get $added $name] : {}}]
+  puts $listing [concat [list $name $kind] $pins]
+}
+close $listing
+set counts [dict create new 0 gained 0 lost 0]
+dict for {name kind} $changed {
+  dict incr counts $kind
+}
+puts $report "\nnets: [dict size $changed] ([dict get $counts new] new, [dict get $counts gained] gaining a pin,\
+  [dict get $counts lost] losing one), $upper of those with wire on the held layers"
+close $report
+
+write_db $::env(TOP_ECO_RESULTS)/6_1_patch.odb
+write_def $::env(TOP_ECO_RESULTS)/6_1_patch.def
