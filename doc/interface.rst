@@ -105,7 +105,7 @@ A count of 1 completes the round with its first contribution.
 Errors
 ^^^^^^
 
-A contribution in error is dropped, counted in a register, and leaves the cell as it was.
+A contribution in error is dropped, counted in a register, sets ``DROPPED`` in ``STATUS``, and leaves the cell as it was.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ The registers live in the core clock domain, so every access crosses twice and t
    * - 0x000
      - ``ID``
      - read
-     - 0x53524201
+     - 0x53524202
      - bits [31:8] 0x535242 (``SRB``), bits [7:0] the revision, set in metal
    * - 0x004
      - ``CONFIG``
@@ -265,6 +265,11 @@ The registers live in the core clock domain, so every access crosses twice and t
      - read, write
      - 0
      - free for software
+   * - 0x00C
+     - ``STATUS``
+     - read, write one to clear
+     - 0
+     - bit 0 ``DROPPED``, see below
    * - 0x010
      - ``ERR_COUNT_ZERO``
      - read, write clears
@@ -288,10 +293,34 @@ The registers live in the core clock domain, so every access crosses twice and t
 
 The counters are 32 bits wide and saturate at 0xFFFFFFFF.
 A write to a counter sets it to the number of its events in that same cycle, so no event is lost.
-The revision in ``ID`` is 1 in release 1.2.
+The revision in ``ID`` is 1 in release 1.2 and 2 in release 1.2.1.
 It comes from tie cells rather than from a register, so it reads the same in and out of reset.
 A write to ``ID`` or ``CONFIG`` changes nothing and ends with ``apb_pslverr`` high.
 A read or a write at any other address ends with ``apb_pslverr`` high and read data 0.
+
+``STATUS`` holds one flag in the core clock domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - set
+     - cleared
+   * - 0
+     - ``DROPPED``
+     - a contribution is dropped for any of the three cases of section Errors
+     - a write with bit 0 high
+   * - 31:1
+     -
+     - never, read as 0
+     - writes are ignored
+
+``DROPPED`` is set at the rising ``clk`` edge at which the error counter counts the drop, so a read that returns a counter value including a drop also returns ``DROPPED`` high.
+In every cycle with a drop the bit is set, also while it is already high.
+A write with bit 0 high clears the bit at the edge at which a write to a counter would take effect.
+If a drop is counted at that same edge, the bit stays set, so no drop is lost.
+A write with bit 0 low changes nothing, and a write returns read data 0 as at every register.
 Accesses are carried out one at a time, in the order in which they end.
 
 Scan and test
@@ -325,7 +354,7 @@ Core reset alone
 ^^^^^^^^^^^^^^^^
 
 From the first rising ``clk`` edge after ``rst_n`` falls, every ingress ``ready``, egress ``request`` and egress ``valid`` is low, and ``cell`` and ``data`` are zero.
-Every sum, count, held contribution and waiting cell is lost, and the registers return to their reset values.
+Every sum, count, held contribution and waiting cell is lost, and the registers return to their reset values, ``DROPPED`` included.
 A grant while the core is in reset claims nothing.
 
 After ``rst_n`` rises, each partition clears its count table, and the ingress ports stay not ready until that is done.
@@ -344,6 +373,7 @@ APB reset alone
 
 While ``presetn`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low.
 The core goes on: contributions are taken, summed and delivered, and the registers keep their values.
+``DROPPED`` lives in the core domain, so ``presetn`` alone does not clear it, and drops during the APB reset still set it.
 A register access that was in progress is dropped, with its response, and has no effect if it had not yet reached the register.
 A write that had reached the register before the reset keeps its effect.
 
