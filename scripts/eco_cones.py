@@ -2,6 +2,8 @@
 """Changed registers between two synthesized netlists, and their fan-in cones down to signals
 that the base layout already has."""
 import argparse
+import collections
+import fnmatch
 import gzip
 import hashlib
 import re
@@ -437,6 +439,7 @@ def main():
     parser.add_argument('--layout', required=True, help='routed netlist of the base')
     parser.add_argument('--box', nargs='*', default=[])
     parser.add_argument('--low', nargs='*', default=[], help='inputs held low, such as scan enable')
+    parser.add_argument('--tie-pairs', default='', help='pattern of the tie cells that hold a metal-programmable value')
     parser.add_argument('--cone', required=True, help='Verilog of the changed cones, for mapping')
     parser.add_argument('--cuts', required=True, help='cut points and changed registers')
     args = parser.parse_args()
@@ -446,6 +449,39 @@ def main():
     boxes = set(args.box)
     base = Design(args.base, outputs, boxes, functions)
     new = Design(args.new, outputs, boxes, functions)
+
+    _, placed, _ = read_netlist(args.layout)
+
+    # TIE MOVES
+    # Each programmable bit has a TIEHI and a TIELO cell, and a new value moves the bit's loads
+    # to the other one. The base is rewired so before it is compared, and the move is listed.
+    moves = []
+    if args.tie_pairs:
+        pairs = collections.defaultdict(dict)
+        for name, (master, pins) in new.instances.items():
+            if fnmatch.fnmatchcase(name, args.tie_pairs) and master.startswith('TIE'):
+                pairs[name.rsplit('.', 1)[0]][name] = master
+        for group, cells in sorted(pairs.items()):
+            def loaded(design):
+                return [name for name in cells if name in design.instances and
+                        any(design.loads.get(net) for net in design.instances[name][1].values())]
+            before, after = loaded(base), loaded(new)
+            if before == after:
+                continue
+            if len(before) != 1 or len(after) != 1 or any(name not in placed for name in cells):
+                raise SystemExit(f'tie pair {group}: loads on {before} in the base and on {after} in the new netlist')
+            old, moved = before[0], after[0]
+            old_pin, old_net = next(iter(base.instances[old][1].items()))
+            master, pins = base.instances[moved]
+            pin = next(iter(outputs[master]))
+            target = pins.get(pin) or f'{moved}/{pin}'
+            pins[pin] = target
+            base.driver[target] = (moved, pin)
+            for gate, gate_pin in base.loads.pop(old_net, []):
+                base.instances[gate][1][gate_pin] = target
+                base.loads.setdefault(target, []).append((gate, gate_pin))
+            moves.append((old, moved))
+        base.memo = {}
 
     # RANDOM PATTERNS, THEN PROOF
     # Patterns tell most changed signals apart at once. Signals that agree on every pattern are
@@ -459,8 +495,6 @@ def main():
         if new.signature(new_net) != base.signature(base_net):
             return False
         return prover.equal(new, new_net, base, base_net)
-
-    _, placed, _ = read_netlist(args.layout)
 
     # CHANGED REGISTERS
     changed = []
@@ -686,11 +720,12 @@ def main():
         for net in internal:
             cone.write(f'  wire {net};\n')
         cone.write('\n'.join(lines) + '\nendmodule\n')
+    cut_lines += [f'tie {old} {moved}' for old, moved in moves]
     with open(args.cuts, 'w') as listing:
         listing.write('\n'.join(cut_lines) + '\n')
 
     print(f'changed registers {len(changed)} ({sum(1 for _, r in changed if r == "new")} new), '
-          f'pins driven anew {len(drives)}, cone cells {len(set(gates))}, cut points {len(cuts)}')
+          f'pins driven anew {len(drives)}, cone cells {len(set(gates))}, cut points {len(cuts)}, tie moves {len(moves)}')
     for name, reason in changed:
         print(f'  {reason:7s} {name}')
 

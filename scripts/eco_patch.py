@@ -27,6 +27,7 @@ def main():
     signal = {}
     registers = []
     drives = []
+    ties = []
     for line in open(args.cuts):
         fields = line.split()
         if not fields:
@@ -37,6 +38,8 @@ def main():
         elif fields[0] == 'register':
             _, port, reason, name, master, output = fields
             registers.append((port, reason, name, master, output))
+        elif fields[0] == 'tie':
+            ties.append((fields[1], fields[2]))
         elif fields[0] == 'drive':
             _, port, name, pin = fields
             drives.append((port, name, pin))
@@ -67,6 +70,7 @@ def main():
     lines = ['# cell NAME TYPE OUTPUT_PIN INPUT_PIN=SIGNAL ...',
              '# register NAME new D=SIGNAL (a spare flop takes its place)',
              '# drive INSTANCE/PIN SIGNAL (a pin of the base moves to SIGNAL)',
+             '# tie OLD NEW (the loads of tie cell OLD move to tie cell NEW)',
              '# SIGNAL: a patch cell, INSTANCE/PIN of the base, or port:NAME', '']
     count = collections.Counter()
     for instance in sorted(instances, key=lambda name: int(names[name].split('_')[1])):
@@ -82,10 +86,12 @@ def main():
         lines.append(f'register {name} {reason} D={resolve(port)}')
     for port, name, pin in drives:
         lines.append(f'drive {name}/{pin} {resolve(port)}')
+    for old, moved in ties:
+        lines.append(f'tie {old} {moved}')
     with open(args.out, 'w') as patch:
         patch.write('\n'.join(lines) + '\n')
 
-    print(f'patch: {sum(count.values())} cells, {len(registers)} new registers, {len(drives)} pins driven anew')
+    print(f'patch: {sum(count.values())} cells, {len(registers)} new registers, {len(drives)} pins driven anew, {len(ties)} tie moves')
     for master, number in sorted(count.items()):
         print(f'  {number:4d} {master}')
 

@@ -72,6 +72,7 @@ if part build-partition make partition-final THREADS="$threads"; then
 
   # TOP TO GDS, VIEWS AND PROJECT CHECKS
   if part build-top make top-final THREADS="$threads"; then
+    part base-check make top-base-check THREADS="$threads"
     part floorplan make check-floorplan
     part spares make check-spares
     part top-scan make top-check-scan THREADS="$threads"
@@ -81,7 +82,7 @@ if part build-partition make partition-final THREADS="$threads"; then
     part vt-share make vt-share VT_SHARE_NETLISTS="build/srb_partition/6_final.v build/srb_top/6_final.v"
     top_built=1
   else
-    for name in floorplan spares top-scan flat-timing top-clocks bus-delays vt-share; do
+    for name in base-check floorplan spares top-scan flat-timing top-clocks bus-delays vt-share; do
       skipped "$name" "the top did not build"
     done
     top_built=0
@@ -125,7 +126,7 @@ if part build-partition make partition-final THREADS="$threads"; then
     skipped ir-sum "no top sign-off"
   fi
 else
-  for name in signoff-partition partition-clocks partition-scan build-top handoff handoff-check floorplan spares top-scan \
+  for name in signoff-partition partition-clocks partition-scan build-top base-check handoff handoff-check floorplan spares top-scan \
       flat-timing top-clocks bus-delays vt-share xcheck gates lockstep signoff-top ir-sum; do
     skipped "$name" "the partition did not build"
   done

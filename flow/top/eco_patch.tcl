@@ -8,6 +8,7 @@ set micron [$block getDbUnitsPerMicron]
 set cells {}
 set registers {}
 set drives {}
+set ties {}
 set file [open $::env(TOP_ECO_PATCH)]
 foreach line [split [read $file] "\n"] {
   set fields [regexp -all -inline {\S+} $line]
@@ -28,6 +29,9 @@ foreach line [split [read $file] "\n"] {
       lassign $fields - name reason data
       regexp {^D=(.+)$} $data -> source
       lappend registers [list $name $reason $source]
+    }
+    tie {
+      lappend ties [lrange $fields 1 2]
     }
     drive {
       lassign $fields - pin source
@@ -383,6 +387,31 @@ foreach register $registers {
 foreach drive $drives {
   lassign $drive pin source
   move_pin [base_pin $pin] [signal_net $source]
+}
+
+# TIE MOVES
+foreach tie $ties {
+  lassign $tie old moved
+  set old_inst [$block findInst $old]
+  set moved_inst [$block findInst $moved]
+  if {$old_inst eq "NULL" || $moved_inst eq "NULL"} {
+    error "patch: no tie cell $old or $moved in the base"
+  }
+  set old_pin [lindex [lmap iterm [$old_inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set moved_pin [lindex [lmap iterm [$moved_inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {[$moved_pin getNet] eq "NULL"} {
+    $moved_inst setDoNotTouch 0
+    $moved_pin connect [odb::dbNet_create $block eco_$moved]
+    $moved_inst setDoNotTouch 1
+    note_net [$moved_pin getNet] new
+  }
+  set loads [lmap iterm [[$old_pin getNet] getITerms] {expr {$iterm eq $old_pin ? [continue] : $iterm}}]
+  foreach iterm $loads {
+    set dont_touch [[$iterm getInst] isDoNotTouch]
+    move_pin $iterm [$moved_pin getNet]
+    [$iterm getInst] setDoNotTouch $dont_touch
+  }
+  puts $report "tie move: [llength $loads] loads from $old to $moved"
 }
 
 # A new net starts with no wire; one that lost a pin loses its wire, which still reaches that pin.
