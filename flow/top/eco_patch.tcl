@@ -314,6 +314,7 @@ while {[llength $waiting]} {
 # their wires, and nets that lose a pin, whose wires are taken off.
 set changed [dict create]
 set added [dict create]
+set removed [dict create]
 proc note_net {net kind} {
   global changed
   set name [$net getName]
@@ -361,6 +362,9 @@ proc move_pin {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     note_net $old lost
+    set box [$iterm getBBox]
+    dict lappend ::removed [$old getName] \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]:[$box xMin],[$box yMin],[$box xMax],[$box yMax]"
     $iterm disconnect
   }
   $iterm connect $net
@@ -379,10 +383,13 @@ foreach cell $cells {
     move_pin [$inst findITerm $pin] [signal_net $source]
   }
 }
+# The spare flop takes the new register's name, because sign-off pairs registers by name.
 foreach register $registers {
   lassign $register name reason source
   set inst [dict get $spare_of $name]
   move_pin [$inst findITerm D] [signal_net $source]
+  puts $report "new register $name on [$inst getName]"
+  $inst rename $name
 }
 foreach drive $drives {
   lassign $drive pin source
@@ -414,36 +421,51 @@ foreach tie $ties {
   puts $report "tie move: [llength $loads] loads from $old to $moved"
 }
 
-# A new net starts with no wire; one that lost a pin loses its wire, which still reaches that pin.
-set listing [open $::env(TOP_ECO_RESULTS)/6_1_patch_nets.txt w]
-set upper 0
+# NET LIST
+# A net whose wires lie on M1 to M4 alone loses them and is routed anew. The others keep theirs:
+# where they lost a pin only the wiring at that pin goes, in the splice, and where they gained one
+# a branch is added, so that no wire on the held layers is touched.
+set shape [odb::dbShape]
+set itr [odb::dbWireShapeItr]
 dict for {name kind} $changed {
-  set net [$block findNet $name]
-  if {$kind ne "gained" && [$net getWire] ne "NULL"} {
-    set wire [$net getWire]
-    set itr [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $itr begin $wire
-    while {[$itr next $shape]} {
-      set layer [expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}]
-      if {$layer ne "" && [lsearch -exact $::env(TOP_ECO_HELD_LAYERS) $layer] >= 0} {
-        puts "patch: net $name loses wire on $layer"
-        incr upper
-        break
-      }
-    }
-    odb::dbWire_destroy $wire
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    continue
   }
-  set pins [expr {[dict exists $added $name] ? [dict get $added $name] : {}}]
+  set held 0
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] in $::env(TOP_ECO_HELD_LAYERS)} {
+      set held 1
+      break
+    }
+  }
+  if {$held} {
+    puts "patch: net $name keeps its wires, which reach the held layers"
+  } else {
+    odb::dbWire_destroy $wire
+    dict set changed $name rerouted
+  }
+}
+
+set listing [open $::env(TOP_ECO_RESULTS)/6_1_patch_nets.txt w]
+dict for {name kind} $changed {
+  set pins {}
+  if {[dict exists $added $name]} {
+    lappend pins {*}[lmap pin [dict get $added $name] {string cat + $pin}]
+  }
+  if {[dict exists $removed $name]} {
+    lappend pins {*}[lmap pin [dict get $removed $name] {string cat - $pin}]
+  }
   puts $listing [concat [list $name $kind] $pins]
 }
 close $listing
-set counts [dict create new 0 gained 0 lost 0]
+set counts [dict create new 0 gained 0 lost 0 rerouted 0]
 dict for {name kind} $changed {
   dict incr counts $kind
 }
-puts $report "\nnets: [dict size $changed] ([dict get $counts new] new, [dict get $counts gained] gaining a pin,\
-  [dict get $counts lost] losing one), $upper of those with wire on the held layers"
+puts $report "\nnets: [dict size $changed] ([dict get $counts new] new, [dict get $counts rerouted] routed anew,\
+  [dict get $counts gained] gaining a pin on wires that reach the held layers, [dict get $counts lost] losing one)"
 close $report
 
 write_db $::env(TOP_ECO_RESULTS)/6_1_patch.odb

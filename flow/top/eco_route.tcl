@@ -3,13 +3,28 @@ read_def $::env(TOP_ECO_RESULTS)/6_1_patch.def
 set block [ord::get_db_block]
 
 # NETS OF THE PATCH
+# Added pins are marked +INSTANCE/PIN, removed ones -INSTANCE/PIN:BOX.
+set margin [expr {[$block getDbUnitsPerMicron] / 20}]
 set changed [dict create]
 set added [dict create]
+set free [dict create]
 set file [open $::env(TOP_ECO_RESULTS)/6_1_patch_nets.txt]
 foreach line [split [read $file] "\n"] {
-  if {[llength $line] >= 2} {
-    dict set changed [lindex $line 0] [lindex $line 1]
-    dict set added [lindex $line 0] [lrange $line 2 end]
+  if {[llength $line] < 2} {
+    continue
+  }
+  set name [lindex $line 0]
+  dict set changed $name [lindex $line 1]
+  dict set added $name {}
+  dict set free $name {}
+  foreach pin [lrange $line 2 end] {
+    if {[string index $pin 0] eq "+"} {
+      dict lappend added $name [string range $pin 1 end]
+    } else {
+      lassign [split [lindex [split $pin :] end] ,] x0 y0 x1 y1
+      dict lappend free $name [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+        [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
   }
 }
 close $file
@@ -20,7 +35,9 @@ close $file
 # gives the new wires, which are spliced into the patched DEF.
 set shape [odb::dbShape]
 set itr [odb::dbWireShapeItr]
-proc hold_wire {net {free {}}} {
+# Shapes in a free box are left out: all of them around the pin a branch starts from, and only
+# M1 and the first vias around a pin that the net lost, as the splice does.
+proc hold_wire {net {free {}} {lowest {}}} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return
@@ -28,11 +45,32 @@ proc hold_wire {net {free {}}} {
   set swire [odb::dbSWire_create $net ROUTED]
   $::itr begin $wire
   while {[$::itr next $::shape]} {
-    if {[llength $free]} {
-      lassign $free x0 y0 x1 y1
+    set skip 0
+    foreach box $free {
+      lassign $box x0 y0 x1 y1
       if {[$::shape xMin] < $x1 && [$::shape xMax] > $x0 && [$::shape yMin] < $y1 && [$::shape yMax] > $y0} {
-        continue
+        set skip 1
       }
+    }
+    if {[$::shape isVia]} {
+      set via [$::shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$::shape getVia]
+      }
+      set bottom [[$via getBottomLayer] getName]
+    } else {
+      set bottom [[$::shape getTechLayer] getName]
+    }
+    if {$bottom eq "M1"} {
+      foreach box $lowest {
+        lassign $box x0 y0 x1 y1
+        if {[$::shape xMin] < $x1 && [$::shape xMax] > $x0 && [$::shape yMin] < $y1 && [$::shape yMax] > $y0} {
+          set skip 1
+        }
+      }
+    }
+    if {$skip} {
+      continue
     }
     if {[$::shape isVia]} {
       set via [$::shape getTechVia]
@@ -58,6 +96,17 @@ foreach net [$block getNets] {
   incr held
 }
 
+# NETS THAT LOSE A PIN
+# Their wiring at that pin goes, in the splice too, and the rest is held.
+dict for {name kind} $changed {
+  if {[llength [dict get $added $name]] || $kind in {new rerouted}} {
+    continue
+  }
+  set net [$block findNet $name]
+  hold_wire $net {} [dict get $free $name]
+  $net setSpecial
+}
+
 # NETS THAT GAIN A PIN
 # Their wires are held as well, and only a branch is routed: from the new pins to the old pin
 # nearest to them. The other old pins leave the net in this session only. The net's own shapes
@@ -71,11 +120,11 @@ proc pin_xy {pin} {
 }
 
 dict for {name kind} $changed {
-  if {$kind ne "gained"} {
+  set new_pins [dict get $added $name]
+  set net [$block findNet $name]
+  if {![llength $new_pins] || [$net getWire] eq "NULL"} {
     continue
   }
-  set net [$block findNet $name]
-  set new_pins [dict get $added $name]
   set points [lmap pin $new_pins {
     set split [string last / $pin]
     pin_xy [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
@@ -105,21 +154,20 @@ dict for {name kind} $changed {
       set best $distance
     }
   }
+  if {$anchor eq "NULL"} {
+    hold_wire $net {} [dict get $free $name]
+    continue
+  }
   set box [$anchor getBBox]
-  set margin [expr {[$block getDbUnitsPerMicron] / 20}]
-  hold_wire $net [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  if {[string match *dbBTerm* $anchor]} {
-    foreach iterm $old_pins {
+  hold_wire $net [list [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]] [dict get $free $name]
+  foreach iterm $old_pins {
+    if {$iterm ne $anchor} {
       $iterm disconnect
     }
-  } else {
-    foreach iterm $old_pins {
-      if {$iterm ne $anchor} {
-        $iterm disconnect
-      }
-    }
-    foreach bterm [$net getBTerms] {
+  }
+  foreach bterm [$net getBTerms] {
+    if {$bterm ne $anchor} {
       $bterm disconnect
     }
   }
