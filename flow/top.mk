@@ -283,7 +283,7 @@ $(TOP)/eco/cone.v: $(TOP)/6_1_cones.sha1
 	@mkdir -p $(@D)
 	$(MEASURE) python3 scripts/eco_cones.py --base $(TOP_BASE)/1_synth.v --new $(TOP)/1_synth.v \
 	  --layout $(TOP_BASE)/6_final.v --lef $(TOP_CELL_LEFS) $(TOP_PARTITION_LEF) --lib $(TOP_ECO_LIBS) \
-	  --box srb_partition --low scan_en test_mode --tie-pairs '$(TOP_ECO_TIE_PAIRS)' \
+	  --box srb_partition --low scan_en --tie-pairs '$(TOP_ECO_TIE_PAIRS)' \
 	  --cone $@ --cuts $(TOP)/eco/cuts.txt 2>&1 | tee $(TOP)/6_1_cones.log
 
 # SPARE MAPPING AND PATCH
