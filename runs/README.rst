@@ -329,3 +329,13 @@ A blank field was not measured in that run.
      - 0
      - 138,321 (76%)
      - 5cfafc5
+   * - ``top_eco_1_2_1.rst``
+     - srb_top
+     - metal-only ECO of release 1.2.1, final
+     - -1,287.2
+     - -82,809
+     - +9.5
+     -
+     - 4
+     - 138,386
+     - 2cf42bf

@@ -88,6 +88,10 @@ Closed:
 
 Open: nothing in `signoff/pending`.
 
+Release 1.2.1 (`STATUS` and revision 0x02) is a metal-only ECO on release 1.2's routed top (run record Metal-only ECO of the top for release 1.2.1).
+Its patch of 37 spare gates, one spare flop and two tie moves passes sign-off's `frozen`, `equiv` and `rtl`, with M5 to M9 and their vias unchanged.
+It misses setup at SS by 1,287 ps and leaves four router violations, because the spares it needs lie 65 to 140 um apart, so the ECO'd top is not signed off.
+
 Weaknesses that stand:
 - Surviving mutants. Partition 17, 20, 90, 94 and 110 and top 94 sit in a clock gate's enable, and `make check-gates` fails on each of them applied to a copy of the RTL, but sign-off's bench sees only the ports, where a gate that opens too often changes nothing. Partition 101 and top 90 hold an SRAM pair's enable on in a write slot, which only costs power and which neither the ports nor the gate check show. Partition 22 holds bit 7 of a bank queue's row copy at 1. It is equivalent at the ports: the copy is read only at a refill of the head after an issue, and the wrong wait bit it gives stands for the one cycle in which the bank cannot issue anyway. `+test=queued_rounds` now makes the copy's lookup differ in every bank queue, and the mutant still changes no port (run record Testbench for release 1.2). Top 106, the command FIFO's full flag, cannot be reached, because the APB bridge holds one command in flight and both pointers cross through synchronizers of equal depth.
 - A core reset must follow scan shift before functional traffic, because a closed data register gate keeps what the shift left (Design review, T1). `+test=scan_shift_reset` follows this rule and passes on the RTL and the synthesized top. On the final top netlist the core side is restored by `rst_n` alone, but APB accesses may never end until `presetn` is pulsed too, because chain 8 runs on `pclk` and scrambles the APB half of the crossing. The Interface document (section Scan and test) now requires `presetn` as well before the first APB access after scan shift, and the run follows it. The first order, register reads after the core reset alone, is kept as `+test=scan_shift_reset +apb_before_apb_reset`, outside the sign-off lists: it fails on the final top netlist and stands as a listed miss (the APB half of the crossing is not reset from `rst_n`).
@@ -127,7 +131,8 @@ Outputs go to `build/`.
 | `make ci-flow` | both levels from synthesis to the routed database, with flat timing and the scan shift tests |
 | `make flow-gate` | routed figures of each level held against `signoff/pending` |
 | `make eq` | the last netlist of each level proved equal to the RTL |
-| `make partition-final top-final` | also the GDS, abstract and timing views |
+| `make partition-final top-final` | also the GDS, abstract and timing views; the top is release 1.2's base (`build/srb_top_base/`, from the RTL of `TOP_BASE_COMMIT`) with the metal-only ECO to the RTL in `rtl/` on top, and `TOP_ECO=0` builds the top from `rtl/` alone |
+| `make top-base-check` | the base's DEF and the partition's GDS held to release 1.2's checksums (`flow/release_1_2.sha256`) |
 | `make -j 4 handoff` | for each level in `build/handoff/LEVEL/`: the routed `.odb` and DEF, GDS (the top's with the four partitions merged), LEF abstract, Liberty at SS, TT and FF, the final netlist and `LEVEL_logic.v` without fill, taps and decap, SPEF at SS, TT and FF, and SDC of the modes `func` and `shift` at SS, TT and FF with the port budgets resolved for plain OpenSTA; `make handoff-check` reads the constraints back against the original ones, and times each corner's view against its netlist with the hand-off's parasitics, from an ideal edge and with the constraints' driving cell on the data inputs (`build/handoff_checks/driven_hold.rst`) |
 | `make lockstep` | every test run beside release 1.0.1 (from the repository's history), every output of both levels compared in every cycle |
 | `make power-breakdown` | power by class at both levels on the sign-off workload and on an idle run (`POWER_BUILD`, `POWER_STEPS`) |
