@@ -316,10 +316,10 @@ $(TOP)/6_final.sha1: $(TOP)/6_3_eco.def flow/top/final.tcl scripts/flow_gate.tcl
 $(TOP)/6_final.odb: $(TOP)/6_final.sha1
 	TOP_FINAL_DEF=$(TOP)/6_3_eco.def $(PNR) flow/top/final.tcl
 
-$(TOP_BASE)/scan_chains.txt: $(TOP_BASE)/3_2_stitch.odb
 $(TOP)/scan_chains.txt: $(TOP_BASE)/scan_chains.txt
 	cp $< $@
 endif
+$(TOP_BASE)/scan_chains.txt: $(TOP_BASE)/3_2_stitch.odb
 
 # BASE AGAINST RELEASE 1.2
 # The base's DEF and the partition's GDS must be release 1.2's own, byte for byte.
@@ -388,7 +388,7 @@ top-early: $(TOP_BASE)/3_place.odb
 # Placed database for the early sign-off in CI
 EARLY_DEFS += srb_top:$(TOP_BASE)/3_place.def
 
-top-check-scan: $(TOP)/6_final.odb $(TOP_PARTITION)/scan_chains.txt
+top-check-scan: $(TOP)/6_final.odb $(TOP)/scan_chains.txt $(TOP_PARTITION)/scan_chains.txt
 	$(SCAN_SHIFT_TOP) $(TOP)/6_final.v $(TOP)/scan_chains.txt $(TOP_PARTITION)/scan_chains.txt $(TOP)/scan_shift
 
 # FLOORPLAN CHECK
@@ -398,7 +398,7 @@ TOP_FLOORPLAN_CHECK = python3 scripts/check_floorplan_top.py --floorplan flow/to
 	--limits signoff/srb_top.limits.toml --sdc $(TOP_SDC) --chains $(TOP)/scan_chains.txt \
 	--lef $(TOP_CELL_LEFS) $(TOP_PARTITION_LEF)
 
-top-check-floorplan: $(TOP)/6_final.odb
+top-check-floorplan: $(TOP)/6_final.odb $(TOP)/scan_chains.txt
 	$(TOP_FLOORPLAN_CHECK) --def $(TOP)/6_final.def
 
 check-floorplan: top-check-floorplan

@@ -123,10 +123,32 @@ The spares sit 65 to 140 um apart, so each gate drives a long M2 to M4 wire, and
 The top has one NOR2 in each group, so the twelve NOR2 of the patch alone spread it over twelve groups.
 Mapping without NOR2 took more groups, not fewer, and a patch that adds the difference of the two functions to the base net with an XOR gave 34 cells and a worse path.
 
+Sign-off's timing and electrical checks
+---------------------------------------
+
+``signoff run signoff/srb_top.toml --only slack,electrical,drc`` on the same build::
+
+  fail setup/func/SS: -1.1497 ns (at least 0), u_regs.held_address[1]$_DFFE_PP_/QN to u_response_wr.storage[99]$_DFFE_PP_/D; 290 of 33571 endpoints miss, by 63.81 ns in all
+  fail setup/func/TT: -0.44215 ns (at least 0), ... 9 of 33571 endpoints miss
+  fail setup/func/FF: -0.055209 ns (at least 0), ... 4 of 33571 endpoints miss
+  fail slew/func/SS: 209 pins over; worst spare_0_nand2_1/A 1.063 ns (at most 0.32)
+  fail capacitance/func/SS: 3 pins over; worst u_regs.g_counter[2].events[0]$_DFF_P_/QN 53.55 fF (at most 46.08)
+
+Hold passes in every mode and corner (+9.0 ps at FF).
+The slew misses are the long wires that the x1 spares drive, and the capacitance misses are three event registers that the patch taps.
+The ``drc`` check was stopped after 107 of its 368 windows (about 20 minutes), to free the cores for the scan and flat timing checks, so it gave no verdict.
+
+Scan and flat timing
+--------------------
+
+``make top-check-scan`` shifts all nine chains of the ECO'd netlist and passes, with the new register on its spare flop's chain.
+``make top-flat-timing`` keeps the one-hop hold at FF at 36.4 ps into the partitions and 40.3 ps out of them (at least 30 required).
+Its setup slack is that of the top's own paths, -1,287.2 ps at SS.
+
 What is open
 ------------
 
-- Setup at SS and the four router violations. Sign-off's ``slack``, ``electrical`` and ``drc`` therefore fail on this build.
+- Setup at SS, TT and FF, slew and capacitance, and the four router violations: sign-off's ``slack`` and ``electrical`` fail on this build, and ``drc`` was not run to the end.
 - Ways on: spare groups with more NAND2 and NOR2 near the register file, spares of larger drive, buffers from spare ``BUFx2`` on the tapped base nets, or a mapping that weighs wire length.
 - The spare reach check (``make check-spares``) runs on the base, since used spares no longer form complete groups.
 
