@@ -105,7 +105,7 @@ A count of 1 completes the round with its first contribution.
 Errors
 ^^^^^^
 
-A contribution in error is dropped, counted in a register, sets ``DROPPED`` in ``STATUS``, and leaves the cell as it was.
+A contribution in error is dropped, counted in a register, sets ``DROPPED`` in ``STATUS`` (revision 2), and leaves the cell as it was.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ The registers live in the core clock domain, so every access crosses twice and t
    * - 0x000
      - ``ID``
      - read
-     - 0x53524202
+     - 0x53524201 (revision 1), 0x53524202 (revision 2)
      - bits [31:8] 0x535242 (``SRB``), bits [7:0] the revision, set in metal
    * - 0x004
      - ``CONFIG``
@@ -269,7 +269,7 @@ The registers live in the core clock domain, so every access crosses twice and t
      - ``STATUS``
      - read, write one to clear
      - 0
-     - bit 0 ``DROPPED``, see below
+     - revision 2 only: bit 0 ``DROPPED``, see below
    * - 0x010
      - ``ERR_COUNT_ZERO``
      - read, write clears
@@ -297,8 +297,9 @@ The revision in ``ID`` is 1 in release 1.2 and 2 in release 1.2.1.
 It comes from tie cells rather than from a register, so it reads the same in and out of reset.
 A write to ``ID`` or ``CONFIG`` changes nothing and ends with ``apb_pslverr`` high.
 A read or a write at any other address ends with ``apb_pslverr`` high and read data 0.
+Revision 1 has no ``STATUS``, so there an access at 0x00C ends the same way.
 
-``STATUS`` holds one flag in the core clock domain:
+In revision 2, ``STATUS`` holds one flag in the core clock domain:
 
 .. list-table::
    :header-rows: 1
