@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
-# Usage: tools/bench.sh [--rtl DIR] [--build DIR] [--period NS] [--gates | --new-gates] ["+test=NAME +seed=N" ...]
-# Without run entries, the runs of designs/srb_top.json are used. With --gates the bench runs
+# Usage: tools/bench.sh [--rtl DIR] [--tb DIR] [--design FILE] [--build DIR] [--period NS] [--gates | --new-gates]
+#                       ["+test=NAME +seed=N" ...]
+# Without run entries, the runs of the design file (designs/srb_top.json) are used. With --gates the bench runs
 # under tb/srb_gate_tb.sv, which checks every clock gate's enable in every cycle. --new-gates adds
 # tests/gates/srb_gate_new_tb.sv around it, which also checks the gates of release 1.1.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=$root/rtl
+tb_dir=$root/tb
+design=$root/designs/srb_top.json
 build_dir=$root/build/bench
 period=0.952
 entries=()
@@ -16,11 +19,12 @@ summaries=0
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl_dir=$(cd "$2" && pwd); shift 2 ;;
+    --tb) tb_dir=$(cd "$2" && pwd); shift 2 ;;
+    --design) design=$(realpath "$2"); shift 2 ;;
     --build) mkdir -p "$2"; build_dir=$(cd "$2" && pwd); shift 2 ;;
     --period) period=$2; shift 2 ;;
-    --gates) gates=1; summaries=3; gate_benches=("$root/tb/srb_gate_tb.sv"); shift ;;
-    --new-gates) gates=1; summaries=14
-                 gate_benches=("$root/tb/srb_gate_tb.sv" "$root/tests/gates/srb_gate_new_tb.sv"); shift ;;
+    --gates) gates=1; summaries=3; gate_benches=("srb_gate_tb.sv"); shift ;;
+    --new-gates) gates=1; summaries=14; gate_benches=("srb_gate_tb.sv" "$root/tests/gates/srb_gate_new_tb.sv"); shift ;;
     *) entries+=("$1"); shift ;;
   esac
 done
@@ -29,7 +33,11 @@ if [ ${#entries[@]} -eq 0 ]; then
   mapfile -t entries < <(python3 -c '
 import json, sys
 for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
-    print(entry)' "$root/designs/srb_top.json")
+    print(entry)' "$design")
+fi
+[ ${#entries[@]} -gt 0 ] || { echo "bench: no runs in $design" >&2; exit 2; }
+if [ $gates -eq 1 ]; then
+  gate_benches[0]=$tb_dir/${gate_benches[0]}
 fi
 
 mkdir -p "$build_dir"
@@ -63,8 +71,8 @@ files=("$rtl_dir/srb_pkg.sv")
 for file in "$rtl_dir"/*.sv; do
   [ "$(basename "$file")" = srb_pkg.sv ] || files+=("$file")
 done
-files+=("$root/tb/srb_tb_pkg.sv" "$root/tb/fakeram_256x128.sv" "$root/tb/fakeregfile_128x64.sv"
-        "$build_dir/icg_model.sv" "$root/tb/srb_tb.sv")
+files+=("$tb_dir/srb_tb_pkg.sv" "$tb_dir/fakeram_256x128.sv" "$tb_dir/fakeregfile_128x64.sv"
+        "$build_dir/icg_model.sv" "$tb_dir/srb_tb.sv")
 top=srb_tb
 if [ $gates -eq 1 ]; then
   files+=("${gate_benches[@]}")

@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
-# Usage: tools/xcheck.sh [--rtl DIR] [--seed N] [--threads N]
+# Usage: tools/xcheck.sh [--rtl DIR] [--tb DIR] [--seed N] [--threads N]
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=$root/rtl
+tb_dir=$root/tb
 seed=1
 threads=${THREADS:-4}
 
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl_dir=$(cd "$2" && pwd); shift 2 ;;
+    --tb) tb_dir=$(cd "$2" && pwd); shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     *) echo "xcheck: unknown argument $1" >&2; exit 2 ;;
@@ -30,8 +32,8 @@ for file in "${rtl_files[@]}"; do
     *) files+=("$root/$file") ;;
   esac
 done
-files+=("$root/tb/srb_tb_pkg.sv" "$root/tb/fakeram_256x128.sv" "$root/tb/fakeregfile_128x64.sv"
-        "$root/tb/srb_xcheck_tb.sv")
+files+=("$tb_dir/srb_tb_pkg.sv" "$tb_dir/fakeram_256x128.sv" "$tb_dir/fakeregfile_128x64.sv"
+        "$tb_dir/srb_xcheck_tb.sv")
 for file in "${files[@]}"; do
   [ -f "$file" ] || { echo "xcheck: missing $file" >&2; exit 2; }
 done
@@ -40,7 +42,7 @@ done
 # A model in tb/ is preferred. Otherwise the kit's own cell is read as a library, with its
 # specify blocks off so that the delayed copies of its pins follow the pins.
 cell_options=()
-gate_model=$(grep -lE '^[[:space:]]*module[[:space:]]+ICGx1_ASAP7_75t_R\b' "$root"/tb/*.sv "$root"/tb/models/*.sv 2>/dev/null | head -n 1 || true)
+gate_model=$(grep -lE '^[[:space:]]*module[[:space:]]+ICGx1_ASAP7_75t_R\b' "$tb_dir"/*.sv "$tb_dir"/models/*.sv 2>/dev/null | head -n 1 || true)
 if [ -n "$gate_model" ]; then
   files+=("$gate_model")
 else
