@@ -1,12 +1,27 @@
 # RTL AND NETLIST CHECKS
-.PHONY: xcheck vt-share lockstep
+.PHONY: xcheck vt-share lockstep one-bank
 
-xcheck:
-	tools/xcheck.sh --threads $(THREADS)
+# With the ECO on, the RTL checks run on the patched copies of rtl/ and tb/.
+CHECK_SOURCES = $(if $(filter 1,$(TOP_ECO)),$(ECO_SOURCES)/applied)
+CHECK_RTL = $(if $(filter 1,$(TOP_ECO)),$(ECO_SOURCES)/rtl,rtl)
+CHECK_TB = $(if $(filter 1,$(TOP_ECO)),$(ECO_SOURCES)/tb,tb)
+CHECK_DESIGN = $(if $(filter 1,$(TOP_ECO)),$(TOP_ECO_DESIGN_JSON),designs/srb_top.json)
 
-# Every test beside release 1.0.1, with every output of both levels compared in every cycle.
-lockstep:
-	THREADS=$(THREADS) tests/lockstep.sh
+xcheck: $(CHECK_SOURCES)
+	tools/xcheck.sh --threads $(THREADS) --rtl $(CHECK_RTL) --tb $(CHECK_TB)
+
+# Every test beside a reference, with every output of both levels compared in every cycle. The
+# ECO is held to release 1.2's RTL in rtl/, and may differ only in the responses at ID and STATUS.
+LOCKSTEP_REFERENCE ?= $(if $(filter 1,$(TOP_ECO)),rtl,d6bdbb8)
+LOCKSTEP_ALLOWED ?= $(if $(filter 1,$(TOP_ECO)),0x000 0x00C)
+
+lockstep: $(CHECK_SOURCES)
+	THREADS=$(THREADS) tests/lockstep.sh --rtl $(CHECK_RTL) --tb $(CHECK_TB) --design $(CHECK_DESIGN) \
+	  --reference $(LOCKSTEP_REFERENCE) $(addprefix --allow-address ,$(LOCKSTEP_ALLOWED))
+
+# The ECO adds its STATUS run to the one-bank list.
+one-bank: $(CHECK_SOURCES)
+	tests/one_bank.sh --rtl $(CHECK_RTL) --tb $(CHECK_TB) $(if $(filter 1,$(TOP_ECO)),+test=status)
 
 # Synthesized netlists until both levels are routed. Each netlist is one level, and the
 # top's instances of srb_partition are counted with the partition's cells.

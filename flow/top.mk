@@ -1,5 +1,9 @@
 # TOP LEVEL
-TOP := build/srb_top
+# With TOP_ECO=1, build/srb_top holds the frozen top of release 1.2, built from rtl/, and
+# build/srb_top_eco the metal-only ECO of eco/ on it. TOP is the final top in either case.
+TOP_ECO ?= 1
+TOP_BASE := build/srb_top
+TOP := $(if $(filter 1,$(TOP_ECO)),build/srb_top_eco,$(TOP_BASE))
 TOP_SDC := constraints/srb_top.sdc
 TOP_PARTITION := build/srb_partition
 TOP_DESIGN_JSON = designs/srb_top.json
@@ -83,13 +87,6 @@ TOP_ECO_HOLD_MARGIN = 10
 TOP_FILL_CELLS = FILLERxp5 FILLER
 
 # METAL-ONLY ECO
-# With TOP_ECO=1 the base is release 1.2's top, built in its own folder from the RTL of
-# TOP_BASE_COMMIT, and build/srb_top holds the top after the metal-only ECO to the RTL in rtl/.
-# TOP_ECO=0 builds build/srb_top from rtl/ alone.
-TOP_ECO ?= 1
-TOP_BASE_COMMIT ?= 61f2bf0
-TOP_BASE := $(if $(filter 1,$(TOP_ECO)),build/srb_top_base,$(TOP))
-TOP_BASE_RTL = build/base_rtl
 TOP_ECO_SPARE_PATTERN = spare_*
 TOP_ECO_SPARE_TYPES = $(foreach entry,$(filter-out HB% SDF% TIE%,$(TOP_SPARE_MIX)),$(firstword $(subst :, ,$(entry)))_ASAP7_75t_$(TOP_SPARE_FLAVOR))
 TOP_ECO_SPARE_FLOP = SDFHx1_ASAP7_75t_$(TOP_SPARE_FLAVOR)
@@ -149,7 +146,8 @@ $(TOP)/% $(TOP_BASE)/%: export TOP_SPARE_UNITS := $(TOP_SPARE_UNITS)
 
 .PHONY: top-synth top-floorplan top-scan top-place top-stitch top-cts top-groute top-route top-eco top-final \
 	top-gds top-views top-abstract top-early top-flat-timing top-check-scan top-bus-delays top-clock-report \
-	top-check-floorplan top-floorplan-faults top-base top-base-check top-check-spares top-spare-faults
+	top-check-floorplan top-floorplan-faults top-base top-base-check top-check-spares top-spare-faults \
+	eco-sources eco-python
 
 # A stage reruns when the content of its inputs or one of the settings above changed.
 TOP_STAMP_VARS = TOP_DONT_USE TOP_HOLD_CELLS TOP_SCAN_FLOP_MAP TOP_SCAN_EXCLUDE TOP_SCAN_SYNC_STAGES \
@@ -177,29 +175,11 @@ endif
 
 TOP_STAGE_COMMON = flow/top/setup.tcl $(TOP_SDC) $(TOP_PARTITION_FILES)
 
-# BASE RTL
-# With the ECO on, the base is synthesized from the RTL of TOP_BASE_COMMIT, taken from the
-# repository's history into build/base_rtl. Its stamp holds the commit's full name.
-ifeq ($(TOP_ECO),1)
-TOP_BASE_SOURCES = $(TOP_BASE_RTL)/commit
-TOP_BASE_RTL_FILES = $(addprefix $(TOP_BASE_RTL)/,$(shell git show $(TOP_BASE_COMMIT):designs/srb_top.json | \
-	python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
-TOP_BASE_EXTRACT = rm -rf $(TOP_BASE_RTL)/rtl && git archive $(TOP_BASE_COMMIT) rtl | tar -x -C $(TOP_BASE_RTL)
-$(TOP_BASE_RTL)/commit: FORCE
-	@mkdir -p $(@D)
-	@git rev-parse --verify '$(TOP_BASE_COMMIT)^{commit}' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-else
-TOP_BASE_SOURCES = $(TOP_RTL_FILES)
-TOP_BASE_RTL_FILES = $(TOP_RTL_FILES)
-TOP_BASE_EXTRACT = true
-endif
-
 # SYNTHESIS
 # The partition is a black box, timed by its slow view.
-$(TOP_BASE)/1_synth.sha1: $(TOP_BASE_SOURCES) $(TOP_SDC) tools/synth.tcl $(TOP_PARTITION_LIB)
+$(TOP_BASE)/1_synth.sha1: $(TOP_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TOP_PARTITION_LIB)
 $(TOP_BASE)/1_synth.v: private export DESIGN_NAME = srb_top
-$(TOP_BASE)/1_synth.v: private export RTL_FILES = $(TOP_BASE_RTL_FILES)
+$(TOP_BASE)/1_synth.v: private export RTL_FILES = $(TOP_RTL_FILES)
 $(TOP_BASE)/1_synth.v: private export BUILD_DIR = $(TOP_BASE)
 $(TOP_BASE)/1_synth.v: private export SDC_FILE = $(TOP_SDC)
 $(TOP_BASE)/1_synth.v: private export SYNTH_NETLIST = $(TOP_BASE)/1_synth.v
@@ -208,7 +188,6 @@ $(TOP_BASE)/1_synth.v: private export SYNTH_BLACKBOXES = srb_partition
 $(TOP_BASE)/1_synth.v: private export SYNTH_EXTRA_LIBS = $(TOP_PARTITION_LIB)
 $(TOP_BASE)/1_synth.v: private export MACRO_MASTERS =
 $(TOP_BASE)/1_synth.v: $(TOP_BASE)/1_synth.sha1
-	$(TOP_BASE_EXTRACT)
 	$(SYNTH) 2>&1 | tee $(TOP_BASE)/1_synth.log
 
 # FLOORPLAN, PARTITIONS, KEEP-OUT, POWER GRID AND PINS
@@ -256,17 +235,62 @@ $(TOP_BASE)/6_final.sha1: $(TOP_BASE)/5_3_eco.odb flow/top/final.tcl scripts/flo
 $(TOP_BASE)/6_final.odb: $(TOP_BASE)/6_final.sha1
 	$(PNR) flow/top/final.tcl
 
+include tools/eco.mk
+
+# ECO SOURCES
+# The patches of eco/ are applied in name order to copies of rtl/ and tb/ in build/eco. A patch
+# that needs fuzz, is already in, or leaves a reject stops make. The ECO's design file names the
+# patched copies.
+ECO_PATCHES ?= $(sort $(wildcard eco/*/*.patch))
+ECO_SOURCES = build/eco
+TOP_ECO_DESIGN_JSON = designs/srb_top_eco.json
+TOP_ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_ECO_DESIGN_JSON)"))["files"]))')
+TOP_FINAL_RTL_FILES = $(if $(filter 1,$(TOP_ECO)),$(TOP_ECO_RTL_FILES),$(TOP_RTL_FILES))
+
+$(ECO_SOURCES)/applied: $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $@
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	@[ -n "$(ECO_PATCHES)" ] || { echo "eco-sources: no patch in eco/"; exit 1; }
+	for file in $(ECO_PATCHES); do \
+	  echo "eco-sources: $$file"; \
+	  patch -p1 -d $(ECO_SOURCES) --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$file || \
+	    { echo "eco-sources: $$file does not apply cleanly"; exit 1; }; \
+	done
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+$(ECO_SOURCES)/rtl/%.sv $(ECO_SOURCES)/tb/%.sv: $(ECO_SOURCES)/applied ;
+
+eco-sources: $(ECO_SOURCES)/applied
+
+# PYTHON FOR THE ECO
+# The cone search imports python-sat, which is installed into a venv of the build folder.
+ECO_VENV = build/venv
+ECO_PYTHON = $(ECO_VENV)/bin/python3
+ECO_REQUIREMENTS ?= requirements.txt
+
+$(ECO_VENV)/ready: $(ECO_REQUIREMENTS)
+	rm -rf $(ECO_VENV)
+	python3 -m venv $(ECO_VENV)
+	$(ECO_VENV)/bin/pip install --quiet --disable-pip-version-check -r $(ECO_REQUIREMENTS)
+	$(ECO_PYTHON) -c 'from pysat.solvers import Solver; Solver(name="g4").delete()' || \
+	  { echo "eco: python-sat cannot be imported from $(ECO_VENV)"; exit 1; }
+	touch $@
+
+eco-python: $(ECO_VENV)/ready
+
 # METAL-ONLY ECO STAGES
-# The new RTL's synthesis is files.synth for sign-off. Its changed cones are found against the base
-# netlist, mapped onto the spare types, applied to the base's final database on spares alone and
-# routed with every other wire held. The final stage then writes the ECO'd top from the spliced DEF.
+# The patched RTL's synthesis is files.synth for sign-off. Its changed cones are found against the
+# base netlist, mapped onto the spare types, applied to the base's final database on spares alone
+# and routed with every other wire held. The final stage then writes the ECO'd top from the spliced
+# DEF.
 ifeq ($(TOP_ECO),1)
 TOP_ECO_LIBS = $(foreach group,$(TOP_VT_GROUPS),$(foreach vt,RVT LVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_SS,$(group))))
 TOP_ECO_COMMON = $(TOP_BASE)/6_final.odb $(TOP_STAGE_COMMON)
 
-$(TOP)/1_synth.sha1: $(TOP_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TOP_PARTITION_LIB)
+$(TOP)/1_synth.sha1: $(TOP_ECO_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TOP_PARTITION_LIB)
 $(TOP)/1_synth.v: private export DESIGN_NAME = srb_top
-$(TOP)/1_synth.v: private export RTL_FILES = $(TOP_RTL_FILES)
+$(TOP)/1_synth.v: private export RTL_FILES = $(TOP_ECO_RTL_FILES)
 $(TOP)/1_synth.v: private export BUILD_DIR = $(TOP)
 $(TOP)/1_synth.v: private export SDC_FILE = $(TOP_SDC)
 $(TOP)/1_synth.v: private export SYNTH_NETLIST = $(TOP)/1_synth.v
@@ -279,9 +303,9 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sha1
 
 # CHANGED CONES
 $(TOP)/6_1_cones.sha1: $(TOP)/1_synth.v $(TOP_BASE)/1_synth.v $(TOP_BASE)/6_final.odb scripts/eco_cones.py
-$(TOP)/eco/cone.v: $(TOP)/6_1_cones.sha1
+$(TOP)/eco/cone.v: $(TOP)/6_1_cones.sha1 $(ECO_VENV)/ready
 	@mkdir -p $(@D)
-	$(MEASURE) python3 scripts/eco_cones.py --base $(TOP_BASE)/1_synth.v --new $(TOP)/1_synth.v \
+	$(MEASURE) $(ECO_PYTHON) scripts/eco_cones.py --base $(TOP_BASE)/1_synth.v --new $(TOP)/1_synth.v \
 	  --layout $(TOP_BASE)/6_final.v --lef $(TOP_CELL_LEFS) $(TOP_PARTITION_LEF) --lib $(TOP_ECO_LIBS) \
 	  --box srb_partition --low scan_en --tie-pairs '$(TOP_ECO_TIE_PAIRS)' \
 	  --cone $@ --cuts $(TOP)/eco/cuts.txt 2>&1 | tee $(TOP)/6_1_cones.log
@@ -312,9 +336,9 @@ $(TOP)/6_3_eco.def: $(TOP)/6_2_route.def scripts/eco_splice.py
 	  --out $@ --report $(TOP)/6_3_eco_splice.rpt
 
 # FINAL
-$(TOP)/6_final.sha1: $(TOP)/6_3_eco.def flow/top/final.tcl scripts/flow_gate.tcl $(TOP_STAGE_COMMON)
+$(TOP)/6_final.sha1: $(TOP)/6_3_eco.def flow/top/eco_final.tcl scripts/flow_gate.tcl $(TOP_STAGE_COMMON)
 $(TOP)/6_final.odb: $(TOP)/6_final.sha1
-	TOP_FINAL_DEF=$(TOP)/6_3_eco.def $(PNR) flow/top/final.tcl
+	TOP_FINAL_DEF=$(TOP)/6_3_eco.def $(PNR) flow/top/eco_final.tcl
 
 $(TOP)/scan_chains.txt: $(TOP_BASE)/scan_chains.txt
 	cp $< $@
@@ -322,9 +346,12 @@ endif
 $(TOP_BASE)/scan_chains.txt: $(TOP_BASE)/3_2_stitch.odb
 
 # BASE AGAINST RELEASE 1.2
-# The base's DEF and the partition's GDS must be release 1.2's own, byte for byte.
+# The base's DEF and the partition's GDS must be release 1.2's own, byte for byte. The checksums
+# come from release 1.2's build.
+TOP_BASE_SUMS ?= flow/release_1_2.sha256
+
 top-base-check: $(TOP_BASE)/6_final.odb $(TOP_PARTITION_GDS)
-	sed 's|@BASE@|$(TOP_BASE)|; s|@PARTITION@|$(TOP_PARTITION)|' flow/release_1_2.sha256 | sha256sum --check --strict
+	sed 's|@BASE@|$(TOP_BASE)|; s|@PARTITION@|$(TOP_PARTITION)|' $(TOP_BASE_SUMS) | sha256sum --check --strict
 
 # GDS
 # The four copies of the partition take its own layout.

@@ -8,15 +8,6 @@ synth = "build/srb_top/1_synth.v"
 def = "build/srb_top/6_final.def"
 gds = "build/srb_top/6_final.gds"
 
-# METAL-ONLY ECO
-# Release 1.2.1 changes release 1.2's routed top on spare cells, tie cells and M1 to M4 alone. The
-# start is the base's DEF, which make checks against release 1.2's, and files.synth is the new RTL's
-# synthesis.
-[frozen]
-start = "build/srb_top_base/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/srb_top.sdc"]

@@ -1,19 +1,28 @@
 #!/usr/bin/env bash
-# Usage: tests/lockstep.sh [--rtl DIR] [--reference REV] [--build DIR]
-# Runs every test of designs/srb_top.json with a reference release beside the RTL under test,
-# both fed the same stimulus, and compares every output of srb_top and of the four partitions
-# at every falling edge of clk.
+# Usage: tests/lockstep.sh [--rtl DIR] [--tb DIR] [--design FILE] [--reference REV|DIR] [--build DIR]
+#                          [--allow-address ADDRESS ...]
+# Runs every test of the design file with a reference release beside the RTL under test, both fed
+# the same stimulus, and compares every output of srb_top and of the four partitions at every
+# falling edge of clk. The reference is a commit or a folder of RTL. With --allow-address, the APB
+# response (apb_prdata, apb_pslverr) to an access at that address may differ. Such differences
+# are counted apart, and there must be some.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl_dir=$root/rtl
+tb_dir=$root/tb
+design=$root/designs/srb_top.json
 reference=d6bdbb8
 build=$root/build/lockstep
+allowed=()
 
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl_dir=$(cd "$2" && pwd); shift 2 ;;
+    --tb) tb_dir=$(cd "$2" && pwd); shift 2 ;;
+    --design) design=$(realpath "$2"); shift 2 ;;
     --reference) reference=$2; shift 2 ;;
+    --allow-address) allowed+=("$2"); shift 2 ;;
     --build) mkdir -p "$2"; build=$(cd "$2" && pwd); shift 2 ;;
     *) echo "lockstep: unknown argument $1" >&2; exit 2 ;;
   esac
@@ -25,7 +34,17 @@ done
 rm -rf "$build/rtl"
 mkdir -p "$build/rtl"
 
-mapfile -t reference_files < <(git -C "$root" show "$reference:designs/srb_top.json" | python3 -c '
+# A folder takes the file list of designs/srb_top.json, a commit its own.
+if [ -d "$reference" ]; then
+  reference_dir=$(cd "$reference" && pwd)
+  reference_list() { cat "$root/designs/srb_top.json"; }
+  reference_file() { cat "$reference_dir/${1#rtl/}"; }
+else
+  reference_list() { git -C "$root" show "$reference:designs/srb_top.json"; }
+  reference_file() { git -C "$root" show "$reference:$1"; }
+fi
+
+mapfile -t reference_files < <(reference_list | python3 -c '
 import json, sys
 for name in json.load(sys.stdin)["files"]:
     print(name)')
@@ -33,7 +52,7 @@ for name in json.load(sys.stdin)["files"]:
 
 for file in "${reference_files[@]}"; do
   target=$build/rtl/old_$(basename "$file")
-  git -C "$root" show "$reference:$file" | sed -E 's/\bsrb_/old_srb_/g' > "$target"
+  reference_file "$file" | sed -E 's/\bsrb_/old_srb_/g' > "$target"
 done
 
 cp "$rtl_dir"/*.sv "$build/rtl/"
@@ -45,10 +64,11 @@ sed -i -E 's/^module srb_top\b/module srb_top_dut/' "$build/rtl/srb_top_dut.sv"
 # WRAPPER
 # Takes the place of srb_top in the bench: the RTL under test drives the ports, and the
 # reference runs beside it on the same inputs.
-python3 - "$build/rtl/srb_top_dut.sv" "$rtl_dir/srb_partition.sv" "$build/rtl/srb_top.sv" <<'GENERATOR'
+python3 - "$build/rtl/srb_top_dut.sv" "$rtl_dir/srb_partition.sv" "$build/rtl/srb_top.sv" "${allowed[@]}" <<'GENERATOR'
 import re
 import sys
 
+allowed = [int(address, 0) for address in sys.argv[4:]]
 top_text = open(sys.argv[1]).read()
 partition_text = open(sys.argv[2]).read()
 
@@ -83,7 +103,9 @@ lines.append(",\n".join(connections))
 lines += ["  );", "",
           "  longint cycles = 0;",
           "  longint mismatches = 0;",
-          "  longint skipped = 0;", "",
+          "  longint skipped = 0;",
+          "  longint register_differences = 0;",
+          "  logic [11:0] access_address = '0;  // of the access whose response is out", "",
           "  // Ports are held to the reference from the first reset on, and again from the first",
           "  // core reset after scan shift, so the cycles from scan_en high to the end of that",
           "  // reset are skipped.",
@@ -108,10 +130,13 @@ lines += ["  );", "",
           "      after_shift = 0;",
           "      reset_seen = 0;",
           "    end",
+          "    if (apb_psel)",
+          "      access_address = apb_paddr;",
           "    if (after_shift)",
           "      skipped++;",
           "    else begin",
           "    cycles++;"]
+register_response = " || ".join(f"access_address[11:2] == 10'h{address >> 2:03x}" for address in allowed)
 lines.insert(lines.index("  longint skipped = 0;"), f"  longint signal_mismatches [{len(compared)}];")
 for index, (new, old) in enumerate(compared):
     held = re.match(r"u_new\.u_partition(\d)\.out_(cell|data)$", new)
@@ -119,6 +144,12 @@ for index, (new, old) in enumerate(compared):
         lines += [f"    if (stale[{held.group(1)}] && !u_new.u_partition{held.group(1)}.out_valid) begin",
                   f"      if ({new} !== {old})",
                   "        stale_mismatches++;",
+                  "    end else"]
+    if allowed and new in ("apb_prdata", "apb_pslverr"):
+        lines += [f"    if ({new} !== {old} && ({register_response})) begin",
+                  "      register_differences++;",
+                  "      if (register_differences <= 4)",
+                  f"        $display(\"LOCKSTEP ALLOWED {new} at %0t, address %h: %h, reference %h\", $time, access_address, {new}, {old});",
                   "    end else"]
     lines += [f"    if ({new} !== {old}) begin",
               "      mismatches++;",
@@ -132,6 +163,8 @@ lines += ["    end", "  end", "",
             for index, (new, old) in enumerate(compared)],
           "    if (stale_mismatches > 0)",
           "      $display(\"- lockstep: %0d differences on out_cell and out_data of partitions with out_valid low after scan shift\", stale_mismatches);",
+          "    if (register_differences > 0)",
+          "      $display(\"- lockstep: %0d differences in responses at allowed addresses\", register_differences);",
           "    if (skipped > 0)",
           "      $display(\"- lockstep: %0d cycles skipped from scan shift to the end of the next core reset\", skipped);",
           f"    $display(\"- lockstep: %0d cycles, {len(compared)} signals, %0d mismatches\", cycles, mismatches);",
@@ -143,16 +176,17 @@ GENERATOR
 # RUNS
 rm -f "$build"/*.log
 bench_status=0
-"$root/tools/bench.sh" --rtl "$build/rtl" --build "$build" || bench_status=1
+"$root/tools/bench.sh" --rtl "$build/rtl" --tb "$tb_dir" --design "$design" --build "$build" || bench_status=1
 
 mapfile -t entries < <(python3 -c '
 import json, sys
 for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
-    print(entry)' "$root/designs/srb_top.json")
+    print(entry)' "$design")
 
 # VERDICT
 # A run without its summary line, or with no cycles compared, fails.
 failed=0
+differences=0
 for entry in "${entries[@]}"; do
   log=$build/$(echo "$entry" | sed 's/^+//; s/ +/,/g').log
   summary=$(grep -m 1 -E "^- lockstep: [0-9]+ cycles, " "$log" 2>/dev/null || true)
@@ -161,7 +195,19 @@ for entry in "${entries[@]}"; do
     grep -m 3 "LOCKSTEP MISMATCH" "$log" 2>/dev/null || true
     failed=1
   fi
+  count=$(grep -m 1 -E "^- lockstep: [0-9]+ differences in responses at allowed addresses" "$log" 2>/dev/null | \
+    sed -E 's/^- lockstep: ([0-9]+) .*/\1/' || true)
+  differences=$((differences + ${count:-0}))
 done
+
+# A patch that changed nothing at the allowed addresses did not reach the RTL under test.
+if [ ${#allowed[@]} -gt 0 ]; then
+  echo "lockstep: $differences differences in responses at ${allowed[*]}"
+  if [ $differences -eq 0 ]; then
+    echo "lockstep: no difference at ${allowed[*]}, so the RTL under test answers there as the reference does"
+    failed=1
+  fi
+fi
 
 if [ $failed -eq 0 ] && [ $bench_status -eq 0 ]; then
   echo "LOCKSTEP PASS (${#entries[@]} runs against $reference)"

@@ -1,12 +1,6 @@
 set corners {SS FF}
 source [file dirname [info script]]/setup.tcl
-# A metal-only ECO hands in its spliced DEF, which has its fill already.
-set eco [info exists ::env(TOP_FINAL_DEF)]
-if {$eco} {
-  read_def $::env(TOP_FINAL_DEF)
-} else {
-  read_db $results/5_3_eco.odb
-}
+read_db $results/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
@@ -14,15 +8,13 @@ set_propagated_clock [all_clocks]
 
 # FILL
 # Fillers only: decap cells laid under finished wires can break spacing to them.
-if {!$eco} {
-  set fillers {}
-  foreach flavor {R L SL} {
-    foreach base $::env(TOP_FILL_CELLS) {
-      lappend fillers ${base}_ASAP7_75t_$flavor
-    }
+set fillers {}
+foreach flavor {R L SL} {
+  foreach base $::env(TOP_FILL_CELLS) {
+    lappend fillers ${base}_ASAP7_75t_$flavor
   }
-  filler_placement $fillers
 }
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

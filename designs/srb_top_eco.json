@@ -1,0 +1,115 @@
+{
+  "top": "srb_top",
+  "files": [
+    "build/eco/rtl/srb_pkg.sv",
+    "build/eco/rtl/srb_apb_bridge.sv",
+    "build/eco/rtl/srb_async_fifo_rd.sv",
+    "build/eco/rtl/srb_async_fifo_wr.sv",
+    "build/eco/rtl/srb_bank.sv",
+    "build/eco/rtl/srb_bank_queue.sv",
+    "build/eco/rtl/srb_bf16_round.sv",
+    "build/eco/rtl/srb_clock_gate.sv",
+    "build/eco/rtl/srb_count_table.sv",
+    "build/eco/rtl/srb_egress_port.sv",
+    "build/eco/rtl/srb_egress_stage.sv",
+    "build/eco/rtl/srb_egress_xbar.sv",
+    "build/eco/rtl/srb_fp32_lane.sv",
+    "build/eco/rtl/srb_gated_station.sv",
+    "build/eco/rtl/srb_ingress_port.sv",
+    "build/eco/rtl/srb_ingress_xbar.sv",
+    "build/eco/rtl/srb_partition.sv",
+    "build/eco/rtl/srb_regs.sv",
+    "build/eco/rtl/srb_reset_sync.sv",
+    "build/eco/rtl/srb_revision.sv",
+    "build/eco/rtl/srb_sram_128x64.sv",
+    "build/eco/rtl/srb_sram_256x128.sv",
+    "build/eco/rtl/srb_station.sv",
+    "build/eco/rtl/srb_sync.sv",
+    "build/eco/rtl/srb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "srb_tb",
+    "files": [
+      "build/eco/tb/srb_tb_pkg.sv",
+      "build/eco/tb/fakeram_256x128.sv",
+      "build/eco/tb/fakeregfile_128x64.sv",
+      "build/eco/tb/srb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=random_traffic +seed=1",
+      "+test=random_traffic +seed=2",
+      "+test=back_to_back",
+      "+test=queued_rounds",
+      "+test=single_cell_egress",
+      "+test=workload",
+      "+test=egress_backpressure",
+      "+test=egress_capacity",
+      "+test=error_counts",
+      "+test=register_access",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=scan_shift_reset",
+      "+test=status"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco/tb/srb_tb_pkg.sv",
+  "macros": [
+    {
+      "name": "srb_partition",
+      "model": null
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": "build/eco/tb/fakeram_256x128.sv"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "build/eco/tb/fakeregfile_128x64.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/srb_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
