@@ -48,9 +48,10 @@ picture: doc/srb_top.png
 # IR DROP OVER BOTH LEVELS
 # Reads both levels' sign-off drop results, so it runs after the top's whole sign-off.
 IR_SUM_REPORT ?= build/signoff/ir_sum.rpt
+IR_SUM_TOP ?= build/signoff/srb_top/ir
 
 ir-sum:
-	python3 scripts/ir_sum.py --top-ir build/signoff/srb_top/ir --partition-ir build/signoff/srb_partition/ir \
+	python3 scripts/ir_sum.py --top-ir $(IR_SUM_TOP) --partition-ir build/signoff/srb_partition/ir \
 	  --partition-def $(PARTITION)/6_final.def --report $(IR_SUM_REPORT)
 
 .PHONY: ir-sum

@@ -8,6 +8,18 @@ partition_jobs=${SIGNOFF_PARTITION_JOBS:-10}
 top_jobs=${SIGNOFF_TOP_JOBS:-14}
 signoff_args=${SIGNOFF_ARGS:-}
 out=build/make_signoff
+
+# With the ECO on, the top is release 1.2's base with the ECO of eco/ on it, signed off under its
+# own configuration. Every make below reads TOP_ECO from the environment.
+export TOP_ECO=${TOP_ECO:-1}
+if [ "$TOP_ECO" = 1 ]; then
+  top_dir=build/srb_top_eco
+  top_config=signoff/srb_top_eco.toml
+else
+  top_dir=build/srb_top
+  top_config=signoff/srb_top.toml
+fi
+top_out=build/signoff/$(basename "$top_config" .toml)
 summary=$out/summary.txt
 
 # EMPTY BUILD FOLDER
@@ -29,6 +41,7 @@ started=$(date +%s)
 {
   echo "make signoff on commit $commit ($changes uncommitted changes), started $(date -u '+%Y-%m-%d %H:%M UTC')"
   echo "threads $threads, partition sign-off -j $partition_jobs, top sign-off -j $top_jobs, arguments '$signoff_args'"
+  echo "TOP_ECO=$TOP_ECO, top sign-off with $top_config"
 } > "$out/header.txt"
 
 # PARTS
@@ -71,18 +84,26 @@ if part build-partition make partition-final THREADS="$threads"; then
   part partition-scan make check-scan THREADS="$threads"
 
   # TOP TO GDS, VIEWS AND PROJECT CHECKS
+  # The base is held to release 1.2 before the ECO is built on it. Checks of the final layout read
+  # the ECO'd top, and the spare reach the base.
+  if [ "$TOP_ECO" = 1 ]; then
+    if part build-base make top-base THREADS="$threads"; then
+      part base-check make top-base-check THREADS="$threads"
+    else
+      skipped base-check "the base did not build"
+    fi
+  fi
   if part build-top make top-final THREADS="$threads"; then
-    part base-check make top-base-check THREADS="$threads"
     part floorplan make check-floorplan
     part spares make check-spares
     part top-scan make top-check-scan THREADS="$threads"
     part flat-timing make top-flat-timing THREADS="$threads"
     part top-clocks make top-clock-report THREADS="$threads"
     part bus-delays make top-bus-delays THREADS="$threads"
-    part vt-share make vt-share VT_SHARE_NETLISTS="build/srb_partition/6_final.v build/srb_top/6_final.v"
+    part vt-share make vt-share VT_SHARE_NETLISTS="build/srb_partition/6_final.v $top_dir/6_final.v"
     top_built=1
   else
-    for name in base-check floorplan spares top-scan flat-timing top-clocks bus-delays vt-share; do
+    for name in floorplan spares top-scan flat-timing top-clocks bus-delays vt-share; do
       skipped "$name" "the top did not build"
     done
     top_built=0
@@ -90,6 +111,7 @@ if part build-partition make partition-final THREADS="$threads"; then
   part xcheck make xcheck THREADS="$threads"
   part gates make check-gates THREADS="$threads"
   part lockstep make lockstep THREADS="$threads"
+  part one-bank make one-bank THREADS="$threads"
 
   # HAND-OFF, BESIDE THE TOP'S SIGN-OFF
   # Its sessions take one core each and now check three corners, so they overlap the top's sign-off.
@@ -111,13 +133,13 @@ if part build-partition make partition-final THREADS="$threads"; then
   wait "$partition_signoff"
   partition_passed=$?
   if [ "$top_built" = 1 ] && [ $partition_passed -eq 0 ]; then
-    part signoff-top bash -c "set -o pipefail; signoff run -j $top_jobs signoff/srb_top.toml \
-        --out build/signoff/srb_top $signoff_args | tee build/signoff/srb_top.log | tail -n 200 && \
-        tail -n 1 build/signoff/srb_top.log | grep -q '^SIGNOFF PASS '"
+    part signoff-top bash -c "set -o pipefail; signoff run -j $top_jobs $top_config \
+        --out $top_out $signoff_args | tee $top_out.log | tail -n 200 && \
+        tail -n 1 $top_out.log | grep -q '^SIGNOFF PASS '"
     if [ -n "$handoff_job" ]; then
       wait "$handoff_job"
     fi
-    part ir-sum make ir-sum
+    part ir-sum make ir-sum IR_SUM_TOP=$top_out/ir
   else
     if [ -n "$handoff_job" ]; then
       wait "$handoff_job"
@@ -126,8 +148,12 @@ if part build-partition make partition-final THREADS="$threads"; then
     skipped ir-sum "no top sign-off"
   fi
 else
-  for name in signoff-partition partition-clocks partition-scan build-top base-check handoff handoff-check floorplan spares top-scan \
-      flat-timing top-clocks bus-delays vt-share xcheck gates lockstep signoff-top ir-sum; do
+  base_parts=
+  if [ "$TOP_ECO" = 1 ]; then
+    base_parts="build-base base-check"
+  fi
+  for name in signoff-partition partition-clocks partition-scan $base_parts build-top handoff handoff-check floorplan spares \
+      top-scan flat-timing top-clocks bus-delays vt-share xcheck gates lockstep one-bank signoff-top ir-sum; do
     skipped "$name" "the partition did not build"
   done
 fi

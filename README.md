@@ -131,16 +131,26 @@ Outputs go to `build/`.
 | `make ci-flow` | both levels from synthesis to the routed database, with flat timing and the scan shift tests |
 | `make flow-gate` | routed figures of each level held against `signoff/pending` |
 | `make eq` | the last netlist of each level proved equal to the RTL |
-| `make partition-final top-final` | also the GDS, abstract and timing views; the top is release 1.2's base (`build/srb_top_base/`, from the RTL of `TOP_BASE_COMMIT`) with the metal-only ECO to the RTL in `rtl/` on top, and `TOP_ECO=0` builds the top from `rtl/` alone |
+| `make partition-final top-final` | also the GDS, abstract and timing views; with `TOP_ECO=1` (the default) the top is release 1.2's base in `build/srb_top/` with the metal-only ECO of `eco/` on it in `build/srb_top_eco/`, and `TOP_ECO=0` builds release 1.2's top alone |
 | `make top-base-check` | the base's DEF and the partition's GDS held to release 1.2's checksums (`flow/release_1_2.sha256`) |
+| `make eco-sources` | the patches of `eco/` applied to copies of `rtl/` and `tb/` in `build/eco/`; a patch that does not apply cleanly stops it |
 | `make -j 4 handoff` | for each level in `build/handoff/LEVEL/`: the routed `.odb` and DEF, GDS (the top's with the four partitions merged), LEF abstract, Liberty at SS, TT and FF, the final netlist and `LEVEL_logic.v` without fill, taps and decap, SPEF at SS, TT and FF, and SDC of the modes `func` and `shift` at SS, TT and FF with the port budgets resolved for plain OpenSTA; `make handoff-check` reads the constraints back against the original ones, and times each corner's view against its netlist with the hand-off's parasitics, from an ideal edge and with the constraints' driving cell on the data inputs (`build/handoff_checks/driven_hold.rst`) |
-| `make lockstep` | every test run beside release 1.0.1 (from the repository's history), every output of both levels compared in every cycle |
+| `make lockstep` | every test run beside a reference, every output of both levels compared in every cycle; with the ECO on, the patched copy beside release 1.2's RTL in `rtl/`, which may differ only in the APB response at `ID` and `STATUS` (0x000 and 0x00C), and otherwise the RTL beside release 1.0.1 from the repository's history |
 | `make power-breakdown` | power by class at both levels on the sign-off workload and on an idle run (`POWER_BUILD`, `POWER_STEPS`) |
-| `make xcheck vt-share check-floorplan check-gates` | the project's own checks (`check-gates` runs every test with each clock gate's enable checked in every cycle, those of release 1.1 included) |
-| `make signoff` | from an empty `build/`: both levels to GDS, views and hand-off, the whole sign-off run of the partition and then of the top, and the project's checks (scan shift at both levels, four-state reset, clock-gate enables, lockstep with release 1.0.1, flat timing with the one-hop table, SLVT share, utilization and floorplans, port-register clocks, bus delays, the hand-off's read-back, summed IR drop), with one summary in `build/make_signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars |
+| `make xcheck vt-share check-floorplan check-gates one-bank` | the project's own checks (`check-gates` runs every test with each clock gate's enable checked in every cycle, those of release 1.1 included); with the ECO on, the RTL checks read the patched copies |
+| `make signoff` | from an empty `build/`: both levels to GDS, views and hand-off (with the ECO on, the base, its check against release 1.2 and then the ECO), the whole sign-off run of the partition and then of the top (`signoff/srb_top_eco.toml` with the ECO on), and the project's checks (scan shift at both levels, four-state reset, clock-gate enables, lockstep with release 1.0.1, flat timing with the one-hop table, SLVT share, utilization and floorplans, port-register clocks, bus delays, the hand-off's read-back, summed IR drop), with one summary in `build/make_signoff/summary.txt`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars |
 | `make notes-figures`, `make notes-check` | the current-release tables of the Integration notes (`doc/figures/`) written again from the build of a make signoff run, or compared with it |
 | `bash .ci/run` | what CI runs |
-| `signoff run signoff/srb_partition.toml`, then `signoff/srb_top.toml` | sign-off, partition first |
+| `signoff run signoff/srb_partition.toml`, then `signoff/srb_top_eco.toml` | sign-off, partition first; `signoff/srb_top.toml` signs off release 1.2's top |
 
+
+### ECOs
+
+A change asked for as an ECO leaves `rtl/`, `tb/` and the stage scripts of the frozen release as they are, so that make rebuilds the frozen database.
+Each ECO has a folder in `eco/` with its RTL and bench changes as patches (`patch -p1`, made with `git diff`), which make applies to the copies in `build/eco/`.
+Release 1.2.1 is `eco/status_register/`: the `STATUS` register and revision 2 (`rtl.patch`), and its model and bench with `+test=status` (`tb.patch`).
+The ECO's synthesis reads the patched copy, and its stages work on the base's routed database with every other wire held.
+Its sign-off configuration `signoff/srb_top_eco.toml` includes the top's limits, reads `designs/srb_top_eco.json` (the patched copies under `build/eco/`), and holds the layout to the base's DEF in `[frozen]`.
+The cone search needs python-sat, which make installs from `requirements.txt` into the venv `build/venv/`.
 
 The implementation tools, their versions and which tool runs each step are described in `tools/` (its README). Sign-off needs the `signoff` command; only its SIGNOFF PASS counts as signed off.
