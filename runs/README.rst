@@ -339,3 +339,13 @@ A blank field was not measured in that run.
      - 4
      - 138,386
      - 2cf42bf
+   * - ``eco_package_1_2_1.rst``
+     - srb_top
+     - ECO of release 1.2.1 from ``eco/`` on the rebuilt base, final
+     - -1,531.2
+     - -75,110
+     - +9.2
+     -
+     - 0
+     - 138,463
+     - b80de5c
