@@ -76,9 +76,7 @@
       "+test=error_counts",
       "+test=register_access",
       "+test=core_reset",
-      "+test=apb_reset",
-      "+test=scan_shift_reset",
-      "+test=status"
+      "+test=apb_reset"
     ]
   },
   "spec": "doc/interface.rst",

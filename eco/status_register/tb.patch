@@ -1,5 +1,5 @@
 diff --git a/tb/srb_tb.sv b/tb/srb_tb.sv
-index 7d474d1..410eac8 100644
+index 25af46e..380a161 100644
 --- a/tb/srb_tb.sv
 +++ b/tb/srb_tb.sv
 @@ -151,6 +151,10 @@ module srb_tb;
@@ -82,7 +82,7 @@ index 7d474d1..410eac8 100644
      group_begin("writes to read-only registers");
      apb_write(ADDR_ID, 32'h0, 1);
      apb_write(ADDR_CONFIG, 32'hFFFF_FFFF, 1);
-@@ -1907,6 +1932,255 @@ module srb_tb;
+@@ -1910,6 +1935,255 @@ module srb_tb;
      end
    endtask
  
@@ -338,8 +338,21 @@ index 7d474d1..410eac8 100644
    // TEST SELECTION
    initial begin
      int seed = 1;
-@@ -1941,6 +2215,7 @@ module srb_tb;
-       "core_reset":          test_core_reset();
+@@ -1939,7 +2213,11 @@ module srb_tb;
+       "workload":            test_workload();
+       "egress_backpressure": test_egress_backpressure();
+       "egress_capacity":     test_egress_capacity();
+-      "error_counts":        test_error_counts();
++      // Twelve runs at most: the STATUS test opens the error-count run.
++      "error_counts": begin
++        test_status();
++        test_error_counts();
++      end
+       "register_access":     test_register_access();
+       // Sign-off allows twelve runs, so the scan shift test follows the core reset test.
+       "core_reset": begin
+@@ -1948,6 +2226,7 @@ module srb_tb;
+       end
        "apb_reset":           test_apb_reset();
        "scan_shift_reset":    test_scan_shift_reset();
 +      "status":              test_status();
