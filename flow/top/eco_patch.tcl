@@ -72,7 +72,7 @@ proc pin_location {pin} {
     set box [$pin getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  return [$pin getAvgXY]
+  return [lrange [$pin getAvgXY] 1 2]
 }
 
 # SPARES
@@ -229,9 +229,6 @@ proc nearest_spare {type x y} {
 }
 
 # PLACES
-# Cells are taken in order from the cone's inputs. Each goes to the free spare nearest to the mean
-# of the base pins it touches, the spares already chosen for its inputs, and the middle of the
-# cone, so that the patch stays compact and its own wires short.
 set new_registers {}
 set sinks [dict create]
 foreach register $registers {
@@ -267,23 +264,152 @@ proc mean {points} {
 }
 set middle [mean $all_points]
 
+# STAND-INS
+# A function can take a spare of another type whose extra inputs are tied in metal to its own
+# group's tie cells. Each entry names the spare type, the spare pins for the function's inputs in
+# order (a list joins pins) and the pins tied high or low.
+set stand_ins {
+  NAND2x1 {{NAND2x1 {A B} {}} {OAI22x1 {A1 B1} {A2 low B2 low}} {AOI22x1 {A1 A2} {B1 low B2 low}}}
+  NOR2x1  {{NOR2x1 {A B} {}} {AOI22x1 {A1 B1} {A2 high B2 high}} {OAI22x1 {A1 A2} {B1 high B2 high}}}
+  INVx1   {{INVx1 {A} {}} {XOR2x1 {A} {B high}} {NAND2x1 {{A B}} {}} {NOR2x1 {{A B}} {}}}
+  OAI22x1 {{OAI22x1 {A1 A2 B1 B2} {}}}
+  AOI22x1 {{AOI22x1 {A1 A2 B1 B2} {}}}
+  BUFx2   {{BUFx2 {A} {}}}
+}
+# A stand-in counts 2 um farther than a native spare, so that ties are added only where they save wire.
+set stand_in_penalty [expr {2 * $micron}]
+
+proc short_type {master} {
+  return [lindex [split $master _] 0]
+}
+proc function_of {type} {
+  set function [short_type $type]
+  if {![dict exists $::stand_ins $function]} {
+    error "patch: no spare can stand in for $type"
+  }
+  return $function
+}
+proc masters_of {function} {
+  return [lmap option [dict get $::stand_ins $function] {lindex $option 0}]
+}
+
+# Hall's condition on the counts: every set of functions must find at least as many spares
+# among the types that can stand in for them.
+proc feasible {demand supply} {
+  set kinds [dict keys $demand]
+  set count [llength $kinds]
+  for {set mask 1} {$mask < (1 << $count)} {incr mask} {
+    set need 0
+    set masters {}
+    for {set index 0} {$index < $count} {incr index} {
+      if {$mask & (1 << $index)} {
+        set kind [lindex $kinds $index]
+        incr need [dict get $demand $kind]
+        lappend masters {*}[masters_of $kind]
+      }
+    }
+    set have 0
+    foreach master [lsort -unique $masters] {
+      if {[dict exists $supply $master]} {
+        incr have [dict get $supply $master]
+      }
+    }
+    if {$have < $need} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# GROUPS
+set group_members [dict create]
+foreach inst [concat {*}[dict values $spares]] {
+  if {[regexp {^(.*)_[a-z0-9]+_[0-9]+$} [$inst getName] -> group]} {
+    dict lappend group_members $group $inst
+  }
+}
+proc group_of {inst} {
+  regexp {^(.*)_[a-z0-9]+_[0-9]+$} [$inst getName] -> group
+  return $group
+}
+proc tie_net {inst level} {
+  set prefix [expr {$level eq "high" ? "TIEHI" : "TIELO"}]
+  foreach member [dict get $::group_members [group_of $inst]] {
+    if {[string match $prefix* [[$member getMaster] getName]]} {
+      foreach iterm [$member getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  error "patch: no tie $level net in group [group_of $inst]"
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 # ASSIGNMENT
 set report [open $::env(TOP_ECO_RESULTS)/6_1_patch.rpt w]
-puts $report [format "%-40s %-22s %-28s %s" "patch cell" type spare "distance from its target (um)"]
 set spare_of [dict create]
+set option_of [dict create]
+set lines {}
 foreach name $new_registers {
   lassign [nearest_spare $::env(TOP_ECO_SPARE_FLOP) {*}$middle] inst distance
   dict set spare_of $name $inst
-  puts $report [format "%-40s %-22s %-28s %8.2f" $name $::env(TOP_ECO_SPARE_FLOP) [$inst getName] \
+  lappend lines [format "%-40s %-10s %-22s %-10s %8.2f" $name SDFH [$inst getName] SDFH \
     [expr {double($distance) / $micron}]]
 }
+
+# The patch goes to the fewest groups nearest the middle of the cone that can hold all of it,
+# so that its own wires stay inside one cluster.
+set demand [dict create]
+foreach cell $cells {
+  dict incr demand [function_of [lindex $cell 1]]
+}
+set ranked {}
+dict for {group members} $group_members {
+  set points [lmap inst $members {$inst getLocation}]
+  lappend ranked [list $group [distance [mean $points] $middle]]
+}
+set cluster {}
+set supply [dict create]
+foreach entry [lsort -integer -index 1 $ranked] {
+  lassign $entry group
+  lappend cluster $group
+  foreach inst [dict get $group_members $group] {
+    if {$inst ni $used && [is_free $inst]} {
+      dict incr supply [short_type [[$inst getMaster] getName]]
+    }
+  }
+  if {[feasible $demand $supply]} {
+    break
+  }
+}
+if {![feasible $demand $supply]} {
+  error "patch: the spares cannot hold the patch"
+}
+puts $report "cluster: [llength $cluster] groups ([join $cluster {, }]), middle of the cone at\
+  [format {%.2f %.2f} {*}[lmap value $middle {expr {double($value) / $micron}}]] um"
+set free {}
+foreach group $cluster {
+  foreach inst [dict get $group_members $group] {
+    if {$inst ni $used && [is_free $inst]} {
+      lappend free $inst
+    }
+  }
+}
+
+# Cells are taken in order from the cone's inputs. Each goes to the free spare of the cluster
+# nearest to the mean of the base pins it touches and the spares chosen for its inputs, as long
+# as the cells still waiting can be held by the spares left.
 set waiting $cells
 while {[llength $waiting]} {
   set next {}
   set progress 0
   foreach cell $waiting {
     lassign $cell name type output inputs
-    set points [concat [dict get $base_points $name] [list $middle]]
+    set points [dict get $base_points $name]
     set ready 1
     foreach {pin source} $inputs {
       if {[string match eco_* $source]} {
@@ -298,9 +424,49 @@ while {[llength $waiting]} {
       lappend next $cell
       continue
     }
-    lassign [nearest_spare $type {*}[mean $points]] inst distance
+    if {[llength $points] == 0} {
+      lappend points $middle
+    }
+    set target [mean $points]
+    set function [function_of $type]
+    set candidates {}
+    foreach inst $free {
+      set master [short_type [[$inst getMaster] getName]]
+      foreach option [dict get $stand_ins $function] {
+        if {[lindex $option 0] eq $master} {
+          set cost [distance [$inst getLocation] $target]
+          if {$master ne $function} {
+            incr cost $stand_in_penalty
+          }
+          lappend candidates [list $cost $inst $option]
+        }
+      }
+    }
+    set chosen {}
+    dict incr demand $function -1
+    if {[dict get $demand $function] == 0} {
+      dict unset demand $function
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate cost inst option
+      set master [lindex $option 0]
+      dict incr supply $master -1
+      if {[feasible $demand $supply]} {
+        set chosen $candidate
+        break
+      }
+      dict incr supply $master
+    }
+    if {$chosen eq {}} {
+      error "patch: no spare left for $name"
+    }
+    lassign $chosen cost inst option
+    set free [lsearch -all -inline -exact -not $free $inst]
+    lappend used $inst
     dict set spare_of $name $inst
-    puts $report [format "%-40s %-22s %-28s %8.2f" $name $type [$inst getName] [expr {double($distance) / $micron}]]
+    dict set option_of $name $option
+    lappend lines [format "%-40s %-10s %-22s %-10s %8.2f" $name $function [$inst getName] [lindex $option 0] \
+      [expr {double([distance [$inst getLocation] $target]) / $micron}]]
     set progress 1
   }
   if {!$progress} {
@@ -308,6 +474,8 @@ while {[llength $waiting]} {
   }
   set waiting $next
 }
+puts $report [format "\n%-40s %-10s %-22s %-10s %s" "patch cell" function spare "spare type" "distance from its target (um)"]
+puts $report [join $lines "\n"]
 
 # CONNECTIONS
 # Every net whose pins change is listed for routing: new nets, nets that gain a load and keep
@@ -379,8 +547,22 @@ foreach cell $cells {
 foreach cell $cells {
   lassign $cell name type output inputs
   set inst [dict get $spare_of $name]
+  lassign [dict get $option_of $name] master pins ties
+  set native [lindex [dict get $stand_ins [function_of $type]] 0 1]
   foreach {pin source} $inputs {
-    move_pin [$inst findITerm $pin] [signal_net $source]
+    set index [lsearch -exact $native $pin]
+    if {$index < 0} {
+      error "patch: $type has no input $pin"
+    }
+    foreach spare_pin [lindex $pins $index] {
+      move_pin [$inst findITerm $spare_pin] [signal_net $source]
+    }
+  }
+  foreach {spare_pin level} $ties {
+    set net [tie_net $inst $level]
+    if {[[$inst findITerm $spare_pin] getNet] ne $net} {
+      move_pin [$inst findITerm $spare_pin] $net
+    }
   }
 }
 # The spare flop takes the new register's name, because sign-off pairs registers by name.
