@@ -547,7 +547,7 @@ foreach cell $cells {
 foreach cell $cells {
   lassign $cell name type output inputs
   set inst [dict get $spare_of $name]
-  lassign [dict get $option_of $name] master pins ties
+  lassign [dict get $option_of $name] master pins tied
   set native [lindex [dict get $stand_ins [function_of $type]] 0 1]
   foreach {pin source} $inputs {
     set index [lsearch -exact $native $pin]
@@ -558,7 +558,7 @@ foreach cell $cells {
       move_pin [$inst findITerm $spare_pin] [signal_net $source]
     }
   }
-  foreach {spare_pin level} $ties {
+  foreach {spare_pin level} $tied {
     set net [tie_net $inst $level]
     if {[[$inst findITerm $spare_pin] getNet] ne $net} {
       move_pin [$inst findITerm $spare_pin] $net
