@@ -332,13 +332,13 @@ A blank field was not measured in that run.
    * - ``top_eco_1_2_1.rst``
      - srb_top
      - metal-only ECO of release 1.2.1, final
-     - -1,287.2
-     - -82,809
-     - +9.5
+     - +105.6
+     - 0
+     - +10.1
      -
-     - 4
-     - 138,386
-     - 2cf42bf
+     - 0
+     - 138,463
+     - a7192ad
    * - ``eco_package_1_2_1.rst``
      - srb_top
      - ECO of release 1.2.1 from ``eco/`` on the rebuilt base, final
