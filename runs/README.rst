@@ -298,7 +298,7 @@ A blank field was not measured in that run.
      -
      - 0
      - 21,819 (69%)
-     - 71bb6bd
+     - f71b115
    * - ``spare_cells.rst``
      - srb_top
      - spare cell groups, final
@@ -308,7 +308,7 @@ A blank field was not measured in that run.
      -
      - 0
      - 138,435 (76%)
-     - c286a14
+     - 08f3479
    * - ``bench_1_2.rst``
      - both
      - bench for release 1.2: partition mutant 22 shown equivalent, scan shift followed by a core reset at RTL and in gate-level simulation
@@ -328,7 +328,7 @@ A blank field was not measured in that run.
      - 1
      - 0
      - 138,321 (76%)
-     - 5cfafc5
+     - 79f8d5d
    * - ``top_eco_1_2_1.rst``
      - srb_top
      - metal-only ECO of release 1.2.1, final
@@ -338,7 +338,7 @@ A blank field was not measured in that run.
      -
      - 0
      - 138,463
-     - a7192ad
+     - c5c4464
    * - ``eco_package_1_2_1.rst``
      - srb_top
      - ECO of release 1.2.1 from ``eco/`` on the rebuilt base, final
@@ -348,4 +348,4 @@ A blank field was not measured in that run.
      -
      - 0
      - 138,463
-     - b80de5c
+     - e5dffbc

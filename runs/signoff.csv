@@ -3,32 +3,32 @@ srb_partition,bench_cycles_per_eight_cells,17
 srb_partition,bench_egress_latency_cycles,1
 srb_partition,bench_ingress_latency_cycles,10
 srb_partition,bench_latency_spread_cycles,0
-srb_partition,cell_area_um2,10080.6
+srb_partition,cell_area_um2,10192.1
 srb_partition,core_area_um2,31629.9
 srb_partition,die_area_um2,31808
 srb_partition,excepted_endpoints,0
 srb_partition,exceptions,4
-srb_partition,hold_slack_ns,0.011676
+srb_partition,hold_slack_ns,0.01176
 srb_partition,period_ns,0.952
-srb_partition,power_mw,54.7372
-srb_partition,setup_slack_ns,0.031953
+srb_partition,power_mw,54.9443
+srb_partition,setup_slack_ns,0.02229
 srb_partition,synth_cells,61853
-srb_partition,timed_endpoints,50992
-srb_partition,wire_length_um,502428
+srb_partition,timed_endpoints,51084
+srb_partition,wire_length_um,507765
 srb_top,bench_cycles_per_eight_cells,17
 srb_top,bench_egress_latency_cycles,1
 srb_top,bench_ingress_latency_cycles,10
 srb_top,bench_latency_spread_cycles,0
-srb_top,cell_area_um2,11217.8
+srb_top,cell_area_um2,11107.5
 srb_top,core_area_um2,50546.3
 srb_top,die_area_um2,181240
 srb_top,excepted_endpoints,3730
 srb_top,exceptions,11
-srb_top,hold_slack_ns,0.01603
+srb_top,hold_slack_ns,0.009213
 srb_top,max_delays_ns,10.952
 srb_top,period_ns,0.952
-srb_top,power_mw,226.303
-srb_top,setup_slack_ns,0.134521
-srb_top,synth_cells,43258
-srb_top,timed_endpoints,69295
-srb_top,wire_length_um,876544
+srb_top,power_mw,227.196
+srb_top,setup_slack_ns,0.096688
+srb_top,synth_cells,43556
+srb_top,timed_endpoints,69387
+srb_top,wire_length_um,889853
