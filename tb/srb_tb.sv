@@ -456,9 +456,12 @@ module srb_tb;
 
   // APB
   bit apb_drop = 0;                                // the master abandons its access at presetn
+  bit apb_after_shift = 0;                         // from scan shift until the next presetn
 
+  // Shift leaves the pclk half of the crossing and the read data register arbitrary, so the APB
+  // outputs are not held until presetn has followed it.
   always @(negedge pclk)
-    if (armed) begin
+    if (armed && !apb_after_shift) begin
       if (!apb_pready && apb_prdata != 0)
         fail("apb_prdata not zero while apb_pready is low");
       if (apb_pready && !(apb_psel && apb_penable))
@@ -1849,6 +1852,7 @@ module srb_tb;
       test_mode = round != 1;
       scan_en = 1'b1;
       scan_shift = 1;
+      apb_after_shift = 1;
       wait_cycles(shift_cycles[round]);
       scan_shift = 0;
       scan_en = 1'b0;
@@ -1889,6 +1893,7 @@ module srb_tb;
       repeat (3) @(posedge pclk);
       #2.0;
       presetn = 1'b1;
+      apb_after_shift = 0;
       repeat (20) @(posedge pclk);
       apb_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after scan shift and both resets");
       apb_expect(ADDR_ID, ID_VALUE, "ID after scan shift and both resets");
