@@ -1,5 +1,5 @@
 diff --git a/tb/srb_tb.sv b/tb/srb_tb.sv
-index 25af46e..380a161 100644
+index 7c78e51..0187173 100644
 --- a/tb/srb_tb.sv
 +++ b/tb/srb_tb.sv
 @@ -151,6 +151,10 @@ module srb_tb;
@@ -31,7 +31,7 @@ index 25af46e..380a161 100644
          takes++;
        end
      end
-@@ -556,8 +564,9 @@ module srb_tb;
+@@ -559,8 +567,9 @@ module srb_tb;
    endtask
  
    task automatic check_counters(string when);
@@ -43,7 +43,7 @@ index 25af46e..380a161 100644
      apb_expect(ADDR_ERR_COUNT_ZERO, model.err_count_zero, {"ERR_COUNT_ZERO ", when});
      apb_expect(ADDR_ERR_MISMATCH, model.err_mismatch, {"ERR_MISMATCH ", when});
      apb_expect(ADDR_ERR_RANGE, model.err_range, {"ERR_RANGE ", when});
-@@ -569,6 +578,8 @@ module srb_tb;
+@@ -572,6 +581,8 @@ module srb_tb;
      apb_write(ADDR_ERR_MISMATCH, 32'h0);
      apb_write(ADDR_ERR_RANGE, 32'h1234_5678);
      apb_write(ADDR_CELLS_DONE, 32'h0);
@@ -52,7 +52,7 @@ index 25af46e..380a161 100644
      model.err_count_zero = 0;
      model.err_mismatch = 0;
      model.err_range = 0;
-@@ -1410,7 +1421,7 @@ module srb_tb;
+@@ -1413,7 +1424,7 @@ module srb_tb;
  
    task automatic test_register_access();
      logic [31:0] rdata;
@@ -61,7 +61,7 @@ index 25af46e..380a161 100644
                                    12'h800, 12'hFFC};
  
      group_begin("reset values");
-@@ -1430,6 +1441,20 @@ module srb_tb;
+@@ -1433,6 +1444,20 @@ module srb_tb;
      apb_expect(ADDR_ID | 12'h2, ID_VALUE, "ID through address 0x002");
      group_end();
  
@@ -82,7 +82,7 @@ index 25af46e..380a161 100644
      group_begin("writes to read-only registers");
      apb_write(ADDR_ID, 32'h0, 1);
      apb_write(ADDR_CONFIG, 32'hFFFF_FFFF, 1);
-@@ -1910,6 +1935,255 @@ module srb_tb;
+@@ -1915,6 +1940,255 @@ module srb_tb;
      end
    endtask
  
@@ -338,7 +338,7 @@ index 25af46e..380a161 100644
    // TEST SELECTION
    initial begin
      int seed = 1;
-@@ -1939,7 +2213,11 @@ module srb_tb;
+@@ -1944,7 +2218,11 @@ module srb_tb;
        "workload":            test_workload();
        "egress_backpressure": test_egress_backpressure();
        "egress_capacity":     test_egress_capacity();
@@ -351,7 +351,7 @@ index 25af46e..380a161 100644
        "register_access":     test_register_access();
        // Sign-off allows twelve runs, so the scan shift test follows the core reset test.
        "core_reset": begin
-@@ -1948,6 +2226,7 @@ module srb_tb;
+@@ -1953,6 +2231,7 @@ module srb_tb;
        end
        "apb_reset":           test_apb_reset();
        "scan_shift_reset":    test_scan_shift_reset();
