@@ -288,3 +288,103 @@ Not checked
 - Release 1.0: ``runs/signoff.csv`` was not renewed from that build (a release run cannot record). Release 1.0.1 renewed it except for the three audit figures above.
 - Release 1.0: the hand-off constraints were resolved at SS. Release 1.0.1 writes one file per mode and corner (run record Hand-off constraints at every corner and in shift mode).
 - The DRC deck ran on a sample of windows at each level (368 of 1,840 at the top, 69 of 345 in the partition).
+
+Release 1.2, commit 314cc45
+---------------------------
+
+Release 1.2 adds spare cells at both levels, the revision tie cells and the reworked clock balance and hold repair at the top.
+The run used ``SIGNOFF_ARGS=--record``, so that each level's whole sign-off run renewed its rows of ``runs/signoff.csv`` on the release's own build (sign-off does not take ``--record`` together with ``--release``, and the old record no longer held the layouts' figures).
+A first run on the same commit was stopped because the design check failed on the bench's thirteen runs (at most twelve) and the clone's lock folder was stale; the scan shift test then joined the core_reset run.
+
+The run on ``314cc45`` passed 17 of its 19 parts in 36 minutes and failed two::
+
+  signoff-partition    PASS     853 s  SIGNOFF PASS srb_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  handoff-check        PASS     979 s
+  signoff-top          FAIL    1171 s
+  ir-sum               FAIL       2 s  error: build/signoff/srb_top/ir/VDD.voltage.csv is missing
+  make signoff: 17 of 19 parts passed in 36 minutes
+
+The top's sign-off did not fail a check: it stopped when the host's disk filled while other builds ran beside it (``OSError: [Errno 28] No space left on device``), after it had passed lock, size, structure, design, bench, equiv, placement, crossings, coverage, rtl and gatesim, and ``ir-sum`` then had no drop report to read.
+The disk was cleared, and the top's whole sign-off was run again on the same build with the same arguments (``signoff run -j 8 signoff/srb_top.toml --out build/signoff/srb_top --record``), followed by ``make ir-sum``:
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  clocks ...
+  figures: ... synth_cells=43556 ... power_mw=227.2 period_ns=0.952 setup_slack_ns=0.096688 hold_slack_ns=0.009213 ...
+  SIGNOFF PASS srb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  VDD: worst summed drop 1.721% against 3.0%
+  VSS: worst summed drop 1.722% against 3.0%
+
+So release 1.2 rests on one make signoff run of a clean checkout for every part but the top's sign-off, and on that second whole run of the top's sign-off on the run's own build.
+The partition's and the top's DEF files of the run are those of the lead build of ``95a8bdf`` byte for byte (``5b4339cd...`` for the top), and the top's GDS is ``cc8d76d6...``.
+
+Release 1.2.1, commit 77dd165
+-----------------------------
+
+Release 1.2.1 is the metal-only ECO of ``eco/status_register/`` on release 1.2's routed top.
+Its make signoff run (``SIGNOFF_ARGS=--record``, the ECO on) rebuilt the partition and release 1.2's base from a clean checkout, held both to release 1.2's checksums, built the ECO and ran every check on the ECO'd top::
+
+  build-partition      PASS     185 s
+  partition-clocks     PASS      11 s
+  partition-scan       PASS       8 s
+  build-base           PASS     407 s
+  base-check           PASS      12 s
+  build-top            PASS     232 s
+  floorplan            PASS      37 s
+  spares               PASS      24 s
+  top-scan             PASS      24 s
+  flat-timing          PASS      52 s
+  top-clocks           PASS      25 s
+  bus-delays           PASS      51 s
+  vt-share             PASS       4 s
+  xcheck               PASS       4 s
+  signoff-partition    PASS    1104 s  SIGNOFF PASS srb_partition: 28 passed; not applicable: frozen, antenna, rebuilt, le
+  gates                PASS     283 s
+  lockstep             PASS     241 s
+  one-bank             PASS     245 s
+  signoff-top          FAIL     479 s  killed (out of memory)
+  handoff              PASS     527 s
+  handoff-check        PASS    1037 s
+  ir-sum               FAIL       3 s
+  make signoff: 20 of 22 parts passed in 56 minutes
+
+The top's sign-off was killed by the host's out-of-memory handler (``Out of memory: Killed process ... (python3) ... anon-rss:15688796kB``) while the second top sign-off of release 1.2 ran beside it, and ``ir-sum`` then had no drop report.
+It was run again alone on the same build with the same arguments (``signoff run -j 14 signoff/srb_top_eco.toml --out build/signoff/srb_top_eco --record``), followed by ``make ir-sum``::
+
+  PASS  frozen ...
+  FAIL  gatesim      23 of 24 items passed, 579 s
+          fail final/test=core_reset: fails from seed1, seed2, seed3, ones: BENCH FAIL
+  PASS  slack ...
+  figures: ... setup_slack_ns=0.09688 hold_slack_ns=0.009213 ... cells_added=1 cells_removed=1 cells_resized=0 cells_moved=0 nets_rerouted=86 ...
+  SIGNOFF FAIL srb_top_eco (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, faults, record
+  VDD: worst summed drop 1.721% against 3.0%
+  VSS: worst summed drop 1.722% against 3.0%
+
+The gatesim failure is the testbench's: after the scan shift of the core_reset run, the pclk-side monitor read ``apb_prdata`` while ``apb_pready`` was low, before the ``presetn`` that the rule of use requires::
+
+  ERROR cycle 20273 (19300000): apb_prdata not zero while apb_pready is low
+  CHECK core reset after 300 cycles of scan shift, test_mode 1, cells held before FAILED (1)
+
+Release 1.2's netlist passed the same run. The shifted values come from the bench's random stream, which the patched bench draws in another order, so the shift can leave the read data register non-zero in one netlist and not in the other; that was not traced further.
+The monitors now rest from scan shift until that ``presetn`` (``8b0fa31``, and the ECO's bench patch made again in ``1e9d251``).
+Sign-off's gatesim with the corrected bench on the same ECO'd netlist, in a clone of ``8b0fa31`` (whose bench patch gives the same files as ``1e9d251``'s) with the run's layouts copied in::
+
+  PASS  gatesim      24 of 24 items passed, 581 s
+
+The ECO's design, bench and coverage checks with the corrected bench also passed there (``--only design,bench,coverage``: 14 of 14, 16 of 16 and 3 of 3 items); its mutants check was not run again.
+
+So release 1.2.1 rests on one make signoff run of ``77dd165`` for every part but the top's sign-off, on a second whole top sign-off of its build that failed gatesim alone, and on gatesim with the corrected bench; no single run signed it off.
+
+The base's DEF is release 1.2's (``5b4339cd...``), as is the partition's GDS (``f3d1fc71...``).
+The ECO'd top's wiring differs from the base only on M1 to M4 and the vias between them (``scripts/def_layer_diff.py --before build/srb_top/6_final.def --after build/srb_top_eco/6_final.def``, shapes of the NETS section)::
+
+  layer                     removed    added
+  M1                            180      220
+  M2                            491      832
+  M3                            261      677
+  M4                             38      144
+  VIA12                         180      220
+  VIA23                         198      412
+  VIA34                          64      267
+

@@ -32,3 +32,20 @@ srb_top,setup_slack_ns,0.096688
 srb_top,synth_cells,43556
 srb_top,timed_endpoints,69387
 srb_top,wire_length_um,889853
+srb_top_eco,bench_cycles_per_eight_cells,17
+srb_top_eco,bench_egress_latency_cycles,1
+srb_top_eco,bench_ingress_latency_cycles,10
+srb_top_eco,bench_latency_spread_cycles,0
+srb_top_eco,cell_area_um2,11107.5
+srb_top_eco,core_area_um2,50546.3
+srb_top_eco,die_area_um2,181240
+srb_top_eco,excepted_endpoints,3732
+srb_top_eco,exceptions,11
+srb_top_eco,hold_slack_ns,0.009213
+srb_top_eco,max_delays_ns,10.952
+srb_top_eco,period_ns,0.952
+srb_top_eco,power_mw,227.077
+srb_top_eco,setup_slack_ns,0.09688
+srb_top_eco,synth_cells,43277
+srb_top_eco,timed_endpoints,69389
+srb_top_eco,wire_length_um,890598
