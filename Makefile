@@ -22,7 +22,7 @@ LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 .PHONY: all partition-synth partition-floorplan partition-scan partition-place partition-stitch partition-cts \
 	partition-groute partition-route partition-eco partition-final check-scan partition-early check-floorplan \
-	ci-flow print-early flow-gate partition-clock-report signoff check-gates check-spares spare-faults FORCE
+	ci-flow print-early flow-gate flow-gate-faults partition-clock-report signoff check-gates check-spares spare-faults FORCE
 
 all: partition-final
 
@@ -172,6 +172,17 @@ GATE_REPORTS = srb_partition=$(PARTITION)/6_final_gate.rpt $(TOP_GATE_REPORT)
 
 flow-gate:
 	python3 scripts/flow_gate.py --pending signoff/pending $(GATE_REPORTS)
+
+# Copies of each level's final DEF with one more input port left without a load, and of the top's
+# report with an allowed one read, each of which the gate must fail.
+PARTITION_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_VIEWS) \
+	$(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+flow-gate-faults: $(PARTITION)/6_final.odb $(TOP)/6_final.odb tests/flow_gate/faults.sh
+	FAULT_PNR='$(PNR_PLAIN)' FAULT_LEFS='$(PARTITION_LEFS)' tests/flow_gate/faults.sh srb_partition \
+	  $(PARTITION)/6_final.def $(PARTITION)/6_final_gate.rpt 'in_data[0]' $(PARTITION)/gate_faults
+	FAULT_PNR='$(PNR_PLAIN)' FAULT_LEFS='$(TOP_CELL_LEFS) $(TOP_PARTITION_LEF)' tests/flow_gate/faults.sh srb_top \
+	  $(TOP)/6_final.def $(TOP)/6_final_gate.rpt 'ingress0_data[0]' $(TOP)/gate_faults
 
 # SIGN-OFF
 # Every level from an empty build folder to GDS and views, both levels' whole sign-off runs, and the

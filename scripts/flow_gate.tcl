@@ -8,6 +8,18 @@ proc read_report_lines {path} {
   return $lines
 }
 
+# Input ports without a load, sorted.
+proc unread_input_names {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort $names]
+}
+
 proc write_gate_report {path drc_report} {
   set out [open $path w]
 
@@ -19,31 +31,21 @@ proc write_gate_report {path drc_report} {
 
   # UNCONSTRAINED ENDPOINTS
   # An input port that drives nothing is a leaf of the timing graph, so check_setup lists it as an
-  # endpoint without a check, although no path ends there. Such ports are counted apart, because the
-  # structure check judges unread inputs against its own list.
-  set unloaded {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
-      lappend unloaded [$bterm getName]
-    }
-  }
+  # endpoint without a check, although no path ends there. Such ports are counted apart and named,
+  # because the gate holds them to the list that the structure check allows.
+  set unloaded [unread_input_names]
   check_setup -verbose -unconstrained_endpoints > $path.unconstrained
   set unconstrained 0
-  set unread 0
   foreach line [read_report_lines $path.unconstrained] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Warning:*" $line]} {
+    if {$name eq "" || [string match "Warning:*" $line] || $name in $unloaded} {
       continue
     }
-    if {$name in $unloaded} {
-      incr unread
-    } else {
-      incr unconstrained
-    }
+    incr unconstrained
   }
   puts $out "unconstrained_endpoints $unconstrained"
-  puts $out "unread_inputs $unread"
+  puts $out "unread_inputs [llength $unloaded]"
+  puts $out "unread_input_names [expr {[llength $unloaded] ? [join $unloaded ,] : {none}}]"
 
   # UNROUTED NETS
   set unrouted 0
