@@ -145,10 +145,10 @@ check-scan: $(PARTITION)/6_final.odb
 
 # Every run of the testbench with each clock gate's enable checked in every cycle, under the
 # locked check and the check of the gates added in release 1.1, in one simulation
-GATES_RTL ?= $(CHECK_RTL)
+GATES_RTL ?= rtl
 
-check-gates: $(CHECK_SOURCES)
-	tools/bench.sh --new-gates --rtl $(GATES_RTL) --tb $(CHECK_TB) --design $(CHECK_DESIGN) --build build/check_gates
+check-gates:
+	tools/bench.sh --new-gates --rtl $(GATES_RTL) --build build/check_gates
 
 partition-early: $(PARTITION)/3_place.odb
 	$(SIGNOFF) signoff/srb_partition.toml --early $(PARTITION)/3_place.def --out $(EARLY_OUT)

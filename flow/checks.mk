@@ -1,27 +1,31 @@
 # RTL AND NETLIST CHECKS
 .PHONY: xcheck vt-share lockstep one-bank
 
-# With the ECO on, the RTL checks run on the patched copies of rtl/ and tb/.
-CHECK_SOURCES = $(if $(filter 1,$(TOP_ECO)),$(ECO_SOURCES)/applied)
-CHECK_RTL = $(if $(filter 1,$(TOP_ECO)),$(ECO_SOURCES)/rtl,rtl)
-CHECK_TB = $(if $(filter 1,$(TOP_ECO)),$(ECO_SOURCES)/tb,tb)
-CHECK_DESIGN = $(if $(filter 1,$(TOP_ECO)),$(TOP_ECO_DESIGN_JSON),designs/srb_top.json)
+xcheck:
+	tools/xcheck.sh --threads $(THREADS)
 
-xcheck: $(CHECK_SOURCES)
-	tools/xcheck.sh --threads $(THREADS) --rtl $(CHECK_RTL) --tb $(CHECK_TB)
+# LOCKSTEP AGAINST RELEASE 1.2.1
+# Every test beside release 1.2.1, with every output of both levels compared in every cycle. That
+# release is the RTL of 77dd165 with the STATUS patch of eco/status_register on it. The apb_reset
+# run leaves out its test of reset orders, where the APB responses differ by design.
+LOCKSTEP_COMMIT = 77dd165
+LOCKSTEP_PATCH = eco/status_register/rtl.patch
+LOCKSTEP_REFERENCE = build/lockstep_reference
 
-# Every test beside a reference, with every output of both levels compared in every cycle. The
-# ECO is held to release 1.2's RTL in rtl/, and may differ only in the responses at ID and STATUS.
-LOCKSTEP_REFERENCE ?= $(if $(filter 1,$(TOP_ECO)),rtl,d6bdbb8)
-LOCKSTEP_ALLOWED ?= $(if $(filter 1,$(TOP_ECO)),0x000 0x00C)
+$(LOCKSTEP_REFERENCE)/rtl/ready: $(LOCKSTEP_PATCH)
+	rm -rf $(LOCKSTEP_REFERENCE)
+	mkdir -p $(@D)
+	for file in $$(git ls-tree --name-only $(LOCKSTEP_COMMIT) rtl/); do \
+	  git show $(LOCKSTEP_COMMIT):$$file > $(LOCKSTEP_REFERENCE)/$$file || exit 1; \
+	done
+	patch -p1 -d $(LOCKSTEP_REFERENCE) --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(LOCKSTEP_PATCH)
+	touch $@
 
-lockstep: $(CHECK_SOURCES)
-	THREADS=$(THREADS) tests/lockstep.sh --rtl $(CHECK_RTL) --tb $(CHECK_TB) --design $(CHECK_DESIGN) \
-	  --reference $(LOCKSTEP_REFERENCE) $(addprefix --allow-address ,$(LOCKSTEP_ALLOWED))
+lockstep: $(LOCKSTEP_REFERENCE)/rtl/ready
+	THREADS=$(THREADS) tests/lockstep.sh --reference $(LOCKSTEP_REFERENCE)/rtl --plusargs +skip_reset_orders
 
-# The ECO adds its STATUS run to the one-bank list.
-one-bank: $(CHECK_SOURCES)
-	tests/one_bank.sh --rtl $(CHECK_RTL) --tb $(CHECK_TB) $(if $(filter 1,$(TOP_ECO)),+test=status)
+one-bank:
+	tests/one_bank.sh
 
 # Synthesized netlists until both levels are routed. Each netlist is one level, and the
 # top's instances of srb_partition are counted with the partition's cells.

@@ -27,11 +27,11 @@ eq-partition: $(PARTITION_EQ_NETLIST)
 # The four partition instances are compared at their pins.
 eq-top: export EQ_TOP = srb_top
 eq-top: export EQ_NETLIST = $(TOP_EQ_NETLIST)
-eq-top: export EQ_RTL_FILES = $(TOP_FINAL_RTL_FILES)
+eq-top: export EQ_RTL_FILES = $(TOP_RTL_FILES)
 eq-top: export EQ_CLOCKS = clk pclk
 eq-top: export EQ_BLACKBOXES = srb_partition
 eq-top: export EQ_DIR := $(EQ_BUILD)/top
-eq-top: $(TOP_EQ_NETLIST) $(TOP_FINAL_RTL_FILES)
+eq-top: $(TOP_EQ_NETLIST) $(TOP_RTL_FILES)
 	$(EQ_CHECK)
 
 eq: eq-partition eq-top

@@ -1,9 +1,5 @@
 # TOP LEVEL
-# With TOP_ECO=1, build/srb_top holds the frozen top of release 1.2, built from rtl/, and
-# build/srb_top_eco the metal-only ECO of eco/ on it. TOP is the final top in either case.
-TOP_ECO ?= 1
-TOP_BASE := build/srb_top
-TOP := $(if $(filter 1,$(TOP_ECO)),build/srb_top_eco,$(TOP_BASE))
+TOP := build/srb_top
 TOP_SDC := constraints/srb_top.sdc
 TOP_PARTITION := build/srb_partition
 TOP_DESIGN_JSON = designs/srb_top.json
@@ -86,68 +82,55 @@ TOP_ECO_SETUP_MARGIN = 5
 TOP_ECO_HOLD_MARGIN = 10
 TOP_FILL_CELLS = FILLERxp5 FILLER
 
-# METAL-ONLY ECO
-TOP_ECO_SPARE_PATTERN = spare_*
-TOP_ECO_SPARE_TYPES = $(foreach entry,$(filter-out HB% SDF% TIE%,$(TOP_SPARE_MIX)),$(firstword $(subst :, ,$(entry)))_ASAP7_75t_$(TOP_SPARE_FLAVOR))
-TOP_ECO_SPARE_FLOP = SDFHx1_ASAP7_75t_$(TOP_SPARE_FLAVOR)
-TOP_ECO_TIE_PAIRS = u_regs.u_revision.*
-TOP_ECO_HELD_LAYERS = M5 M6 M7 M8 M9
-TOP_ECO_HELD_VIAS = V4 V5 V6 V7 V8
-TOP_ECO_ROUTE_BOTTOM = M2
-TOP_ECO_ROUTE_TOP = M4
-
 # Stages read these from the environment.
-$(TOP)/% $(TOP_BASE)/%: export PLATFORM_DIR = $(ASAP7)
+$(TOP)/%: export PLATFORM_DIR = $(ASAP7)
 $(TOP)/%: export TOP_RESULTS = $(TOP)
-$(TOP_BASE)/%: export TOP_RESULTS = $(TOP_BASE)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SDC := $(TOP_SDC)
+$(TOP)/%: export TOP_SDC := $(TOP_SDC)
 $(TOP)/%: export TOP_NETLIST = $(TOP)/1_synth.v
-$(TOP_BASE)/%: export TOP_NETLIST = $(TOP_BASE)/1_synth.v
-$(TOP)/% $(TOP_BASE)/%: export TOP_LEFS = $(TOP_CELL_LEFS) $(TOP_PARTITION_LEF)
-$(TOP)/% $(TOP_BASE)/%: export TOP_LIBS = $(call top_cell_libs,SS) $(TOP_PARTITION_LIB)
-$(TOP)/% $(TOP_BASE)/%: export TOP_FAST_LIBS = $(call top_cell_libs,FF) $(TOP_PARTITION_FAST_LIB)
-$(TOP)/% $(TOP_BASE)/%: export TOP_PARTITION_VIEW = $(TOP_PARTITION_LIB)
-$(TOP)/% $(TOP_BASE)/%: export TOP_PARTITION_FAST_VIEW = $(TOP_PARTITION_FAST_LIB)
-$(TOP)/% $(TOP_BASE)/%: export TOP_DONT_USE := $(TOP_DONT_USE)
-$(TOP)/% $(TOP_BASE)/%: export TOP_HOLD_CELLS := $(TOP_HOLD_CELLS)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SCAN_FLOP_MAP := $(TOP_SCAN_FLOP_MAP)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SCAN_EXCLUDE := $(TOP_SCAN_EXCLUDE)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SCAN_SYNC_STAGES := $(TOP_SCAN_SYNC_STAGES)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SCAN_COLUMN_FLOPS := $(TOP_SCAN_COLUMN_FLOPS)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SCAN_CORE_CHAINS := $(TOP_SCAN_CORE_CHAINS)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SCAN_LAST_PARTITION := $(TOP_SCAN_LAST_PARTITION)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SCAN_PORT_BUFFER := $(TOP_SCAN_PORT_BUFFER)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SCAN_OUT_GATE := $(TOP_SCAN_OUT_GATE)
-$(TOP)/% $(TOP_BASE)/%: export TOP_CROWDED_REGIONS := $(TOP_CROWDED_REGIONS)
-$(TOP)/% $(TOP_BASE)/%: export TOP_CROWDED_DENSITY := $(TOP_CROWDED_DENSITY)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SPINE_AXIS := $(TOP_SPINE_AXIS)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SPINE_TOP := $(TOP_SPINE_TOP)
-$(TOP)/% $(TOP_BASE)/%: export TOP_CLOCK_TRUNK_X := $(TOP_CLOCK_TRUNK_X)
-$(TOP)/% $(TOP_BASE)/%: export TOP_CLOCK_TAPS := $(TOP_CLOCK_TAPS)
-$(TOP)/% $(TOP_BASE)/%: export TOP_CLOCK_BUFFER := $(TOP_CLOCK_BUFFER)
-$(TOP)/% $(TOP_BASE)/%: export TOP_CLOCK_DELAY_BUFFER := $(TOP_CLOCK_DELAY_BUFFER)
-$(TOP)/% $(TOP_BASE)/%: export TOP_CTS_BUFFER_SIZES := $(TOP_CTS_BUFFER_SIZES)
-$(TOP)/% $(TOP_BASE)/%: export TOP_CTS_MAX_SKEW := $(TOP_CTS_MAX_SKEW)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SETUP_MARGIN := $(TOP_SETUP_MARGIN)
-$(TOP)/% $(TOP_BASE)/%: export TOP_HOLD_MARGIN := $(TOP_HOLD_MARGIN)
-$(TOP)/% $(TOP_BASE)/%: export TOP_ONE_HOP_HOLD_MARGIN := $(TOP_ONE_HOP_HOLD_MARGIN)
-$(TOP)/% $(TOP_BASE)/%: export TOP_HOLD_BUFFER_PERCENT := $(TOP_HOLD_BUFFER_PERCENT)
-$(TOP)/% $(TOP_BASE)/%: export TOP_DROUTE_END_ITER := $(TOP_DROUTE_END_ITER)
-$(TOP)/% $(TOP_BASE)/%: export TOP_DROUTE_TIME_LIMIT := $(TOP_DROUTE_TIME_LIMIT)
-$(TOP)/% $(TOP_BASE)/%: export TOP_ECO_ROUNDS := $(TOP_ECO_ROUNDS)
-$(TOP)/% $(TOP_BASE)/%: export TOP_ECO_SETUP_MARGIN := $(TOP_ECO_SETUP_MARGIN)
-$(TOP)/% $(TOP_BASE)/%: export TOP_ECO_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
-$(TOP)/% $(TOP_BASE)/%: export TOP_FILL_CELLS := $(TOP_FILL_CELLS)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SPARE_MIX := $(TOP_SPARE_MIX)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SPARE_FLAVOR := $(TOP_SPARE_FLAVOR)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SPARE_PITCH := $(TOP_SPARE_PITCH)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SPARE_CLOCK := $(TOP_SPARE_CLOCK)
-$(TOP)/% $(TOP_BASE)/%: export TOP_SPARE_UNITS := $(TOP_SPARE_UNITS)
+$(TOP)/%: export TOP_LEFS = $(TOP_CELL_LEFS) $(TOP_PARTITION_LEF)
+$(TOP)/%: export TOP_LIBS = $(call top_cell_libs,SS) $(TOP_PARTITION_LIB)
+$(TOP)/%: export TOP_FAST_LIBS = $(call top_cell_libs,FF) $(TOP_PARTITION_FAST_LIB)
+$(TOP)/%: export TOP_PARTITION_VIEW = $(TOP_PARTITION_LIB)
+$(TOP)/%: export TOP_PARTITION_FAST_VIEW = $(TOP_PARTITION_FAST_LIB)
+$(TOP)/%: export TOP_DONT_USE := $(TOP_DONT_USE)
+$(TOP)/%: export TOP_HOLD_CELLS := $(TOP_HOLD_CELLS)
+$(TOP)/%: export TOP_SCAN_FLOP_MAP := $(TOP_SCAN_FLOP_MAP)
+$(TOP)/%: export TOP_SCAN_EXCLUDE := $(TOP_SCAN_EXCLUDE)
+$(TOP)/%: export TOP_SCAN_SYNC_STAGES := $(TOP_SCAN_SYNC_STAGES)
+$(TOP)/%: export TOP_SCAN_COLUMN_FLOPS := $(TOP_SCAN_COLUMN_FLOPS)
+$(TOP)/%: export TOP_SCAN_CORE_CHAINS := $(TOP_SCAN_CORE_CHAINS)
+$(TOP)/%: export TOP_SCAN_LAST_PARTITION := $(TOP_SCAN_LAST_PARTITION)
+$(TOP)/%: export TOP_SCAN_PORT_BUFFER := $(TOP_SCAN_PORT_BUFFER)
+$(TOP)/%: export TOP_SCAN_OUT_GATE := $(TOP_SCAN_OUT_GATE)
+$(TOP)/%: export TOP_CROWDED_REGIONS := $(TOP_CROWDED_REGIONS)
+$(TOP)/%: export TOP_CROWDED_DENSITY := $(TOP_CROWDED_DENSITY)
+$(TOP)/%: export TOP_SPINE_AXIS := $(TOP_SPINE_AXIS)
+$(TOP)/%: export TOP_SPINE_TOP := $(TOP_SPINE_TOP)
+$(TOP)/%: export TOP_CLOCK_TRUNK_X := $(TOP_CLOCK_TRUNK_X)
+$(TOP)/%: export TOP_CLOCK_TAPS := $(TOP_CLOCK_TAPS)
+$(TOP)/%: export TOP_CLOCK_BUFFER := $(TOP_CLOCK_BUFFER)
+$(TOP)/%: export TOP_CLOCK_DELAY_BUFFER := $(TOP_CLOCK_DELAY_BUFFER)
+$(TOP)/%: export TOP_CTS_BUFFER_SIZES := $(TOP_CTS_BUFFER_SIZES)
+$(TOP)/%: export TOP_CTS_MAX_SKEW := $(TOP_CTS_MAX_SKEW)
+$(TOP)/%: export TOP_SETUP_MARGIN := $(TOP_SETUP_MARGIN)
+$(TOP)/%: export TOP_HOLD_MARGIN := $(TOP_HOLD_MARGIN)
+$(TOP)/%: export TOP_ONE_HOP_HOLD_MARGIN := $(TOP_ONE_HOP_HOLD_MARGIN)
+$(TOP)/%: export TOP_HOLD_BUFFER_PERCENT := $(TOP_HOLD_BUFFER_PERCENT)
+$(TOP)/%: export TOP_DROUTE_END_ITER := $(TOP_DROUTE_END_ITER)
+$(TOP)/%: export TOP_DROUTE_TIME_LIMIT := $(TOP_DROUTE_TIME_LIMIT)
+$(TOP)/%: export TOP_ECO_ROUNDS := $(TOP_ECO_ROUNDS)
+$(TOP)/%: export TOP_ECO_SETUP_MARGIN := $(TOP_ECO_SETUP_MARGIN)
+$(TOP)/%: export TOP_ECO_HOLD_MARGIN := $(TOP_ECO_HOLD_MARGIN)
+$(TOP)/%: export TOP_FILL_CELLS := $(TOP_FILL_CELLS)
+$(TOP)/%: export TOP_SPARE_MIX := $(TOP_SPARE_MIX)
+$(TOP)/%: export TOP_SPARE_FLAVOR := $(TOP_SPARE_FLAVOR)
+$(TOP)/%: export TOP_SPARE_PITCH := $(TOP_SPARE_PITCH)
+$(TOP)/%: export TOP_SPARE_CLOCK := $(TOP_SPARE_CLOCK)
+$(TOP)/%: export TOP_SPARE_UNITS := $(TOP_SPARE_UNITS)
 
 .PHONY: top-synth top-floorplan top-scan top-place top-stitch top-cts top-groute top-route top-eco top-final \
 	top-gds top-views top-abstract top-early top-flat-timing top-check-scan top-bus-delays top-clock-report \
-	top-check-floorplan top-floorplan-faults top-base top-base-check top-check-spares top-spare-faults \
-	eco-sources eco-python
+	top-check-floorplan top-floorplan-faults top-check-spares top-spare-faults
 
 # A stage reruns when the content of its inputs or one of the settings above changed.
 TOP_STAMP_VARS = TOP_DONT_USE TOP_HOLD_CELLS TOP_SCAN_FLOP_MAP TOP_SCAN_EXCLUDE TOP_SCAN_SYNC_STAGES \
@@ -168,129 +151,14 @@ endef
 # A pattern rule with two targets would make both at once, so each folder has its own.
 $(TOP)/%.sha1: FORCE
 	$(top_stamp)
-ifneq ($(TOP_BASE),$(TOP))
-$(TOP_BASE)/%.sha1: FORCE
-	$(top_stamp)
-endif
 
 TOP_STAGE_COMMON = flow/top/setup.tcl $(TOP_SDC) $(TOP_PARTITION_FILES)
 
 # SYNTHESIS
 # The partition is a black box, timed by its slow view.
-$(TOP_BASE)/1_synth.sha1: $(TOP_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TOP_PARTITION_LIB)
-$(TOP_BASE)/1_synth.v: private export DESIGN_NAME = srb_top
-$(TOP_BASE)/1_synth.v: private export RTL_FILES = $(TOP_RTL_FILES)
-$(TOP_BASE)/1_synth.v: private export BUILD_DIR = $(TOP_BASE)
-$(TOP_BASE)/1_synth.v: private export SDC_FILE = $(TOP_SDC)
-$(TOP_BASE)/1_synth.v: private export SYNTH_NETLIST = $(TOP_BASE)/1_synth.v
-$(TOP_BASE)/1_synth.v: private export SYNTH_DONT_USE = $(TOP_DONT_USE)
-$(TOP_BASE)/1_synth.v: private export SYNTH_BLACKBOXES = srb_partition
-$(TOP_BASE)/1_synth.v: private export SYNTH_EXTRA_LIBS = $(TOP_PARTITION_LIB)
-$(TOP_BASE)/1_synth.v: private export MACRO_MASTERS =
-$(TOP_BASE)/1_synth.v: $(TOP_BASE)/1_synth.sha1
-	$(SYNTH) 2>&1 | tee $(TOP_BASE)/1_synth.log
-
-# FLOORPLAN, PARTITIONS, KEEP-OUT, POWER GRID AND PINS
-$(TOP_BASE)/2_floorplan.sha1: $(TOP_BASE)/1_synth.v flow/top/floorplan.tcl $(TOP_STAGE_COMMON)
-$(TOP_BASE)/2_floorplan.odb: $(TOP_BASE)/2_floorplan.sha1
-	$(PNR) flow/top/floorplan.tcl
-
-# SCAN FLOPS
-$(TOP_BASE)/2_2_scan.sha1: $(TOP_BASE)/2_floorplan.odb flow/top/scan.tcl $(TOP_STAGE_COMMON)
-$(TOP_BASE)/2_2_scan.odb: $(TOP_BASE)/2_2_scan.sha1
-	$(PNR) flow/top/scan.tcl
-
-# PLACEMENT
-$(TOP_BASE)/3_place.sha1: $(TOP_BASE)/2_2_scan.odb flow/top/place.tcl scripts/spares.tcl flow/top/revision.tcl $(TOP_STAGE_COMMON)
-$(TOP_BASE)/3_place.odb: $(TOP_BASE)/3_place.sha1
-	$(PNR) flow/top/place.tcl
-
-# SCAN CHAINS
-$(TOP_BASE)/3_2_stitch.sha1: $(TOP_BASE)/3_place.odb flow/top/stitch.tcl $(TOP_STAGE_COMMON)
-$(TOP_BASE)/3_2_stitch.odb: $(TOP_BASE)/3_2_stitch.sha1
-	$(PNR) flow/top/stitch.tcl
-
-# CLOCK TREE
-$(TOP_BASE)/4_cts.sha1: $(TOP_BASE)/3_2_stitch.odb flow/top/cts.tcl scripts/scan_order.tcl $(TOP_STAGE_COMMON)
-$(TOP_BASE)/4_cts.odb: $(TOP_BASE)/4_cts.sha1
-	$(PNR) flow/top/cts.tcl
-
-# GLOBAL ROUTE
-$(TOP_BASE)/5_1_groute.sha1: $(TOP_BASE)/4_cts.odb flow/top/groute.tcl $(TOP_STAGE_COMMON)
-$(TOP_BASE)/5_1_groute.odb: $(TOP_BASE)/5_1_groute.sha1
-	$(PNR) flow/top/groute.tcl
-
-# DETAILED ROUTE
-$(TOP_BASE)/5_2_route.sha1: $(TOP_BASE)/5_1_groute.odb flow/top/route.tcl $(TOP_STAGE_COMMON)
-$(TOP_BASE)/5_2_route.odb: $(TOP_BASE)/5_2_route.sha1
-	$(PNR) flow/top/route.tcl
-
-# ROUTED REPAIR
-$(TOP_BASE)/5_3_eco.sha1: $(TOP_BASE)/5_2_route.odb flow/top/eco.tcl $(TOP_STAGE_COMMON)
-$(TOP_BASE)/5_3_eco.odb: $(TOP_BASE)/5_3_eco.sha1
-	$(PNR) flow/top/eco.tcl
-
-# FILL, DEF, NETLIST AND PARASITICS
-$(TOP_BASE)/6_final.sha1: $(TOP_BASE)/5_3_eco.odb flow/top/final.tcl scripts/flow_gate.tcl $(TOP_STAGE_COMMON)
-$(TOP_BASE)/6_final.odb: $(TOP_BASE)/6_final.sha1
-	$(PNR) flow/top/final.tcl
-
-include tools/eco.mk
-
-# ECO SOURCES
-# The patches of eco/ are applied in name order to copies of rtl/ and tb/ in build/eco. A patch
-# that needs fuzz, is already in, or leaves a reject stops make. The ECO's design file names the
-# patched copies.
-ECO_PATCHES ?= $(sort $(wildcard eco/*/*.patch))
-ECO_SOURCES = build/eco
-TOP_ECO_DESIGN_JSON = designs/srb_top_eco.json
-TOP_ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_ECO_DESIGN_JSON)"))["files"]))')
-TOP_FINAL_RTL_FILES = $(if $(filter 1,$(TOP_ECO)),$(TOP_ECO_RTL_FILES),$(TOP_RTL_FILES))
-
-$(ECO_SOURCES)/applied: $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
-	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $@
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
-	@[ -n "$(ECO_PATCHES)" ] || { echo "eco-sources: no patch in eco/"; exit 1; }
-	for file in $(ECO_PATCHES); do \
-	  echo "eco-sources: $$file"; \
-	  patch -p1 -d $(ECO_SOURCES) --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$file || \
-	    { echo "eco-sources: $$file does not apply cleanly"; exit 1; }; \
-	done
-	printf '%s\n' $(ECO_PATCHES) > $@
-
-$(ECO_SOURCES)/rtl/%.sv $(ECO_SOURCES)/tb/%.sv: $(ECO_SOURCES)/applied ;
-
-eco-sources: $(ECO_SOURCES)/applied
-
-# PYTHON FOR THE ECO
-# The cone search imports python-sat, which is installed into a venv of the build folder.
-ECO_VENV = build/venv
-ECO_PYTHON = $(ECO_VENV)/bin/python3
-ECO_REQUIREMENTS ?= requirements.txt
-
-$(ECO_VENV)/ready: $(ECO_REQUIREMENTS)
-	rm -rf $(ECO_VENV)
-	python3 -m venv $(ECO_VENV)
-	$(ECO_VENV)/bin/pip install --quiet --disable-pip-version-check -r $(ECO_REQUIREMENTS)
-	$(ECO_PYTHON) -c 'from pysat.solvers import Solver; Solver(name="g4").delete()' || \
-	  { echo "eco: python-sat cannot be imported from $(ECO_VENV)"; exit 1; }
-	touch $@
-
-eco-python: $(ECO_VENV)/ready
-
-# METAL-ONLY ECO STAGES
-# The patched RTL's synthesis is files.synth for sign-off. Its changed cones are found against the
-# base netlist, mapped onto the spare types, applied to the base's final database on spares alone
-# and routed with every other wire held. The final stage then writes the ECO'd top from the spliced
-# DEF.
-ifeq ($(TOP_ECO),1)
-TOP_ECO_LIBS = $(foreach group,$(TOP_VT_GROUPS),$(foreach vt,RVT LVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_SS,$(group))))
-TOP_ECO_COMMON = $(TOP_BASE)/6_final.odb $(TOP_STAGE_COMMON)
-
-$(TOP)/1_synth.sha1: $(TOP_ECO_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TOP_PARTITION_LIB)
+$(TOP)/1_synth.sha1: $(TOP_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TOP_PARTITION_LIB)
 $(TOP)/1_synth.v: private export DESIGN_NAME = srb_top
-$(TOP)/1_synth.v: private export RTL_FILES = $(TOP_ECO_RTL_FILES)
+$(TOP)/1_synth.v: private export RTL_FILES = $(TOP_RTL_FILES)
 $(TOP)/1_synth.v: private export BUILD_DIR = $(TOP)
 $(TOP)/1_synth.v: private export SDC_FILE = $(TOP_SDC)
 $(TOP)/1_synth.v: private export SYNTH_NETLIST = $(TOP)/1_synth.v
@@ -301,57 +169,52 @@ $(TOP)/1_synth.v: private export MACRO_MASTERS =
 $(TOP)/1_synth.v: $(TOP)/1_synth.sha1
 	$(SYNTH) 2>&1 | tee $(TOP)/1_synth.log
 
-# CHANGED CONES
-$(TOP)/6_1_cones.sha1: $(TOP)/1_synth.v $(TOP_BASE)/1_synth.v $(TOP_BASE)/6_final.odb scripts/eco_cones.py
-$(TOP)/eco/cone.v: $(TOP)/6_1_cones.sha1 $(ECO_VENV)/ready
-	@mkdir -p $(@D)
-	$(MEASURE) $(ECO_PYTHON) scripts/eco_cones.py --base $(TOP_BASE)/1_synth.v --new $(TOP)/1_synth.v \
-	  --layout $(TOP_BASE)/6_final.v --lef $(TOP_CELL_LEFS) $(TOP_PARTITION_LEF) --lib $(TOP_ECO_LIBS) \
-	  --box srb_partition --low scan_en --tie-pairs '$(TOP_ECO_TIE_PAIRS)' \
-	  --cone $@ --cuts $(TOP)/eco/cuts.txt 2>&1 | tee $(TOP)/6_1_cones.log
+# FLOORPLAN, PARTITIONS, KEEP-OUT, POWER GRID AND PINS
+$(TOP)/2_floorplan.sha1: $(TOP)/1_synth.v flow/top/floorplan.tcl $(TOP_STAGE_COMMON)
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha1
+	$(PNR) flow/top/floorplan.tcl
 
-# SPARE MAPPING AND PATCH
-$(TOP)/eco/patch.txt: $(TOP)/eco/cone.v tools/eco_map.tcl scripts/eco_patch.py
-	ECO_WORK=$(TOP)/eco ECO_SPARE_TYPES="$(TOP_ECO_SPARE_TYPES)" PLATFORM_DIR=$(ASAP7) $(ECO_MAP) > $(TOP)/eco/map.log 2>&1
-	python3 scripts/eco_patch.py --mapped $(TOP)/eco/cone_mapped.v --cuts $(TOP)/eco/cuts.txt \
-	  --lef $(TOP_CELL_LEFS) --out $@ | tee $(TOP)/eco/patch.log
+# SCAN FLOPS
+$(TOP)/2_2_scan.sha1: $(TOP)/2_floorplan.odb flow/top/scan.tcl $(TOP_STAGE_COMMON)
+$(TOP)/2_2_scan.odb: $(TOP)/2_2_scan.sha1
+	$(PNR) flow/top/scan.tcl
 
-# PATCH ON SPARES
-$(TOP)/6_1_patch.sha1: $(TOP)/eco/patch.txt flow/top/eco_patch.tcl $(TOP_ECO_COMMON)
-$(TOP)/6_1_patch.odb: $(TOP)/6_1_patch.sha1
-	TOP_ECO_RESULTS=$(TOP) TOP_ECO_BASE_DB=$(TOP_BASE)/6_final.odb TOP_ECO_PATCH=$(TOP)/eco/patch.txt \
-	TOP_ECO_SPARE_PATTERN='$(TOP_ECO_SPARE_PATTERN)' TOP_ECO_SPARE_FLOP=$(TOP_ECO_SPARE_FLOP) \
-	TOP_ECO_CLOCK_PORT=$(TOP_SPARE_CLOCK) TOP_ECO_HELD_LAYERS="$(TOP_ECO_HELD_LAYERS)" $(PNR) flow/top/eco_patch.tcl
+# PLACEMENT
+$(TOP)/3_place.sha1: $(TOP)/2_2_scan.odb flow/top/place.tcl scripts/spares.tcl flow/top/revision.tcl $(TOP_STAGE_COMMON)
+$(TOP)/3_place.odb: $(TOP)/3_place.sha1
+	$(PNR) flow/top/place.tcl
 
-# ROUTING OF THE CHANGED NETS
-$(TOP)/6_2_route.sha1: $(TOP)/6_1_patch.odb flow/top/eco_route.tcl $(TOP_STAGE_COMMON)
-$(TOP)/6_2_route.def: $(TOP)/6_2_route.sha1
-	TOP_ECO_RESULTS=$(TOP) TOP_ECO_ROUTE_BOTTOM=$(TOP_ECO_ROUTE_BOTTOM) TOP_ECO_ROUTE_TOP=$(TOP_ECO_ROUTE_TOP) \
-	TOP_ECO_DETAIL_TOP=$(TOP_ECO_ROUTE_TOP) $(PNR) flow/top/eco_route.tcl
+# SCAN CHAINS
+$(TOP)/3_2_stitch.sha1: $(TOP)/3_place.odb flow/top/stitch.tcl $(TOP_STAGE_COMMON)
+$(TOP)/3_2_stitch.odb: $(TOP)/3_2_stitch.sha1
+	$(PNR) flow/top/stitch.tcl
 
-# SPLICE
-$(TOP)/6_3_eco.def: $(TOP)/6_2_route.def scripts/eco_splice.py
-	python3 scripts/eco_splice.py --patched $(TOP)/6_1_patch.def --routed $(TOP)/6_2_route.def \
-	  --nets $(TOP)/6_1_patch_nets.txt --held $(TOP_ECO_HELD_LAYERS) $(TOP_ECO_HELD_VIAS) \
-	  --out $@ --report $(TOP)/6_3_eco_splice.rpt
+# CLOCK TREE
+$(TOP)/4_cts.sha1: $(TOP)/3_2_stitch.odb flow/top/cts.tcl scripts/scan_order.tcl $(TOP_STAGE_COMMON)
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sha1
+	$(PNR) flow/top/cts.tcl
 
-# FINAL
-$(TOP)/6_final.sha1: $(TOP)/6_3_eco.def flow/top/eco_final.tcl scripts/flow_gate.tcl $(TOP_STAGE_COMMON)
+# GLOBAL ROUTE
+$(TOP)/5_1_groute.sha1: $(TOP)/4_cts.odb flow/top/groute.tcl $(TOP_STAGE_COMMON)
+$(TOP)/5_1_groute.odb: $(TOP)/5_1_groute.sha1
+	$(PNR) flow/top/groute.tcl
+
+# DETAILED ROUTE
+$(TOP)/5_2_route.sha1: $(TOP)/5_1_groute.odb flow/top/route.tcl $(TOP_STAGE_COMMON)
+$(TOP)/5_2_route.odb: $(TOP)/5_2_route.sha1
+	$(PNR) flow/top/route.tcl
+
+# ROUTED REPAIR
+$(TOP)/5_3_eco.sha1: $(TOP)/5_2_route.odb flow/top/eco.tcl $(TOP_STAGE_COMMON)
+$(TOP)/5_3_eco.odb: $(TOP)/5_3_eco.sha1
+	$(PNR) flow/top/eco.tcl
+
+# FILL, DEF, NETLIST AND PARASITICS
+$(TOP)/6_final.sha1: $(TOP)/5_3_eco.odb flow/top/final.tcl scripts/flow_gate.tcl $(TOP_STAGE_COMMON)
 $(TOP)/6_final.odb: $(TOP)/6_final.sha1
-	TOP_FINAL_DEF=$(TOP)/6_3_eco.def $(PNR) flow/top/eco_final.tcl
+	$(PNR) flow/top/final.tcl
 
-$(TOP)/scan_chains.txt: $(TOP_BASE)/scan_chains.txt
-	cp $< $@
-endif
-$(TOP_BASE)/scan_chains.txt: $(TOP_BASE)/3_2_stitch.odb
-
-# BASE AGAINST RELEASE 1.2
-# The base's DEF and the partition's GDS must be release 1.2's own, byte for byte. The checksums
-# come from release 1.2's build.
-TOP_BASE_SUMS ?= flow/release_1_2.sha256
-
-top-base-check: $(TOP_BASE)/6_final.odb $(TOP_PARTITION_GDS)
-	sed 's|@BASE@|$(TOP_BASE)|; s|@PARTITION@|$(TOP_PARTITION)|' $(TOP_BASE_SUMS) | sha256sum --check --strict
+$(TOP)/scan_chains.txt: $(TOP)/3_2_stitch.odb
 
 # GDS
 # The four copies of the partition take its own layout.
@@ -378,15 +241,14 @@ $(TOP)/srb_top.lef: $(TOP)/6_final.odb flow/top/abstract.tcl
 	$(PNR) flow/top/abstract.tcl
 
 top-synth: $(TOP)/1_synth.v
-top-floorplan: $(TOP_BASE)/2_floorplan.odb
-top-scan: $(TOP_BASE)/2_2_scan.odb
-top-place: $(TOP_BASE)/3_place.odb
-top-stitch: $(TOP_BASE)/3_2_stitch.odb
-top-cts: $(TOP_BASE)/4_cts.odb
-top-groute: $(TOP_BASE)/5_1_groute.odb
-top-route: $(TOP_BASE)/5_2_route.odb
-top-eco: $(TOP_BASE)/5_3_eco.odb
-top-base: $(TOP_BASE)/6_final.odb
+top-floorplan: $(TOP)/2_floorplan.odb
+top-scan: $(TOP)/2_2_scan.odb
+top-place: $(TOP)/3_place.odb
+top-stitch: $(TOP)/3_2_stitch.odb
+top-cts: $(TOP)/4_cts.odb
+top-groute: $(TOP)/5_1_groute.odb
+top-route: $(TOP)/5_2_route.odb
+top-eco: $(TOP)/5_3_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-gds: $(TOP)/6_final.gds
 top-views: $(TOP_VIEWS)
@@ -409,11 +271,11 @@ top-flat-timing: $(TOP)/flat/SS/summary.rpt $(TOP)/flat/FF/summary.rpt
 # CHECKS
 SCAN_SHIFT_TOP = tools/scan_shift_top.sh
 
-top-early: $(TOP_BASE)/3_place.odb
-	$(SIGNOFF) signoff/srb_top.toml --early $(TOP_BASE)/3_place.def --out $(TOP_EARLY_OUT)
+top-early: $(TOP)/3_place.odb
+	$(SIGNOFF) signoff/srb_top.toml --early $(TOP)/3_place.def --out $(TOP_EARLY_OUT)
 
 # Placed database for the early sign-off in CI
-EARLY_DEFS += srb_top:$(TOP_BASE)/3_place.def
+EARLY_DEFS += srb_top:$(TOP)/3_place.def
 
 top-check-scan: $(TOP)/6_final.odb $(TOP)/scan_chains.txt $(TOP_PARTITION)/scan_chains.txt
 	$(SCAN_SHIFT_TOP) $(TOP)/6_final.v $(TOP)/scan_chains.txt $(TOP_PARTITION)/scan_chains.txt $(TOP)/scan_shift
@@ -437,8 +299,8 @@ top-floorplan-faults: $(TOP)/6_final.odb tests/floorplan_faults.sh
 # SPARE REACH
 TOP_SPARE_CHECK = python3 scripts/spare_reach.py --level srb_top --mix "$(TOP_SPARE_MIX)" --reach $(TOP_SPARE_REACH)
 
-top-check-spares: $(TOP_BASE)/6_final.odb
-	$(TOP_SPARE_CHECK) --def $(TOP_BASE)/6_final.def --report $(TOP_BASE)/6_final_spares.rpt
+top-check-spares: $(TOP)/6_final.odb
+	$(TOP_SPARE_CHECK) --def $(TOP)/6_final.def --report $(TOP)/6_final_spares.rpt
 
 check-spares: top-check-spares
 

@@ -84,6 +84,7 @@ package srb_pkg;
   localparam logic [11:0] REG_ID             = 12'h000;
   localparam logic [11:0] REG_CONFIG         = 12'h004;
   localparam logic [11:0] REG_SCRATCH        = 12'h008;
+  localparam logic [11:0] REG_STATUS         = 12'h00C;
   localparam logic [11:0] REG_ERR_COUNT_ZERO = 12'h010;
   localparam logic [11:0] REG_ERR_MISMATCH   = 12'h014;
   localparam logic [11:0] REG_ERR_RANGE      = 12'h018;

@@ -35,9 +35,13 @@ module srb_regs (
   logic execute;
   logic [7:0] revision;
   logic [31:0] scratch;
+  logic status_hit;
+  logic status_dropped;
+  logic dropped;                  // a drop is counted at this edge
   logic [31:0] counter [COUNTERS];
   logic [3:0] counter_events [COUNTERS];
   logic [COUNTERS-1:0] counter_hit;
+  logic [COUNTERS-1:0] counter_active;
   logic [31:0] read_data;
   logic error;
 
@@ -113,6 +117,7 @@ module srb_regs (
     read_data = '0;
     error = 1'b0;
     counter_hit = '0;
+    status_hit = 1'b0;
     case (held_address)
       REG_ID[11:2]: begin
         read_data = {ID_NAME, revision};
@@ -124,6 +129,10 @@ module srb_regs (
         error = held_write;
       end
       REG_SCRATCH[11:2]:        read_data = scratch;
+      REG_STATUS[11:2]: begin
+        read_data[0] = status_dropped;
+        status_hit = 1'b1;
+      end
       REG_ERR_COUNT_ZERO[11:2]: counter_hit[0] = 1'b1;
       REG_ERR_MISMATCH[11:2]:   counter_hit[1] = 1'b1;
       REG_ERR_RANGE[11:2]:      counter_hit[2] = 1'b1;
@@ -150,6 +159,20 @@ module srb_regs (
       scratch <= held_data;
   end
 
+  // STATUS
+  // DROPPED is set at the edge at which an error counter counts a drop. A write of one clears
+  // it at that edge only if no drop is counted there, so no drop goes unseen.
+  assign dropped = |counter_active[2:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      status_dropped <= 1'b0;
+    else if (dropped)
+      status_dropped <= 1'b1;
+    else if (execute && held_write && status_hit && held_data[0])
+      status_dropped <= 1'b0;
+  end
+
   // EVENT COUNTERS
   // Events are summed a cycle ahead of the add. A write clears to the events that arrive
   // in its own cycle, so none is lost.
@@ -170,6 +193,7 @@ module srb_regs (
                   3'(counter_events[index][2]) + 3'(counter_events[index][3]);
     end
 
+    assign counter_active[index] = |events;
     assign low_sum = {1'b0, counter[index][7:0]} + 9'(events);
 
     always_ff @(posedge clk) begin

@@ -5,7 +5,7 @@ module srb_revision (
 
   // Every bit has a TIEHI and a TIELO cell side by side. The bit is wired to one of them and
   // the other output is left open, so a revision moves only the connection in metal.
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
 
   for (genvar index = 0; index < 8; index++) begin : g_bit
     logic high;

@@ -9,17 +9,9 @@ top_jobs=${SIGNOFF_TOP_JOBS:-14}
 signoff_args=${SIGNOFF_ARGS:-}
 out=build/make_signoff
 
-# With the ECO on, the top is release 1.2's base with the ECO of eco/ on it, signed off under its
-# own configuration. Every make below reads TOP_ECO from the environment.
-export TOP_ECO=${TOP_ECO:-1}
-if [ "$TOP_ECO" = 1 ]; then
-  top_dir=build/srb_top_eco
-  top_config=signoff/srb_top_eco.toml
-else
-  top_dir=build/srb_top
-  top_config=signoff/srb_top.toml
-fi
-top_out=build/signoff/$(basename "$top_config" .toml)
+top_dir=build/srb_top
+top_config=signoff/srb_top.toml
+top_out=build/signoff/srb_top
 summary=$out/summary.txt
 
 # EMPTY BUILD FOLDER
@@ -41,7 +33,6 @@ started=$(date +%s)
 {
   echo "make signoff on commit $commit ($changes uncommitted changes), started $(date -u '+%Y-%m-%d %H:%M UTC')"
   echo "threads $threads, partition sign-off -j $partition_jobs, top sign-off -j $top_jobs, arguments '$signoff_args'"
-  echo "TOP_ECO=$TOP_ECO, top sign-off with $top_config"
 } > "$out/header.txt"
 
 # PARTS
@@ -84,15 +75,6 @@ if part build-partition make partition-final THREADS="$threads"; then
   part partition-scan make check-scan THREADS="$threads"
 
   # TOP TO GDS, VIEWS AND PROJECT CHECKS
-  # The base is held to release 1.2 before the ECO is built on it. Checks of the final layout read
-  # the ECO'd top, and the spare reach the base.
-  if [ "$TOP_ECO" = 1 ]; then
-    if part build-base make top-base THREADS="$threads"; then
-      part base-check make top-base-check THREADS="$threads"
-    else
-      skipped base-check "the base did not build"
-    fi
-  fi
   if part build-top make top-final THREADS="$threads"; then
     part floorplan make check-floorplan
     part spares make check-spares
@@ -101,9 +83,11 @@ if part build-partition make partition-final THREADS="$threads"; then
     part top-clocks make top-clock-report THREADS="$threads"
     part bus-delays make top-bus-delays THREADS="$threads"
     part vt-share make vt-share VT_SHARE_NETLISTS="build/srb_partition/6_final.v $top_dir/6_final.v"
+    part flow-gate make flow-gate
+    part flow-gate-faults make flow-gate-faults THREADS="$threads"
     top_built=1
   else
-    for name in floorplan spares top-scan flat-timing top-clocks bus-delays vt-share; do
+    for name in floorplan spares top-scan flat-timing top-clocks bus-delays vt-share flow-gate flow-gate-faults; do
       skipped "$name" "the top did not build"
     done
     top_built=0
@@ -148,12 +132,8 @@ if part build-partition make partition-final THREADS="$threads"; then
     skipped ir-sum "no top sign-off"
   fi
 else
-  base_parts=
-  if [ "$TOP_ECO" = 1 ]; then
-    base_parts="build-base base-check"
-  fi
-  for name in signoff-partition partition-clocks partition-scan $base_parts build-top handoff handoff-check floorplan spares \
-      top-scan flat-timing top-clocks bus-delays vt-share xcheck gates lockstep one-bank signoff-top ir-sum; do
+  for name in signoff-partition partition-clocks partition-scan build-top handoff handoff-check floorplan spares \
+      top-scan flat-timing top-clocks bus-delays vt-share flow-gate flow-gate-faults xcheck gates lockstep one-bank signoff-top ir-sum; do
     skipped "$name" "the partition did not build"
   done
 fi

@@ -4,12 +4,13 @@ package srb_tb_pkg;
   localparam int CELLS = 2048;
   localparam int PORTS = 4;
   localparam int ELEMENTS = 16;
-  localparam logic [31:0] ID_VALUE = 32'h5352_4201;
+  localparam logic [31:0] ID_VALUE = 32'h5352_4202;
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID             = 12'h000;
   localparam logic [11:0] ADDR_CONFIG         = 12'h004;
   localparam logic [11:0] ADDR_SCRATCH        = 12'h008;
+  localparam logic [11:0] ADDR_STATUS         = 12'h00C;
   localparam logic [11:0] ADDR_ERR_COUNT_ZERO = 12'h010;
   localparam logic [11:0] ADDR_ERR_MISMATCH   = 12'h014;
   localparam logic [11:0] ADDR_ERR_RANGE      = 12'h018;
@@ -341,6 +342,7 @@ package srb_tb_pkg;
     beat         finished[CELLS][$];
     int          waiting[PORTS];                 // finished and not yet delivered
     int unsigned err_count_zero, err_mismatch, err_range, cells_done;
+    bit          dropped;                        // STATUS.DROPPED
     int unsigned rounds_delivered;
 
     function new();
@@ -360,6 +362,7 @@ package srb_tb_pkg;
       err_mismatch = 0;
       err_range = 0;
       cells_done = 0;
+      dropped = 0;
     endfunction
 
     // Returns 1 when the contribution completes a round.
@@ -371,10 +374,12 @@ package srb_tb_pkg;
 
       if (!cell_in_range(cell_id)) begin
         err_range++;
+        dropped = 1;
         return 0;
       end
       if (count == 0) begin
         err_count_zero++;
+        dropped = 1;
         return 0;
       end
       if (!active[cell_id]) begin
@@ -385,6 +390,7 @@ package srb_tb_pkg;
           sums[cell_id][e] = bf16_widen(data[16*e +: 16]);
       end else if (count != expected[cell_id]) begin
         err_mismatch++;
+        dropped = 1;
         return 0;
       end else begin
         arrived[cell_id]++;

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Usage: tests/lockstep.sh [--rtl DIR] [--tb DIR] [--design FILE] [--reference REV|DIR] [--build DIR]
-#                          [--allow-address ADDRESS ...]
+#                          [--allow-address ADDRESS ...] [--plusargs "+NAME ..."]
 # Runs every test of the design file with a reference release beside the RTL under test, both fed
 # the same stimulus, and compares every output of srb_top and of the four partitions at every
 # falling edge of clk. The reference is a commit or a folder of RTL. With --allow-address, the APB
 # response (apb_prdata, apb_pslverr) to an access at that address may differ. Such differences
-# are counted apart, and there must be some.
+# are counted apart, and there must be some. --plusargs are added to every run.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -15,6 +15,7 @@ design=$root/designs/srb_top.json
 reference=d6bdbb8
 build=$root/build/lockstep
 allowed=()
+plusargs=
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -23,6 +24,7 @@ while [ $# -gt 0 ]; do
     --design) design=$(realpath "$2"); shift 2 ;;
     --reference) reference=$2; shift 2 ;;
     --allow-address) allowed+=("$2"); shift 2 ;;
+    --plusargs) plusargs=$2; shift 2 ;;
     --build) mkdir -p "$2"; build=$(cd "$2" && pwd); shift 2 ;;
     *) echo "lockstep: unknown argument $1" >&2; exit 2 ;;
   esac
@@ -174,14 +176,15 @@ open(sys.argv[3], "w").write("\n".join(lines))
 GENERATOR
 
 # RUNS
-rm -f "$build"/*.log
-bench_status=0
-"$root/tools/bench.sh" --rtl "$build/rtl" --tb "$tb_dir" --design "$design" --build "$build" || bench_status=1
-
 mapfile -t entries < <(python3 -c '
 import json, sys
 for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
-    print(entry)' "$design")
+    print(entry + (" " + sys.argv[2] if sys.argv[2] else ""))' "$design" "$plusargs")
+[ ${#entries[@]} -gt 0 ] || { echo "lockstep: no runs in $design" >&2; exit 2; }
+
+rm -f "$build"/*.log
+bench_status=0
+"$root/tools/bench.sh" --rtl "$build/rtl" --tb "$tb_dir" --build "$build" "${entries[@]}" || bench_status=1
 
 # VERDICT
 # A run without its summary line, or with no cycles compared, fails.
