@@ -14,10 +14,12 @@ module srb_apb_bridge (
   output logic        apb_pslverr,
   input  logic        peer_request,        // core side, clk domain
   input  logic        peer_acknowledge,    // core side, clk domain
+  input  logic        peer_resetting,      // core side, clk domain
   output logic        request,
   output logic        acknowledge,
   output logic        crossing_stop,
   output logic        crossing_clear,
+  output logic        running,
   output logic        command_valid,
   output logic [42:0] command,             // {write, word address, write data}
   input  logic        command_ready,
@@ -28,6 +30,7 @@ module srb_apb_bridge (
 
   logic peer_request_seen;
   logic peer_acknowledge_seen;
+  logic peer_resetting_seen;
   logic pending;
   logic core_down;
   logic waiting;
@@ -37,10 +40,10 @@ module srb_apb_bridge (
   logic [31:0] read_data_q;
 
   // CROSSING RESET HANDSHAKE
-  srb_sync #(.WIDTH(2)) u_sync_peer (
+  srb_sync #(.WIDTH(3)) u_sync_peer (
     .clk (pclk),
-    .d   ({peer_request, peer_acknowledge}),
-    .q   ({peer_request_seen, peer_acknowledge_seen})
+    .d   ({peer_request, peer_acknowledge, peer_resetting}),
+    .q   ({peer_request_seen, peer_acknowledge_seen, peer_resetting_seen})
   );
 
   // A new request is raised only once the acknowledge of the last round has gone, so an
@@ -70,12 +73,17 @@ module srb_apb_bridge (
     end
   end
 
-  // Core reset seen here, held until the crossing is back
+  // The core holds its resetting flag up until this half has answered the core's request, but
+  // drops it at once while this half is not running. A core request left over from a core
+  // reset that ended while presetn was low therefore does not count as a core in reset.
   always_ff @(posedge pclk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      running <= 1'b0;
       core_down <= 1'b0;
-    else
-      core_down <= peer_request_seen || (core_down && crossing_stop);
+    end else begin
+      running <= 1'b1;
+      core_down <= peer_resetting_seen || (core_down && crossing_stop);
+    end
   end
 
   // TRANSFER

@@ -4,10 +4,12 @@ module srb_regs (
   input  logic        rst_n,
   input  logic        peer_request,        // APB side, pclk domain
   input  logic        peer_acknowledge,    // APB side, pclk domain
+  input  logic        peer_running,        // APB side, pclk domain
   output logic        request,
   output logic        acknowledge,
   output logic        crossing_stop,
   output logic        crossing_clear,
+  output logic        resetting,
   input  logic        command_valid,
   input  logic [42:0] command,             // {write, word address, write data}
   output logic        command_ready,
@@ -27,6 +29,7 @@ module srb_regs (
 
   logic peer_request_seen;
   logic peer_acknowledge_seen;
+  logic peer_running_seen;
   logic pending;
   logic held;                     // command taken, response not yet written
   logic held_write;
@@ -46,10 +49,10 @@ module srb_regs (
   logic error;
 
   // CROSSING RESET HANDSHAKE
-  srb_sync #(.WIDTH(2)) u_sync_peer (
+  srb_sync #(.WIDTH(3)) u_sync_peer (
     .clk (clk),
-    .d   ({peer_request, peer_acknowledge}),
-    .q   ({peer_request_seen, peer_acknowledge_seen})
+    .d   ({peer_request, peer_acknowledge, peer_running}),
+    .q   ({peer_request_seen, peer_acknowledge_seen, peer_running_seen})
   );
 
   // A new request is raised only once the acknowledge of the last round has gone, so an
@@ -77,6 +80,15 @@ module srb_regs (
       crossing_stop <= pending || request || acknowledge || crossing_clear ||
                        peer_request_seen || peer_acknowledge_seen;
     end
+  end
+
+  // The APB half ends its accesses with an error while it sees this flag. Held after the reset
+  // until the APB half has answered this round's request, so that a short reset is seen there.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      resetting <= 1'b1;
+    else if ((request && peer_acknowledge_seen) || !peer_running_seen)
+      resetting <= 1'b0;
   end
 
   // COMMAND

@@ -119,10 +119,12 @@ module srb_top (
   logic        apb_acknowledge;
   logic        apb_stop;
   logic        apb_clear;
+  logic        apb_running;
   logic        core_request;
   logic        core_acknowledge;
   logic        core_stop;
   logic        core_clear;
+  logic        core_resetting;
   logic        command_push;
   logic [42:0] command_in;
   logic        command_push_ready;
@@ -441,10 +443,12 @@ module srb_top (
     .apb_pslverr      (apb_pslverr),
     .peer_request     (core_request),
     .peer_acknowledge (core_acknowledge),
+    .peer_resetting   (core_resetting),
     .request          (apb_request),
     .acknowledge      (apb_acknowledge),
     .crossing_stop    (apb_stop),
     .crossing_clear   (apb_clear),
+    .running          (apb_running),
     .command_valid    (command_push),
     .command          (command_in),
     .command_ready    (command_push_ready),
@@ -482,10 +486,12 @@ module srb_top (
     .rst_n            (core_rst_n),
     .peer_request     (apb_request),
     .peer_acknowledge (apb_acknowledge),
+    .peer_running     (apb_running),
     .request          (core_request),
     .acknowledge      (core_acknowledge),
     .crossing_stop    (core_stop),
     .crossing_clear   (core_clear),
+    .resetting        (core_resetting),
     .command_valid    (command_valid),
     .command          (command),
     .command_ready    (command_ready),

@@ -64,9 +64,10 @@ reason = "Gray-coded FIFO pointers, each through a three-stage synchronizer in t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*", "u_regs.request*", "u_regs.acknowledge*"]
+from = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*", "u_apb_bridge.running*",
+        "u_regs.request*", "u_regs.acknowledge*", "u_regs.resetting*"]
 stages = 3
-reason = "reset handshake between the two halves of the crossing, one level signal each way"
+reason = "reset handshake between the two halves of the crossing, level signals each way"
 
 [[crossing]]
 scheme = "qualified"
