@@ -16,7 +16,9 @@ global_route -congestion_report_file $results/5_1_groute.congestion.rpt -allow_c
 # REPAIR ON ROUTED ESTIMATES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+# Sign-off's extraction read up to 6% more slew than these estimates on long nets (a reset
+# inverter driving two buffers 136 um apart), so slew and capacitance keep a 10% margin here.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 # Hold is left to the routed repair. These estimates read capture clocks 15 to 20 ps later against
 # their launch clocks than extraction does, and a hold repair here added 5,304 buffers that the
