@@ -33,6 +33,9 @@ module srb_apb_bridge (
   logic peer_resetting_seen;
   logic pending;
   logic core_down;
+  logic [1:0] settled;            // edges since this half's reset, counted to two
+  logic core_reset_seen;          // core in reset during this access
+  logic refused;
   logic waiting;
   logic access;
   logic ready_q;
@@ -75,22 +78,38 @@ module srb_apb_bridge (
 
   // The core holds its resetting flag up until this half has answered the core's request, but
   // drops it at once while this half is not running. A core request left over from a core
-  // reset that ended while presetn was low therefore does not count as a core in reset.
+  // reset that ended while presetn was low therefore does not count as a core in reset. The
+  // flag is read only from the fourth edge after this half's reset, because until then the
+  // synchronizer can still hold samples from before the core dropped it.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       running <= 1'b0;
+      settled <= '0;
       core_down <= 1'b0;
     end else begin
       running <= 1'b1;
-      core_down <= peer_resetting_seen || (core_down && crossing_stop);
+      settled <= {settled[0], running};
+      core_down <= (settled[1] && peer_resetting_seen) || (core_down && crossing_stop);
     end
+  end
+
+  // An access that starts while the core is in reset must end with an error, also when it starts
+  // in the edges in which this half is still in its own reset. This flag therefore follows the
+  // core's flag through every edge of the access and has no reset of its own. psel low or the
+  // end of the access clears it.
+  always_ff @(posedge pclk) begin
+    if (!apb_psel || ready_q)
+      core_reset_seen <= 1'b0;
+    else if (peer_resetting_seen)
+      core_reset_seen <= 1'b1;
   end
 
   // TRANSFER
   assign access = apb_psel && apb_penable && !ready_q;
-  assign command_valid = access && !waiting && !core_down;
+  assign refused = core_down || core_reset_seen;
+  assign command_valid = access && !waiting && !refused;
   assign command = {apb_pwrite, apb_paddr[11:2], apb_pwdata};
-  assign response_ready = access && waiting && !core_down;
+  assign response_ready = access && waiting && !refused;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -102,7 +121,7 @@ module srb_apb_bridge (
       ready_q <= 1'b0;
       error_q <= 1'b0;
       read_data_q <= '0;
-      if (access && core_down) begin
+      if (access && refused) begin
         waiting <= 1'b0;
         ready_q <= 1'b1;
         error_q <= 1'b1;

@@ -30,6 +30,7 @@ module srb_regs (
   logic peer_request_seen;
   logic peer_acknowledge_seen;
   logic peer_running_seen;
+  logic [3:0] resetting_edges;    // edges since the reset, counted to fifteen
   logic pending;
   logic held;                     // command taken, response not yet written
   logic held_write;
@@ -83,12 +84,18 @@ module srb_regs (
   end
 
   // The APB half ends its accesses with an error while it sees this flag. Held after the reset
-  // until the APB half has answered this round's request, so that a short reset is seen there.
+  // until the APB half has answered this round's request, so that a short reset is seen there,
+  // but dropped once the APB half is not running. It stays up for at least sixteen edges, longer
+  // than a pclk period, so that the APB half samples even the shortest reset.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       resetting <= 1'b1;
-    else if ((request && peer_acknowledge_seen) || !peer_running_seen)
+      resetting_edges <= '0;
+    end else if (resetting_edges != '1) begin
+      resetting_edges <= resetting_edges + 4'd1;
+    end else if (!pending || (request && peer_acknowledge_seen) || !peer_running_seen) begin
       resetting <= 1'b0;
+    end
   end
 
   // COMMAND
