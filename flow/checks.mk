@@ -1,5 +1,5 @@
 # RTL AND NETLIST CHECKS
-.PHONY: xcheck vt-share lockstep one-bank
+.PHONY: xcheck vt-share lockstep one-bank rate
 
 xcheck:
 	tools/xcheck.sh --threads $(THREADS)
@@ -26,6 +26,11 @@ lockstep: $(LOCKSTEP_REFERENCE)/rtl/ready
 
 one-bank:
 	tests/one_bank.sh
+
+# SUSTAINED RATE BY ORDER OF ARRIVAL
+# Fails while any order misses 8 cells in 17 cycles (34 with one bank).
+rate:
+	THREADS=$(THREADS) tests/rate/rate.sh --build build/rate
 
 # Synthesized netlists until both levels are routed. Each netlist is one level, and the
 # top's instances of srb_partition are counted with the partition's cells.

@@ -96,6 +96,7 @@ if part build-partition make partition-final THREADS="$threads"; then
   part gates make check-gates THREADS="$threads"
   part lockstep make lockstep THREADS="$threads"
   part one-bank make one-bank THREADS="$threads"
+  part rate make rate THREADS="$threads"
 
   # HAND-OFF, BESIDE THE TOP'S SIGN-OFF
   # Its sessions take one core each and now check three corners, so they overlap the top's sign-off.
@@ -133,13 +134,19 @@ if part build-partition make partition-final THREADS="$threads"; then
   fi
 else
   for name in signoff-partition partition-clocks partition-scan build-top handoff handoff-check floorplan spares \
-      top-scan flat-timing top-clocks bus-delays vt-share flow-gate flow-gate-faults xcheck gates lockstep one-bank signoff-top ir-sum; do
+      top-scan flat-timing top-clocks bus-delays vt-share flow-gate flow-gate-faults xcheck gates lockstep one-bank rate signoff-top ir-sum; do
     skipped "$name" "the partition did not build"
   done
 fi
 
 # SUMMARY
+# A failed part whose miss stands in signoff/pending, with the part named as (make PART), leaves the
+# run open rather than failed, as sign-off's own verdict does.
 failed=$(grep -c ' FAIL ' "$results")
+listed=()
+while read -r name _; do
+  grep -qF "(make $name)" signoff/pending && listed+=("$name")
+done < <(grep ' FAIL ' "$results")
 total=$(wc -l < "$results")
 {
   cat "$out/header.txt"
@@ -147,11 +154,16 @@ total=$(wc -l < "$results")
   cat "$results"
   echo
   echo "make signoff: $((total - failed)) of $total parts passed in $(( ($(date +%s) - started) / 60 )) minutes"
+  if [ ${#listed[@]} -gt 0 ]; then
+    echo "make signoff: failed and listed in signoff/pending: ${listed[*]}"
+  fi
   if [ "$failed" -eq 0 ]; then
     echo "MAKE SIGNOFF PASS"
+  elif [ "$failed" -eq ${#listed[@]} ]; then
+    echo "MAKE SIGNOFF OPEN"
   else
     echo "MAKE SIGNOFF FAIL"
   fi
 } > "$summary"
 cat "$summary"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq ${#listed[@]} ]

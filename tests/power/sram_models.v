@@ -1,4 +1,4 @@
-// Plain Verilog SRAM models for the event-driven gate-level runs, without the testbench's checks.
+// Plain Verilog SRAM models, without the testbench's checks, for the gate-level idle runs and the rate runs.
 module fakeram_256x128 (
   input          clk,
   input          ce_in,
