@@ -16,7 +16,16 @@ module srb_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  initial forever #5.0 pclk = ~pclk;
+  // The APB master can stop pclk low, and the grid of 5 ns ticks goes on while it is stopped.
+  bit   pclk_stopped = 0;
+  event pclk_tick;
+
+  initial forever begin
+    #5.0;
+    if (pclk || !pclk_stopped)
+      pclk = ~pclk;
+    -> pclk_tick;
+  end
 
   int cycle = 0;                                  // rising clk edges so far
   realtime edge_time = 0;
@@ -131,6 +140,11 @@ module srb_tb;
   function automatic void group_begin(string name);
     group_name = name;
     group_errors = 0;
+  endfunction
+
+  // A ternary of two literals is a packed value padded to the longer one, so text goes through here.
+  function automatic string text_if(bit condition, string yes, string no);
+    return condition ? yes : no;
   endfunction
 
   function automatic void group_end();
@@ -484,17 +498,42 @@ module srb_tb;
         fail("scan_out not low");
     end
 
-  int apb_access_cycles = 0;                       // pclk cycles of the last access phase
+  // Access length in pclk cycles, the setup phase included, so a two-cycle access has length 2
+  localparam int ACCESS_LIMIT = 8;
+  localparam int FIRST_ACCESS_LIMIT = 28;         // access starting within the crossing's restart
+  localparam int CROSSING_RESTART = 20;           // pclk cycles after presetn rises
 
+  int  pclk_rises = 0;
+  int  core_release_edge = 0;                     // pclk_rises when rst_n last rose
+  int  apb_release_edge = 0;                      // pclk_rises when presetn last rose
+  bit  apb_first_pending = 1;                     // no access has started since presetn rose
+  bit  apb_now = 0;                               // next setup phase driven at once
+  int  apb_start_edge = 0;                        // edge that sampled the last setup phase
+  bit  apb_access_first = 0;                      // the last access was the first after presetn
+  int  apb_access_cycles = 0;                     // pclk cycles of the last access phase
+  int  apb_access_length = 0;                     // and of the whole access
+
+  always @(posedge pclk)
+    pclk_rises++;
+
+  // With apb_now set, the setup phase is driven in the current time step, so that an access can
+  // follow the last one back to back or start before the first edge of a restarted pclk.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr, output bit ended);
     int waited = 0;
+    int limit;
     rdata = '0;
     slverr = 1'b0;
     ended = 1'b0;
-    @(negedge pclk);
+    if (!apb_now)
+      @(negedge pclk);
+    apb_now = 0;
     if (!presetn)
       return;
+    apb_start_edge = pclk_rises + 1;
+    apb_access_first = apb_first_pending;
+    apb_first_pending = 0;
+    limit = apb_start_edge - apb_release_edge <= CROSSING_RESTART ? FIRST_ACCESS_LIMIT : ACCESS_LIMIT;
     apb_drop = 0;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -513,12 +552,19 @@ module srb_tb;
           slverr = apb_pslverr;
           ended = 1'b1;
           apb_access_cycles = waited + 1;
+          apb_access_length = apb_access_cycles + 1;
+          if (apb_access_length > limit)
+            fail($sformatf("APB %s %h started at pclk edge %0d took %0d pclk cycles, limit %0d%s",
+                           text_if(write, "write to", "read of"), address, apb_start_edge,
+                           apb_access_length, limit,
+                           text_if(limit == FIRST_ACCESS_LIMIT, " within the crossing's restart after presetn", "")));
           @(negedge pclk);
           break;
         end
         @(negedge pclk);
         if (++waited > 100) begin
-          fail($sformatf("APB access to %h did not end", address));
+          fail($sformatf("APB access to %h started at pclk edge %0d did not end within %0d pclk cycles, limit %0d",
+                         address, apb_start_edge, waited, limit));
           break;
         end
       end
@@ -609,6 +655,7 @@ module srb_tb;
   task automatic release_core_reset();
     rst_n = 1'b1;
     core_release_cycle = cycle;
+    core_release_edge = pclk_rises;
   endtask
 
   // After rst_n rises, every ingress port stays not ready while the partitions clear their count
@@ -653,6 +700,12 @@ module srb_tb;
     apb_penable = 1'b0;
   endtask
 
+  task automatic release_apb_reset();
+    presetn = 1'b1;
+    apb_release_edge = pclk_rises;
+    apb_first_pending = 1;
+  endtask
+
   task automatic power_on_reset();
     #1.0;
     rst_n = 1'b0;
@@ -663,7 +716,7 @@ module srb_tb;
     armed = 1;
     repeat (3) @(posedge pclk);
     #2.0;
-    presetn = 1'b1;
+    release_apb_reset();
     release_core_reset();
     wait_core_ready();
   endtask
@@ -1757,7 +1810,7 @@ module srb_tb;
     assert_apb_reset();
     wait_cycles(60);
     at_pclk_offset(2.0);
-    presetn = 1'b1;
+    release_apb_reset();
     apb_access(1'b0, ADDR_SCRATCH, '0, rdata, slverr, ended);
     if (!ended || slverr || rdata != 32'hCAFE_0001)
       fail($sformatf("read in the first pclk cycle after presetn ended %0d pslverr %0d data %h",
@@ -1785,7 +1838,7 @@ module srb_tb;
         #3.0;
         assert_apb_reset();
         #1.0;
-        presetn = 1'b1;
+        release_apb_reset();
       end
     join
     if (ended)
@@ -1808,7 +1861,7 @@ module srb_tb;
       #(period_ns - 0.05);
       assert_apb_reset();
       #(1.0 + 2.0 * k);
-      presetn = 1'b1;
+      release_apb_reset();
       send_count_zero(2);
       apb_expect(ADDR_ERR_COUNT_ZERO, k + 3, "ERR_COUNT_ZERO after presetn");
     end
@@ -1831,7 +1884,7 @@ module srb_tb;
           #(period_ns * 0.4);
           assert_apb_reset();
           #1.5;
-          presetn = 1'b1;
+          release_apb_reset();
         end
       join
       apb_expect(ADDR_ID, ID_VALUE, $sformatf("ID after presetn at core cycle %0d", k));
@@ -1917,7 +1970,7 @@ module srb_tb;
       assert_apb_reset();
       repeat (3) @(posedge pclk);
       #2.0;
-      presetn = 1'b1;
+      release_apb_reset();
       apb_after_shift = 0;
       repeat (20) @(posedge pclk);
       apb_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after scan shift and both resets");
@@ -2175,7 +2228,7 @@ module srb_tb;
       else
         wait_cycles(60);
       at_pclk_offset(2.0);
-      presetn = 1'b1;
+      release_apb_reset();
       if (pulse == 2) begin
         apb_access(1'b1, ADDR_STATUS, 32'h1, rdata, slverr, ended);
         model.dropped = 0;
@@ -2186,6 +2239,288 @@ module srb_tb;
                        pulse == 2 ? "write" : "read", ended, slverr, rdata));
       check_counters($sformatf("after APB reset %0d", pulse));
     end
+    group_end();
+  endtask
+
+  // RESET ORDERS
+  // Outcome the reset rules require of an access, from the edge that sampled its setup phase
+  localparam int IN_RESET = 0;                    // error with read data 0
+  localparam int EITHER = 1;
+  localparam int NORMAL = 2;
+  localparam int CORE_SETTLE_EDGES = 10;          // from the rst_n release to a normal access
+
+  int          order_outcomes [3];
+  int          order_either_errors = 0;
+  int          order_longest_first = 0;
+  int          order_longest_other = 0;
+  logic [31:0] order_scratch = '0;                // SCRATCH as the accesses left it
+  logic [31:0] order_value = 32'h0DE0_0000;
+
+  function automatic int required_outcome(int start);
+    if (!rst_n || core_release_edge >= start)
+      return IN_RESET;
+    if (start - core_release_edge >= CORE_SETTLE_EDGES && start - apb_release_edge >= 1)
+      return NORMAL;
+    return EITHER;
+  endfunction
+
+  function automatic void order_counts_clear();
+    order_outcomes = '{default: 0};
+    order_either_errors = 0;
+    order_longest_first = 0;
+    order_longest_other = 0;
+  endfunction
+
+  function automatic void order_counts_show(string what);
+    $display("NOTE %s: %0d accesses started with rst_n low, %0d in the open window (%0d ended in error), %0d past both limits; longest access %0d pclk cycles as the first after presetn, %0d otherwise",
+             what, order_outcomes[IN_RESET], order_outcomes[EITHER], order_either_errors,
+             order_outcomes[NORMAL], order_longest_first, order_longest_other);
+  endfunction
+
+  // Accesses follow one another from presetn on, ID reads first and then an ID read, a SCRATCH
+  // write and a SCRATCH read in turn, until four have started past both limits. Each is held to
+  // the outcome its start edge requires, and a normal end must also carry the right data.
+  task automatic order_accesses(string label, int id_reads, int lead, int gap, bit at_release,
+                                output int first_outcome, output bit first_error, output int first_cycles);
+    int normal = 0;
+    wait (presetn === 1'b1);
+    repeat (lead) @(negedge pclk);
+    apb_now = at_release && lead == 0;
+    for (int index = 0; normal < 4 && index < 40; index++) begin
+      int kind;
+      bit write, slverr, ended;
+      logic [11:0] address;
+      logic [31:0] wdata, rdata, expected;
+      int outcome;
+      string what;
+
+      kind = index < id_reads ? 0 : (index - id_reads) % 3;
+      write = kind == 1;
+      address = kind == 0 ? ADDR_ID : ADDR_SCRATCH;
+      wdata = '0;
+      if (write) begin
+        wdata = order_value;
+        order_value++;
+      end
+      if (index > 0) begin
+        if (gap == 0)
+          apb_now = 1;
+        else
+          repeat (gap - 1) @(negedge pclk);
+      end
+      apb_access(write, address, wdata, rdata, slverr, ended);
+      outcome = required_outcome(apb_start_edge);
+      what = $sformatf("%s: %s started %0d pclk edges after presetn rose, %s", label,
+                       text_if(kind == 0, "ID read", text_if(write, "SCRATCH write", "SCRATCH read")),
+                       apb_start_edge - apb_release_edge,
+                       text_if(outcome == IN_RESET, "with rst_n low",
+                               $sformatf("%0d after rst_n rose", apb_start_edge - core_release_edge)));
+      if (index == 0) begin
+        first_outcome = outcome;
+        first_error = slverr;
+        first_cycles = apb_access_length;
+      end
+      if (!ended)
+        continue;
+
+      order_outcomes[outcome]++;
+      if (outcome == EITHER && slverr)
+        order_either_errors++;
+      if (apb_access_first && apb_access_length > order_longest_first)
+        order_longest_first = apb_access_length;
+      if (!apb_access_first && apb_access_length > order_longest_other)
+        order_longest_other = apb_access_length;
+      if (outcome == NORMAL)
+        normal++;
+
+      // Outcome, then data and effect
+      if (outcome == IN_RESET && !slverr)
+        fail($sformatf("%s ended without pslverr, data %h", what, rdata));
+      else if (outcome == NORMAL && slverr)
+        fail($sformatf("%s ended with pslverr high", what));
+      expected = kind == 0 ? ID_VALUE : order_scratch;
+      if (slverr && rdata != 0)
+        fail($sformatf("%s ended in error with data %h", what, rdata));
+      else if (!slverr && !write && rdata !== expected)
+        fail($sformatf("%s returned %h, expected %h", what, rdata, expected));
+      else if (!slverr && write && outcome != IN_RESET)
+        order_scratch = wdata;
+    end
+    if (normal < 4)
+      fail($sformatf("%s: accesses never reached both limits", label));
+  endtask
+
+  // Core side of a case: the ports must become ready in time and then replay the power-on trace.
+  task automatic order_core_side(string label);
+    wait (rst_n === 1'b1);
+    wait_core_ready();
+    replay_and_compare({"after ", label});
+  endtask
+
+  // fall_order 0 takes both resets low together, 1 takes rst_n low two pclk cycles ahead of
+  // presetn, and 2 presetn ahead of rst_n.
+  task automatic order_falls(int fall_order);
+    at_pclk_offset(1.0);
+    if (fall_order != 2)
+      assert_core_reset();
+    if (fall_order != 1)
+      assert_apb_reset();
+    if (fall_order != 0) begin
+      repeat (2) @(posedge pclk);
+      #1.0;
+      if (fall_order == 1)
+        assert_apb_reset();
+      else
+        assert_core_reset();
+    end
+    repeat (3) @(posedge pclk);
+    order_scratch = '0;
+  endtask
+
+  // The second release follows the first after the given number of rising pclk edges, each at
+  // its own offset from the edge before it. Both offsets are in ns, and a presetn release stays
+  // ahead of the falling edge so that the first access can start at the next rising edge.
+  task automatic order_case(string label, bit core_first, int spacing, int fall_order,
+                            realtime first_offset, realtime second_offset, int lead, int gap);
+    int first_outcome, first_cycles;
+    bit first_error;
+    order_falls(fall_order);
+    fork
+      begin
+        at_pclk_offset(first_offset);
+        if (core_first)
+          release_core_reset();
+        else
+          release_apb_reset();
+        if (spacing == 0)
+          #(second_offset - first_offset);
+        else begin
+          repeat (spacing - 1) @(posedge pclk);
+          at_pclk_offset(second_offset);
+        end
+        if (core_first)
+          release_apb_reset();
+        else
+          release_core_reset();
+      end
+      order_core_side(label);
+      order_accesses(label, 0, lead, gap, 0, first_outcome, first_error, first_cycles);
+    join
+    check_config({"after ", label});
+  endtask
+
+  // rst_n released the given time after a clk edge, away from any pclk edge
+  task automatic release_core_after_clk(realtime offset);
+    forever begin
+      real phase;
+      @(posedge clk);
+      phase = ($realtime + offset) / 5.0;
+      phase = phase - $floor(phase);
+      if (phase > 0.05 && phase < 0.95)
+        break;
+    end
+    #(offset);
+    release_core_reset();
+  endtask
+
+  task automatic test_reset_orders();
+    int first_outcome, first_cycles;
+    bit first_error;
+    realtime restart_delays [3] = '{-2.5, 0.5, 2.5};
+
+    if (reference_trace.size() == 0) begin
+      group_begin("replay after the power-on reset");
+      replay_and_compare("after the power-on reset");
+      group_end();
+    end
+
+    group_begin("rst_n 15 pclk cycles ahead of presetn, two ID reads back to back");
+    order_counts_clear();
+    order_falls(0);
+    fork
+      begin
+        release_core_after_clk(0.3);
+        repeat (15) @(posedge pclk);
+        #2.5;
+        release_apb_reset();
+      end
+      order_core_side("rst_n 15 pclk cycles ahead of presetn");
+      order_accesses("rst_n 15 pclk cycles ahead of presetn", 2, 0, 0, 0, first_outcome, first_error,
+                     first_cycles);
+    join
+    if (first_outcome != NORMAL)
+      fail("the first ID read did not start where the rules require a normal end");
+    check_config("after rst_n 15 pclk cycles ahead of presetn");
+    check_counters("after rst_n 15 pclk cycles ahead of presetn");
+    order_counts_show("rst_n 15 pclk cycles ahead of presetn");
+    group_end();
+
+    // pclk stops low while both resets are low and restarts with the presetn release, its first
+    // rising edge 2.5 ns ahead of the release or 0.5 and 2.5 ns after it. The restarted pclk has
+    // had no edge since rst_n rose, so by the rules the first accesses may end either way.
+    group_begin("pclk stopped with presetn low, restarted with the presetn release");
+    order_counts_clear();
+    foreach (restart_delays[variant]) begin
+      realtime delay = restart_delays[variant];
+      string label = $sformatf("pclk restarted %0.1f ns %s presetn", delay < 0 ? -delay : delay,
+                               text_if(delay < 0, "ahead of", "after"));
+      order_falls(0);
+      repeat (2) @(posedge pclk);
+      pclk_stopped = 1;
+      @(negedge pclk);
+      fork
+        begin
+          release_core_after_clk(0.3);
+          repeat (30) @(pclk_tick);
+          pclk_stopped = 0;
+          if (delay < 0) begin
+            @(posedge pclk);
+            #(-delay);
+          end else
+            #(5.0 - delay);
+          release_apb_reset();
+        end
+        order_core_side(label);
+        order_accesses(label, 2, 0, 0, delay > 0, first_outcome, first_error,
+                       first_cycles);
+      join
+      $display("NOTE %s: the first ID read started in the %s and ended %s, %0d pclk cycles long", label,
+               text_if(first_outcome == NORMAL, "normal range",
+                       text_if(first_outcome == EITHER, "open window", "core reset")),
+               text_if(first_error, "in error", "normally"), first_cycles);
+      check_config({"after ", label});
+    end
+    check_counters("after the pclk restarts");
+    order_counts_show("pclk stopped and restarted");
+    group_end();
+
+    for (int core_first = 1; core_first >= 0; core_first--) begin
+      string first_reset = text_if(core_first, "rst_n", "presetn");
+      group_begin({first_reset, " released first, spacings of 0 to 30 pclk cycles"});
+      order_counts_clear();
+      for (int spacing = 0; spacing <= 30; spacing++) begin
+        realtime first_offset = 0.6 + 0.37 * ((spacing * 5 + core_first) % 11);
+        realtime second_offset;
+        if (core_first)
+          second_offset = spacing == 0 ? first_offset + 0.4 : 0.5 + 0.41 * ((spacing * 3 + 1) % 11);
+        else
+          second_offset = spacing == 0 ? first_offset + 0.8 : 0.3 + 0.89 * ((spacing * 7 + 2) % 11);
+        order_case($sformatf("%s first, spacing %0d", first_reset, spacing), core_first,
+                   spacing, spacing % 3, first_offset, second_offset,
+                   (spacing + core_first) % 4 == 3 ? 2 : 0, (spacing + 2 * core_first) % 3);
+        if (spacing % 10 == 9)
+          check_counters($sformatf("after spacing %0d", spacing));
+      end
+      check_counters("after every spacing");
+      order_counts_show(group_name);
+      group_end();
+    end
+
+    group_begin("both resets released in the same time step");
+    order_counts_clear();
+    order_case("released together", 1, 0, 0, 2.0, 2.0, 0, 1);
+    check_counters("after the release together");
+    order_counts_show(group_name);
     group_end();
   endtask
 
@@ -2229,9 +2564,16 @@ module srb_tb;
         test_core_reset();
         test_scan_shift_reset();
       end
-      "apb_reset":           test_apb_reset();
+      // The reset order test opens the APB reset run, which keeps the runs at twelve.
+      // make lockstep leaves the reset orders out, where release 1.2.1 answers differently.
+      "apb_reset": begin
+        if (!$test$plusargs("skip_reset_orders"))
+          test_reset_orders();
+        test_apb_reset();
+      end
       "scan_shift_reset":    test_scan_shift_reset();
       "status":              test_status();
+      "reset_orders":        test_reset_orders();
       default:               fail($sformatf("unknown test %s", test_name));
     endcase
 
