@@ -4,7 +4,7 @@ Interface
 Montgomery-SRB sums contributions of sixteen BF16 values into cells of sixteen FP32 partial sums.
 A contribution names its cell and the number of contributions that the cell expects.
 When the last one has arrived, the sum is rounded to BF16 and offered on the egress port that the last contribution names.
-Everything in this document can be seen at the ports of ``srb_top`` and is what the testbench checks, except when the clock gates are closed (section Clock gating).
+Everything in this document can be seen at the ports of ``srb_top`` and is what the testbench checks, except the ingress latency, which ends at an SRAM write (section Latency and throughput), and the cycles in which the clock gates are closed (section Clock gating).
 
 Clocks and resets
 -----------------
@@ -23,12 +23,13 @@ Clocks and resets
      - core reset, active low, asserted asynchronously, released synchronously inside
    * - ``pclk``
      - in
-     - APB clock, 10 ns, asynchronous to ``clk``
+     - APB clock, 10 ns, asynchronous to ``clk``, may stop while no access is in progress
    * - ``presetn``
      - in
      - APB reset, active low, asserted asynchronously, released synchronously inside
 
-Both resets must stay low for at least 1 ns.
+In functional use both resets must stay low for at least 1 ns.
+Section Scan and test gives the rule with ``test_mode`` high.
 Every register samples on the rising edge of its clock.
 
 Ingress ports
@@ -167,6 +168,7 @@ Each finished cell is delivered exactly once, on the egress port of its round.
 The order of cells on one port is free.
 A port holds up to eight finished cells.
 When its grants are held off, finished cells back up into the partitions, and contributions that would finish another cell for that port stop being taken, in the end at the ingress ports.
+Other contributions to a bank that has stopped this way, and those behind them at the same ingress ports, stop as well.
 Nothing is dropped.
 Starting from an idle block with one egress port's grants held off, an ingress port that offers distinct cells with a count of 1, all for that egress port and one bank of one partition, has exactly 27 of them taken before its ``ready`` stays low.
 
@@ -186,8 +188,17 @@ Latency and throughput
      - 1 cycle
      - 8 cycles, equal for every partition and bank
    * - sustained rate, with eight contributions per cell and one cell in flight in every bank, all grants given
+     - 8 cells in 17 cycles while no two ingress ports offer contributions to one partition in the same cycle, otherwise about 24 (below)
      - 8 cells in 17 cycles
-     - 8 cells in 17 cycles
+
+The sustained rate holds for orders of arrival in which the four ingress ports never offer contributions to the same partition in the same cycle, for example each port walking the eight banks in step, starting one partition apart.
+Each ingress port offers only its head contribution to the crossbar, so a head that waits for a partition that another port is using holds back the contributions behind it, even those for idle partitions.
+With a random order of each round's eight cells on every port the block completes eight cells every 24.1 cycles, and with the ports' walks one cycle apart every 20 to 24 cycles (``make rate``).
+With one bank per partition the rate is 8 cells in 34 cycles for walks in step and 34.1 for a random order.
+For these orders the limit is not met.
+
+The ingress latency ends at the bank's SRAM write, which the ports do not show.
+At the ports, a count-1 contribution taken at edge 0 raises its egress request at edge 21 without contention, in every partition and bank.
 
 Number formats
 --------------
@@ -239,7 +250,8 @@ The APB port is APB3 on ``pclk``, with a 12-bit address and 32-bit data.
      - out
      - the access ended with an error; valid when ``apb_pready`` is high
 
-The registers live in the core clock domain, so every access crosses twice and takes several ``pclk`` cycles.
+The registers live in the core clock domain, so every access crosses twice.
+An access ends within eight ``pclk`` cycles of its setup phase, or within twenty-eight if it starts within twenty ``pclk`` cycles after ``presetn`` rises, while the crossing may still be leaving reset.
 ``apb_pready`` is low until the access ends.
 
 .. list-table::
@@ -259,7 +271,7 @@ The registers live in the core clock domain, so every access crosses twice and t
      - ``CONFIG``
      - read
      - see text
-     - bits [3:0] ``BANKS``, bit 8 high once every partition has cleared its count table after reset
+     - bits [3:0] ``BANKS``, bit 8 high once every partition has cleared its count table after reset, other bits read 0
    * - 0x008
      - ``SCRATCH``
      - read, write
@@ -293,11 +305,12 @@ The registers live in the core clock domain, so every access crosses twice and t
 
 The counters are 32 bits wide and saturate at 0xFFFFFFFF.
 A write to a counter sets it to the number of its events in that same cycle, so no event is lost.
-The revision in ``ID`` is 1 in release 1.2 and 2 in release 1.2.1.
-It comes from tie cells rather than from a register, so it reads the same in and out of reset.
-A write to ``ID`` or ``CONFIG`` changes nothing and ends with ``apb_pslverr`` high.
+The revision in ``ID`` is 1 in release 1.2 and 2 from release 1.2.1 on.
+It comes from tie cells rather than from a register, so no reset changes it.
+A write to ``ID`` or ``CONFIG`` ends with ``apb_pslverr`` high.
 A read or a write at any other address ends with ``apb_pslverr`` high and read data 0.
 Revision 1 has no ``STATUS``, so there an access at 0x00C ends the same way.
+An access that ends with ``apb_pslverr`` high changes nothing.
 
 In revision 2, ``STATUS`` holds one flag in the core clock domain:
 
@@ -344,6 +357,9 @@ Scan and test
      - chains 0 to 7 on ``clk``, chain 8 on ``pclk``
 
 In functional use ``scan_en`` and ``test_mode`` are low.
+With ``test_mode`` high and ``scan_en`` low the ports behave as in functional use, but each reset reaches the registers directly and must stay low across a rising edge of its own clock.
+A pulse that spans no rising edge resets no register of its clock.
+The ingress ports also become ready earlier after ``rst_n`` rises (section Core reset alone).
 A core reset (``rst_n``) must follow every period with ``scan_en`` high before functional traffic, because shift leaves arbitrary values in the registers, and a closed data register gate keeps them (section Data register gates).
 An APB reset (``presetn``) must follow it as well before the first APB access, because one chain runs on ``pclk`` and leaves arbitrary values in the APB half of the register crossing, which ``rst_n`` does not reset.
 The chains exist in the netlist only, and ``scan_out`` is low in the RTL.
@@ -351,10 +367,13 @@ The chains exist in the netlist only, and ``scan_out`` is low in the RTL.
 Resets
 ------
 
+An access starts at the rising ``pclk`` edge that samples its setup phase, and cycles after a release are counted in rising ``pclk`` edges.
+
 Core reset alone
 ^^^^^^^^^^^^^^^^
 
-From the first rising ``clk`` edge after ``rst_n`` falls, every ingress ``ready``, egress ``request`` and egress ``valid`` is low, and ``cell`` and ``data`` are zero.
+From the second rising ``clk`` edge after ``rst_n`` falls, every ingress ``ready``, egress ``request`` and egress ``valid`` is low, and ``cell`` and ``data`` are zero.
+At the first edge a contribution may still be taken, and is lost with the rest, a claimed cell may still be delivered, and a grant sampled there claims nothing.
 Every sum, count, held contribution and waiting cell is lost, and the registers return to their reset values, ``DROPPED`` included.
 A grant while the core is in reset claims nothing.
 
@@ -364,8 +383,8 @@ With ``test_mode`` high, ``rst_n`` bypasses the reset synchronizer and the reset
 The count tables then start clearing at the first rising ``clk`` edge after the release, and every ingress port is ready from exactly the 141st rising ``clk`` edge after ``rst_n`` rises.
 An egress grant in the first cycle after reset claims nothing, since no cell has finished.
 
-An APB access that is waiting for the core when ``rst_n`` falls, or that starts while the core is in reset, ends with ``apb_pslverr`` high and read data 0.
-That includes an access that starts within three ``pclk`` cycles after ``rst_n`` rises.
+An access that starts while the core is in reset, or within three ``pclk`` cycles after ``rst_n`` rises, ends with ``apb_pslverr`` high and read data 0.
+One in progress when ``rst_n`` falls ends so or normally, as carried out before the reset.
 An access that starts ten ``pclk`` cycles or more after ``rst_n`` rises is carried out normally, and one in between may end either way.
 No command given before the reset is carried out after it.
 
@@ -381,6 +400,12 @@ A write that had reached the register before the reset keeps its effect.
 An access that starts in the first ``pclk`` cycle after ``presetn`` rises, or later, is carried out normally.
 ``apb_pready`` stays low until the crossing has left reset, which takes at most twenty ``pclk`` cycles.
 No response from before the reset is ever returned.
+
+Both resets
+^^^^^^^^^^^
+
+In every order and overlap of the two resets, an access that starts while the core is in reset ends with ``apb_pslverr`` high and read data 0, and one that starts at least one ``pclk`` cycle after ``presetn`` rises and at least ten after ``rst_n`` rises is carried out normally.
+At power-up, with both resets low together, either may be released first, and releasing ``presetn`` after ``rst_n`` is an ordinary order.
 
 Clock gating
 ------------
