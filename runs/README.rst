@@ -349,3 +349,23 @@ A blank field was not measured in that run.
      - 0
      - 138,463
      - e5dffbc
+   * - ``apb_reset_orders.rst``
+     - srb_top
+     - RTL and testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - 37a3828
+   * - ``rate_by_order.rst``
+     - srb_top
+     - RTL, rate bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - 3943213

@@ -388,3 +388,74 @@ The ECO'd top's wiring differs from the base only on M1 to M4 and the vias betwe
   VIA23                         198      412
   VIA34                          64      267
 
+
+Release 1.2.2, commit a5da823
+-----------------------------
+
+Release 1.2.2 mends the APB crossing at resets (run record APB accesses after both resets), carries release 1.2.1's ``STATUS`` register in ``rtl/`` and ``tb/``, and lays the top out again from them.
+Release 1.2.1's ECO is no longer built, and the partition is rebuilt from unchanged sources.
+The top's global-route repair now keeps a 10% slew and capacitance margin, because sign-off's extraction of an earlier layout of this RTL read a reset inverter driving two buffers 136 um apart at 337 ps against the 320 ps limit.
+The run used ``SIGNOFF_ARGS=--record`` on a clean checkout, and nothing else ran beside it but a run of ``.ci/run`` on the same commit (15 of 15 steps passed)::
+
+  build-partition      PASS     212 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  partition-clocks     PASS      10 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  partition-scan       PASS       8 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  build-top            PASS     353 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  floorplan            PASS      27 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  spares               PASS      23 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  top-scan             PASS      14 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  flat-timing          PASS      34 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  top-clocks           PASS      15 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  bus-delays           PASS      36 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  vt-share             PASS       2 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  flow-gate            PASS       2 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  flow-gate-faults     PASS      12 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  xcheck               PASS       2 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  gates                PASS     440 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  signoff-partition    PASS    1029 s  SIGNOFF PASS srb_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  lockstep             PASS     437 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  one-bank             PASS     467 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  rate                 FAIL      47 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  handoff              PASS     375 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  handoff-check        PASS    1191 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  signoff-top          PASS    3411 s  SIGNOFF PASS srb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  ir-sum               PASS      12 s  make[1]: Leaving directory '/var/cache/srb/rel/R122'
+  
+  make signoff: 22 of 23 parts passed in 92 minutes
+  make signoff: failed and listed in signoff/pending: rate
+  MAKE SIGNOFF OPEN
+
+The failed part is ``make rate``, which stands in ``signoff/pending`` (run record Sustained rate by order of arrival), so the run is open rather than failed.
+Both levels have SIGNOFF PASS in this one run, with every other project check passing.
+The partition's GDS is release 1.2's byte for byte (``f3d1fc71...``), and the top's DEF is ``dc23bcab...`` and its GDS ``9e96b212...``.
+The top's figures against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.2.2
+   * - top setup at SS, hold at FF (ps)
+     - +96.7, +9.2
+     - +138.9, +9.3
+   * - flat hold at FF, one hop in and out (ps)
+     - +10.1, 36.2, 36.4
+     - +4.7, 35.4, 38.7
+   * - top hold cells
+     - 4,721
+     - 4,461
+   * - top synthesized cells
+     - 43,556
+     - 43,291
+   * - power a copy, top's own logic (mW)
+     - 227.2, 7.42
+     - 225.7, 7.14
+   * - summed IR drop
+     - 1.72%
+     - 1.71%
+   * - top mutants, all and control
+     - 30 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+The two new top survivors are in the crossing: 14 inverts the acknowledge term of the bridge's own request, which delays its reset handshake by a cycle at most, and 23 inverts one bit of the core's sixteen-edge hold of the resetting flag, which changes the hold's length; neither changes a port in the bench's runs, and no test yet tells them apart.
