@@ -184,6 +184,9 @@ Latency and throughput
    * - ingress latency: from the edge that takes a contribution to the edge that writes the last half of its sum into the bank's SRAM, without contention
      - 10 cycles
      - 11 cycles, equal for every partition and bank
+   * - ingress latency at the ports: from the edge that takes a count-1 contribution to the edge that raises its egress ``request``, without contention
+     - 21 cycles, in every partition and bank
+     - none of its own
    * - egress latency: from the edge that samples a claiming grant to the edge that launches ``valid``
      - 1 cycle
      - 8 cycles, equal for every partition and bank
@@ -198,7 +201,7 @@ With one bank per partition the rate is 8 cells in 34 cycles for walks in step a
 For these orders the limit is not met.
 
 The ingress latency ends at the bank's SRAM write, which the ports do not show.
-At the ports, a count-1 contribution taken at edge 0 raises its egress request at edge 21 without contention, in every partition and bank.
+The second row gives the path from the ingress port to the egress ``request``, which the ports do show.
 
 Number formats
 --------------
