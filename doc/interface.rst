@@ -20,13 +20,13 @@ Clocks and resets
      - core clock, 952 ps (1.05 GHz)
    * - ``rst_n``
      - in
-     - core reset, active low, asserted asynchronously, released synchronously inside
+     - core reset, active low, asserted asynchronously, released synchronously inside while ``test_mode`` is low
    * - ``pclk``
      - in
      - APB clock, 10 ns, asynchronous to ``clk``, may stop while no access is in progress
    * - ``presetn``
      - in
-     - APB reset, active low, asserted asynchronously, released synchronously inside
+     - APB reset, active low, asserted asynchronously, released synchronously inside while ``test_mode`` is low
 
 In functional use both resets must stay low for at least 1 ns.
 Section Scan and test gives the rule with ``test_mode`` high.
@@ -454,10 +454,10 @@ The reset windows follow ``rst_n`` through the core's reset synchronizer, and th
      - first edge passed
      - last edge passed
    * - core (output FIFO gates)
-     - the first rising edge after ``rst_n`` falls
+     - the first or second rising edge after ``rst_n`` falls
      - the third rising edge after ``rst_n`` rises
    * - partition (bank queue and bank pipeline gates)
-     - the second rising edge after ``rst_n`` falls
+     - the second or third rising edge after ``rst_n`` falls
      - the fourth rising edge after ``rst_n`` rises
    * - either, with ``test_mode`` high
      - the first rising edge at which ``rst_n`` is low

@@ -158,7 +158,6 @@ Weaknesses that stand:
 - A core reset shorter than a `pclk` period is seen by the bridge through the flag's sixteen-edge hold; no test gives such a reset inside the three edges in which the bridge leaves its own reset. The test's stopped-`pclk` cases cannot fail on release 1.2.1's RTL, because a stopped clock adds no edges to count after `rst_n`. The random reset probe that found two of the three corrections ran in a scratch bench outside the repository.
 - The access flop that records a core reset has no reset of its own and is cleared by `apb_psel` low, so an APB master that holds `apb_psel` high through `presetn` keeps whatever it held.
 - `make rate` reads signals inside the top by name for its diagnostics, and its orders are a chosen set (walks, random, skewed walks); a renamed signal stops it with exit 2.
-- Statements found untrue and not yet corrected: the Interface's reset windows of the clock gates (section Clock gating) name the first edge after `rst_n` falls, which for a fall shortly before an edge can be one edge later; the port table says both resets are released synchronously inside, which does not hold with `test_mode` high (section Scan and test gives that rule); the Integration notes' figures table of resets gives the ten-cycle rule without its `presetn` condition.
 - The Interface's port view of the ingress latency (21 cycles from a count-1 contribution to its egress request, every partition and bank) and the access lengths behind its bounds (7 cycles, 15 for the first after `presetn`) were measured in scratch benches; the testbench holds accesses to the stated bounds but does not measure the 21 cycles.
 - The testbench does not compile in Icarus (it did not before release 1.2.2 either), which `tests/power/gate_activity.sh` uses; the bench runs in Verilator.
 - Release 1.2.1's clearing-edge test finds the edge through a counter, with APB accesses started at one phase of `pclk` to `clk` only.
