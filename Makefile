@@ -166,6 +166,7 @@ print-early:
 include flow/handoff.mk
 include flow/eq.mk
 include flow/checks.mk
+include flow/eco_release.mk
 
 # ROUTED FIGURES AGAINST THE PENDING LIST
 GATE_REPORTS = srb_partition=$(PARTITION)/6_final_gate.rpt $(TOP_GATE_REPORT)

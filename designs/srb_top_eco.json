@@ -1,31 +1,31 @@
 {
   "top": "srb_top",
   "files": [
-    "build/eco/rtl/srb_pkg.sv",
-    "build/eco/rtl/srb_apb_bridge.sv",
-    "build/eco/rtl/srb_async_fifo_rd.sv",
-    "build/eco/rtl/srb_async_fifo_wr.sv",
-    "build/eco/rtl/srb_bank.sv",
-    "build/eco/rtl/srb_bank_queue.sv",
-    "build/eco/rtl/srb_bf16_round.sv",
-    "build/eco/rtl/srb_clock_gate.sv",
-    "build/eco/rtl/srb_count_table.sv",
-    "build/eco/rtl/srb_egress_port.sv",
-    "build/eco/rtl/srb_egress_stage.sv",
-    "build/eco/rtl/srb_egress_xbar.sv",
-    "build/eco/rtl/srb_fp32_lane.sv",
-    "build/eco/rtl/srb_gated_station.sv",
-    "build/eco/rtl/srb_ingress_port.sv",
-    "build/eco/rtl/srb_ingress_xbar.sv",
-    "build/eco/rtl/srb_partition.sv",
-    "build/eco/rtl/srb_regs.sv",
-    "build/eco/rtl/srb_reset_sync.sv",
-    "build/eco/rtl/srb_revision.sv",
-    "build/eco/rtl/srb_sram_128x64.sv",
-    "build/eco/rtl/srb_sram_256x128.sv",
-    "build/eco/rtl/srb_station.sv",
-    "build/eco/rtl/srb_sync.sv",
-    "build/eco/rtl/srb_top.sv"
+    "build/release_1_2_1/build/eco/rtl/srb_pkg.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_apb_bridge.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_async_fifo_rd.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_async_fifo_wr.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_bank.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_bank_queue.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_bf16_round.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_clock_gate.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_count_table.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_egress_port.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_egress_stage.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_egress_xbar.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_fp32_lane.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_gated_station.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_ingress_port.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_ingress_xbar.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_partition.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_regs.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_reset_sync.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_revision.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_sram_128x64.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_sram_256x128.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_station.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_sync.sv",
+    "build/release_1_2_1/build/eco/rtl/srb_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -55,10 +55,10 @@
   "bench": {
     "top": "srb_tb",
     "files": [
-      "build/eco/tb/srb_tb_pkg.sv",
-      "build/eco/tb/fakeram_256x128.sv",
-      "build/eco/tb/fakeregfile_128x64.sv",
-      "build/eco/tb/srb_tb.sv"
+      "build/release_1_2_1/build/eco/tb/srb_tb_pkg.sv",
+      "build/release_1_2_1/build/eco/tb/fakeram_256x128.sv",
+      "build/release_1_2_1/build/eco/tb/fakeregfile_128x64.sv",
+      "build/release_1_2_1/build/eco/tb/srb_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -79,8 +79,8 @@
       "+test=apb_reset"
     ]
   },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/tb/srb_tb_pkg.sv",
+  "spec": "build/release_1_2_1/doc/interface.rst",
+  "model": "build/release_1_2_1/build/eco/tb/srb_tb_pkg.sv",
   "macros": [
     {
       "name": "srb_partition",
@@ -88,18 +88,18 @@
     },
     {
       "name": "fakeram_256x128",
-      "model": "build/eco/tb/fakeram_256x128.sv"
+      "model": "build/release_1_2_1/build/eco/tb/fakeram_256x128.sv"
     },
     {
       "name": "fakeregfile_128x64",
-      "model": "build/eco/tb/fakeregfile_128x64.sv"
+      "model": "build/release_1_2_1/build/eco/tb/fakeregfile_128x64.sv"
     }
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/top.mk",
+    "config": "build/release_1_2_1/flow/top.mk",
     "sdc": [
-      "constraints/srb_top.sdc"
+      "build/release_1_2_1/constraints/srb_top.sdc"
     ]
   },
   "goal": {

@@ -15,15 +15,14 @@ top_out=build/signoff/srb_top
 summary=$out/summary.txt
 
 # EMPTY BUILD FOLDER
-# Every level is rebuilt from nothing, so a build folder left from earlier work is refused unless
-# SIGNOFF_CLEAN=1 empties it. A link to a folder elsewhere is kept and emptied.
+# Every level is rebuilt from nothing, so whatever earlier work or a CI run left in build/ is removed
+# first. A link to a folder elsewhere is kept and its folder emptied.
 mkdir -p build
+emptied=$(find -L build -mindepth 1 -maxdepth 1 | wc -l)
+find -L build -mindepth 1 -maxdepth 1 -exec rm -rf {} +
 if [ -n "$(ls -A build)" ]; then
-  if [ "${SIGNOFF_CLEAN:-0}" != 1 ]; then
-    echo "make signoff: build/ is not empty; empty it, or run with SIGNOFF_CLEAN=1"
-    exit 2
-  fi
-  find -L build -mindepth 1 -maxdepth 1 -exec rm -rf {} +
+  echo "make signoff: build/ could not be emptied"
+  exit 2
 fi
 mkdir -p "$out"
 
@@ -33,6 +32,7 @@ started=$(date +%s)
 {
   echo "make signoff on commit $commit ($changes uncommitted changes), started $(date -u '+%Y-%m-%d %H:%M UTC')"
   echo "threads $threads, partition sign-off -j $partition_jobs, top sign-off -j $top_jobs, arguments '$signoff_args'"
+  echo "build/ emptied first ($emptied entries removed)"
 } > "$out/header.txt"
 
 # PARTS
@@ -60,6 +60,25 @@ part() {
 skipped() {
   printf '%-20s %-5s %6d s  %s\n' "$1" FAIL 0 "not run: $2" >> "$results"
 }
+
+# RELEASE 1.2.1 ECO, BESIDE BOTH LEVELS' FLOWS
+# Release 1.2.1's own tree builds its partition, release 1.2's base top and the ECO on it in
+# build/release_1_2_1, which no other make here touches. The job's status is the build's.
+(
+  part build-eco make eco-release THREADS="$threads"
+  status=$?
+  if [ $status -eq 0 ]; then
+    part eco-base-check make eco-release-base-check
+    part eco-scan make eco-release-scan THREADS="$threads"
+    part eco-flat-timing make eco-release-flat-timing THREADS="$threads"
+  else
+    for name in eco-base-check eco-scan eco-flat-timing; do
+      skipped "$name" "the ECO did not build"
+    done
+  fi
+  exit $status
+) &
+eco_job=$!
 
 # PARTITION TO GDS AND VIEWS
 if part build-partition make partition-final THREADS="$threads"; then
@@ -137,6 +156,20 @@ else
       top-scan flat-timing top-clocks bus-delays vt-share flow-gate flow-gate-faults xcheck gates lockstep one-bank rate signoff-top ir-sum; do
     skipped "$name" "the partition did not build"
   done
+fi
+
+# ECO SIGN-OFF, AFTER THE TOP'S
+# Two whole sign-off runs of the top do not fit in this machine's memory side by side.
+wait "$eco_job"
+if [ $? -eq 0 ]; then
+  mkdir -p build/signoff
+  part signoff-top-eco bash -c "set -o pipefail; signoff run -j $top_jobs signoff/srb_top_eco.toml \
+      --out build/signoff/srb_top_eco $signoff_args | tee build/signoff/srb_top_eco.log | tail -n 200 && \
+      tail -n 1 build/signoff/srb_top_eco.log | grep -q '^SIGNOFF PASS '"
+  part eco-ir-sum make ir-sum IR_SUM_TOP=build/signoff/srb_top_eco/ir IR_SUM_REPORT=build/signoff/ir_sum_eco.rpt
+else
+  skipped signoff-top-eco "the ECO did not build"
+  skipped eco-ir-sum "no sign-off of the ECO"
 fi
 
 # SUMMARY

@@ -3,26 +3,27 @@ design = "designs/srb_top_eco.json"
 # The top's constraint audit reads every endpoint against both clocks and took over an hour.
 patience = 6
 
+# Release 1.2.1's tree and its build, taken from git into build/release_1_2_1 by make eco-release
 [files]
-synth = "build/srb_top_eco/1_synth.v"
-def = "build/srb_top_eco/6_final.def"
-gds = "build/srb_top_eco/6_final.gds"
+synth = "build/release_1_2_1/build/srb_top_eco/1_synth.v"
+def = "build/release_1_2_1/build/srb_top_eco/6_final.def"
+gds = "build/release_1_2_1/build/srb_top_eco/6_final.gds"
 
 # METAL-ONLY ECO
 # Release 1.2.1 changes release 1.2's routed top on spare cells, tie cells and M1 to M4 alone.
 [frozen]
-start = "build/srb_top/6_final.def"
+start = "build/release_1_2_1/build/srb_top/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "metal-only ECO of release 1.2 on spares; the start is the base DEF, held to release 1.2's checksum by make"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/srb_top.sdc"]
+sdc = ["build/release_1_2_1/constraints/srb_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/srb_top.sdc"]
+sdc = ["build/release_1_2_1/constraints/srb_top.sdc"]
 
 # PORTS
 # The functional budgets are the specification's. Shift mode keeps them, and scan ports get 30% of the
@@ -113,17 +114,17 @@ reason = "scan flops are swapped in after the floorplan, and the chains are stit
 # PARTITION AND ITS MEMORIES
 [[macro]]
 name = "srb_partition"
-lef = "build/srb_partition/srb_partition.lef"
-gds = "build/srb_partition/6_final.gds"
-lib = { slow = "build/srb_partition/views/srb_partition_SS.lib", typical = "build/srb_partition/views/srb_partition_TT.lib", fast = "build/srb_partition/views/srb_partition_FF.lib" }
+lef = "build/release_1_2_1/build/srb_partition/srb_partition.lef"
+gds = "build/release_1_2_1/build/srb_partition/6_final.gds"
+lib = { slow = "build/release_1_2_1/build/srb_partition/views/srb_partition_SS.lib", typical = "build/release_1_2_1/build/srb_partition/views/srb_partition_TT.lib", fast = "build/release_1_2_1/build/srb_partition/views/srb_partition_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/eco/tb/fakeram_256x128.sv"]
+model = ["build/release_1_2_1/build/eco/tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["build/eco/tb/fakeregfile_128x64.sv"]
+model = ["build/release_1_2_1/build/eco/tb/fakeregfile_128x64.sv"]
 
 # POWER
 # Each rail is fed from M9 bumps at a 50 um pitch, over its own straps, with three points across

@@ -131,7 +131,7 @@ Closed:
 - The top's hold cells at 4,721, under release 1.0.1's 5,220, with both levels' power targets held (section Hold cells).
 - Partition mutant 22 shown equivalent at the ports, and the rule of use after scan shift tested in the core_reset run at RTL and at gate level (run record Testbench for release 1.2).
 - Release 1.2.2's APB crossing: a resetting flag from the core, read by the bridge from the fourth edge after its own reset and recorded for each access, so that accesses around both resets follow one rule in every order; the bench's reset order test (in the apb_reset run) fails on release 1.2.1's RTL and passes on this one (run record APB accesses after both resets).
-- `STATUS` and revision 2 in `rtl/` and `tb/`, checked in CI with every other RTL check; release 1.2.1's ECO out of the build, its files kept and run at `77dd165`.
+- `STATUS` and revision 2 in `rtl/` and `tb/`, checked in CI with every other RTL check; release 1.2.1's ECO rebuilt by make signoff from its own commit's tree (`make eco-release`).
 - The routed-figure gate holds each level's unread input ports to the list that its structure check allows, and `make flow-gate-faults` (in CI) shows it failing on one more unread input and on an allowed one read.
 - Both levels placed, clock tree, routed, ECO, GDS, abstracts and timing views at SS, TT and FF, and the hand-off (`make handoff`, read back by `make handoff-check`) with the Integration notes, whose current-release tables are written from the make signoff run's build (`make notes-figures`, `make notes-check`).
 - `runs/signoff.csv` renewed by each release's own make signoff run (`SIGNOFF_ARGS=--record`, which sign-off does not take together with `--release`).
@@ -195,7 +195,7 @@ Outputs go to `build/`.
 | `make power-breakdown` | power by class at both levels on the sign-off workload and on an idle run (`POWER_BUILD`, `POWER_STEPS`) |
 | `make xcheck vt-share check-floorplan check-gates one-bank` | the project's own checks (`check-gates` runs every test with each clock gate's enable checked in every cycle, those of release 1.1 included) |
 | `make rate` | the sustained rate for several orders of arrival at two banks and at one; fails while any order misses 8 cells in 17 cycles (34 at one bank) |
-| `make signoff` | from an empty `build/`: both levels to GDS, views and hand-off, the whole sign-off run of the partition and then of the top, and the project's checks (scan shift at both levels, four-state reset, clock-gate enables, lockstep with release 1.2.1, flat timing with the one-hop table, SLVT share, utilization and floorplans, spare reach, the routed-figure gate and its fault copies, port-register clocks, bus delays, the rate by order of arrival, the hand-off's read-back, summed IR drop), with one summary in `build/make_signoff/summary.txt`; a failed part listed in `signoff/pending` as `(make PART)` leaves it OPEN rather than FAIL; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | empties `build/` first, then builds both levels to GDS, views and hand-off and release 1.2.1's ECO (below), runs the whole sign-off of the partition, of the top and then of the ECO, and the project's checks (scan shift at both levels, four-state reset, clock-gate enables, lockstep with release 1.2.1, flat timing with the one-hop table, SLVT share, utilization and floorplans, spare reach, the routed-figure gate and its fault copies, port-register clocks, bus delays, the rate by order of arrival, the hand-off's read-back, summed IR drop), with one summary in `build/make_signoff/summary.txt`; a failed part listed in `signoff/pending` as `(make PART)` leaves it OPEN rather than FAIL; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars |
 | `make notes-figures`, `make notes-check` | the current-release tables of the Integration notes (`doc/figures/`) written again from the build of a make signoff run, or compared with it |
 | `bash .ci/run` | what CI runs |
 | `signoff run signoff/srb_partition.toml`, then `signoff/srb_top.toml` | sign-off, partition first |
@@ -204,8 +204,11 @@ Outputs go to `build/`.
 ### Release 1.2.1's metal-only ECO
 
 Release 1.2.1 was built as a metal-only ECO on release 1.2's routed top, from the patches in `eco/status_register/`.
-Those patches are now part of `rtl/` and `tb/`, and the ECO is no longer in the build or in CI.
-Its scripts (`scripts/eco_*.py`, `flow/top/eco_*.tcl`, the ECO's make include and mapping script in `tools/`), its sign-off configuration `signoff/srb_top_eco.toml`, `designs/srb_top_eco.json` and release 1.2's checksums `flow/release_1_2.sha256` stay in the tree and run at commit `77dd165`.
-The cone search there needs python-sat, which make installs from `requirements.txt` into the venv `build/venv/`.
+Those patches are now part of `rtl/` and `tb/`, so `rtl/` and `flow/` no longer hold the frozen release 1.2 from which the ECO starts.
+`make eco-release` therefore takes the tree of commit `fbb7390` (release 1.2.1 with its corrected bench) from the repository's history into `build/release_1_2_1` and makes the partition, release 1.2's base top and the ECO there, with the scripts, patches and checksums of that commit (`scripts/eco_*.py`, `flow/top/eco_*.tcl`, the ECO's make include and mapping script in `tools/`, `flow/release_1_2.sha256`, the same files as in this tree).
+`make eco-release-base-check` holds the base DEF and the partition GDS to release 1.2's checksums, and `make eco-release-scan` and `make eco-release-flat-timing` run that tree's scan shift and flat timing on the ECO'd top.
+Sign-off reads the ECO through `signoff/srb_top_eco.toml` and `designs/srb_top_eco.json`, whose paths point into that tree, with the Interface document of release 1.2.1 as its specification.
+It needs a clone that holds commit `fbb7390`, and CI does not run it.
+The cone search needs python-sat, which the tree's make installs from `requirements.txt` into its venv `build/release_1_2_1/build/venv/`.
 
 The implementation tools, their versions and which tool runs each step are described in `tools/` (its README). Sign-off needs the `signoff` command; only its SIGNOFF PASS counts as signed off.
