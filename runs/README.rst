@@ -189,6 +189,16 @@ A blank field was not measured in that run.
      - 0, both levels pass
      -
      - a170ab5
+   * - ``closure.rst``
+     - all three
+     - make signoff that empties build/ and rebuilds release 1.2.1's ECO from its own tree; sign-off of the partition, the top and the ECO in one run
+     - partition +22.3, top +138.9, ECO +96.9 (sign-off)
+     - 0
+     - partition +11.8, top +9.3, ECO +9.2 (sign-off)
+     -
+     - 0, all three levels pass
+     -
+     - 3ec3244
    * - ``gate_checks.rst``
      - both
      - clock-gate check of every test; bench, coverage and mutants of both levels

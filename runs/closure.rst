@@ -393,7 +393,7 @@ Release 1.2.2, commit a5da823
 -----------------------------
 
 Release 1.2.2 mends the APB crossing at resets (run record APB accesses after both resets), carries release 1.2.1's ``STATUS`` register in ``rtl/`` and ``tb/``, and lays the top out again from them.
-Release 1.2.1's ECO is no longer built, and the partition is rebuilt from unchanged sources.
+That run did not build release 1.2.1's ECO, and the partition was rebuilt from unchanged sources.
 The top's global-route repair now keeps a 10% slew and capacitance margin, because sign-off's extraction of an earlier layout of this RTL read a reset inverter driving two buffers 136 um apart at 337 ps against the 320 ps limit.
 The run used ``SIGNOFF_ARGS=--record`` on a clean checkout, and nothing else ran beside it but a run of ``.ci/run`` on the same commit (15 of 15 steps passed)::
 
@@ -459,3 +459,58 @@ The top's figures against release 1.2:
      - 28 of 30, 17 of 20
 
 The two new top survivors are in the crossing: 14 inverts the acknowledge term of the bridge's own request, which delays its reset handshake by a cycle at most, and 23 inverts one bit of the core's sixteen-edge hold of the resetting flag, which changes the hold's length; neither changes a port in the bench's runs, and no test yet tells them apart.
+
+
+make signoff with release 1.2.1's ECO, commit 3ec3244
+-----------------------------------------------------
+
+Two faults kept ``make signoff`` from doing its job on release 1.2.2.
+It refused a ``build/`` folder that earlier work or a CI run had filled and exited with 2 before building anything, and it no longer built or signed off ``srb_top_eco``, whose figures ``runs/signoff.csv`` holds, since release 1.2.2 had put the ECO's patches into ``rtl/`` and ``tb/``.
+It now empties ``build/`` itself and notes how many entries it removed in its header.
+``make eco-release`` takes the tree of ``fbb7390`` (release 1.2.1 with its corrected bench) from git into ``build/release_1_2_1`` and makes the partition, release 1.2's base and the ECO there with that commit's own scripts, and ``signoff/srb_top_eco.toml`` reads the result.
+The ECO's parts run beside both levels' flows, and its sign-off runs after the top's, because two whole sign-off runs of the top do not fit in memory side by side.
+
+The run was started on a clean clone with a file left in ``build/ci``, without arguments, so sign-off's record check compared every level with ``runs/signoff.csv``.
+A run of ``.ci/run`` on the same content (15 of 15 steps passed) and a few sign-off checks of a test build of the ECO ran beside it, and the top's sign-off took 95 minutes instead of 57::
+
+  build/ emptied first (1 entries removed)
+  build-partition      PASS     323 s
+  partition-clocks     PASS      16 s
+  partition-scan       PASS      11 s
+  build-top            PASS     692 s
+  floorplan            PASS      62 s
+  spares               PASS      42 s
+  top-scan             PASS      32 s
+  flat-timing          PASS      72 s
+  top-clocks           PASS      32 s
+  bus-delays           PASS      81 s
+  vt-share             PASS       5 s
+  flow-gate            PASS       2 s
+  flow-gate-faults     PASS      21 s
+  xcheck               PASS       3 s
+  build-eco            PASS    1416 s
+  eco-base-check       PASS      23 s
+  eco-scan             PASS      35 s
+  eco-flat-timing      PASS      77 s
+  gates                PASS     697 s
+  signoff-partition    PASS    1848 s  SIGNOFF PASS srb_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  lockstep             PASS     681 s
+  one-bank             PASS     802 s
+  rate                 FAIL      67 s
+  handoff              PASS     536 s
+  handoff-check        PASS    1993 s
+  signoff-top          PASS    5690 s  SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  ir-sum               PASS      18 s
+  signoff-top-eco      PASS    5693 s  SIGNOFF PASS srb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  eco-ir-sum           PASS      23 s
+  
+  make signoff: 28 of 29 parts passed in 251 minutes
+  make signoff: failed and listed in signoff/pending: rate
+  MAKE SIGNOFF OPEN
+
+The failed part is ``make rate``, the listed miss (run record Sustained rate by order of arrival), so the run is open rather than failed.
+All three levels have SIGNOFF PASS in this one run, each with the record check passing, and every other project check passed.
+The partition's GDS (``f3d1fc71...``) and the top's DEF and GDS (``dc23bcab...``, ``9e96b212...``) are those of release 1.2.2's run, and sign-off's figures at both levels equal its record.
+The ECO's base DEF and the partition GDS in its tree are release 1.2's (``make eco-release-base-check``), the ECO'd top's scan shift passed on nine chains, and its flat timing read +17.5 ps setup at SS, +10.1 ps hold at FF and 36.2 ps of one-hop hold (release 1.2.1's run: 36.2 ps).
+Sign-off of the ECO gives +96.9 ps setup at SS and +9.2 ps hold at FF, as release 1.2.1's runs did, and its summed IR drop is 1.71%.
+So release 1.2.1 is now signed off in one make signoff run, where before it rested on two whole top runs and a gatesim run with the corrected bench.

@@ -12,7 +12,7 @@ It is built in ASAP7 at 1.05 GHz as two levels, `srb_partition` (placed four tim
 
 **Not signed off: the sustained rate.** Eight cells in 17 cycles holds only for orders of arrival in which no two ingress ports offer contributions to one partition in the same cycle. With a random order of each round's cells on every port the block completes eight cells every 24.09 cycles, and with the ports' walks one cycle apart every 20 to 24 (`make rate`, run record Sustained rate by order of arrival). An ingress port offers only its head contribution to the crossbar, so a head that waits holds back those behind it. The miss stands in `signoff/pending`, and the make signoff run is OPEN on it.
 
-**Earlier releases.** Release 1.2.1 (`77dd165`) added `STATUS` as a metal-only ECO on release 1.2's routed top; its top sign-off passed 29 checks in a second whole run and its gatesim passed only with a corrected bench, so it was not signed off in one run. Release 1.2 (`314cc45`) added the spare cells, the revision tie cells and the reworked hold repair at the top (run record Closure: make signoff from a clean checkout, sections Release 1.2 and 1.2.1).
+**Earlier releases.** Release 1.2.1 (`77dd165`) added `STATUS` as a metal-only ECO on release 1.2's routed top. `make signoff` rebuilds it from its own commit's tree and signs it off as `srb_top_eco`: the make signoff run of `3ec3244` gave SIGNOFF PASS for `srb_partition`, `srb_top` and `srb_top_eco` (31 checks) in one run, with the same DEF and GDS at both levels as release 1.2.2's run and every project check passing but the listed rate miss (run record Closure: make signoff from a clean checkout, section make signoff with release 1.2.1's ECO). Release 1.2 (`314cc45`) added the spare cells, the revision tie cells and the reworked hold repair at the top (run record Closure: make signoff from a clean checkout, sections Release 1.2 and 1.2.1).
 
 **RTL freeze.** The RTL was frozen at commit `cb40cce`. Release 1.1 changed it for the data register gates, release 1.2 for the revision tie cells (`rtl/srb_revision.sv`), and release 1.2.2 for `STATUS` and the crossing's resetting flag.
 
@@ -20,6 +20,7 @@ It is built in ASAP7 at 1.05 GHz as two levels, `srb_partition` (placed four tim
 
 The figures come from release 1.2.2's `make signoff` run on a clean checkout of `a5da823` (both levels' sign-off, the project's checks in that run and the testbench's workload run), but for the idle power, which rests on release 1.2's layouts, and the hold-cell counts, which `scripts/hold_cells.tcl` gave on that run's final databases.
 The partition's GDS in that run is release 1.2's byte for byte.
+The make signoff run of `3ec3244` built the same DEF and GDS at both levels, and its sign-off figures equal these.
 Slack is in ps.
 
 | target | specification | measured | source |
